@@ -322,7 +322,9 @@ The port is on ``cfg_clk`` with 12-bit byte addresses and 32-bit data.
 
 The slave handles one write and one read at a time, in the AXI4-Lite order
 rules. A write needs both its address and its data, in either order or
-together. Each response is OKAY (0). A write to a read-only or unmapped
+together. Address bits 1 and 0 are ignored. A write takes effect at the
+``cfg_clk`` edge that raises ``axi_bvalid``, one edge after both its address
+and its data have been taken. Each response is OKAY (0). A write to a read-only or unmapped
 address is ignored; a read of an unmapped address returns 0. Byte lanes with
 ``axi_wstrb`` low are not written. Bits above a field's width read as 0 and
 ignore writes. A write and a read in the same cycle to the same register: the
@@ -503,7 +505,8 @@ timing and N the parameter.
      - ``PERF_CLEAR``
      - 0
      - 0
-     - Writing 1 clears every counter above. Reads as 0.
+     - Writing 1 clears every counter above. Reads as 0. An event in the
+       two ``clk`` cycles of the clear may or may not be counted.
 
 Counters wrap at 2^32 and count in the ``clk`` domain. A read returns the
 value of the counter at the ``cfg_clk`` edge that captures the read data. A

@@ -1,0 +1,76 @@
+{
+  "top": "sch_ingress",
+  "files": [
+    "rtl/sch_pkg.sv",
+    "rtl/sch_clock_gate.sv",
+    "rtl/sch_sram_256x34.sv",
+    "rtl/sch_ing_completion.sv",
+    "rtl/sch_ing_credit.sv",
+    "rtl/sch_ing_done_store.sv",
+    "rtl/sch_ing_find_first.sv",
+    "rtl/sch_ing_free_map.sv",
+    "rtl/sch_ing_launch.sv",
+    "rtl/sch_ing_request.sv",
+    "rtl/sch_ing_slots.sv",
+    "rtl/sch_ing_table.sv",
+    "rtl/sch_ingress.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.17647,
+      "target_ns": 1.17647
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "sch_tb",
+    "files": [
+      "rtl/sch_sync.sv",
+      "rtl/sch_sram_64x28.sv",
+      "rtl/sch_chan_bank.sv",
+      "rtl/sch_chan_batch.sv",
+      "rtl/sch_chan_oldest.sv",
+      "rtl/sch_chan_output.sv",
+      "rtl/sch_chan_queue.sv",
+      "rtl/sch_chan_refresh.sv",
+      "rtl/sch_chan_row_pick.sv",
+      "rtl/sch_chan_timing.sv",
+      "rtl/sch_channel.sv",
+      "rtl/sch_regs.sv",
+      "rtl/sch_perf.sv",
+      "rtl/sch_top.sv",
+      "tb/sch_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_ingress",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/sch_model.py",
+  "macros": [
+    "fakeram7_256x34"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/sch_ingress/config.tcl",
+    "sdc": [
+      "constraints/sch_ingress/func.sdc",
+      "constraints/sch_ingress/shift.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
