@@ -1,0 +1,225 @@
+Design review
+=============
+
+Each row is a fault found by working a concrete case through the plan, with
+the fix now in the design and the run that covers it. R1 to R17 were found
+in the plan, and S1 to S6 in the queue and pipeline rules that followed from
+it. A serious finding needs its covering run to pass before the design is
+called done. Testbench runs are named by their ``+test`` argument, and the
+two protocol models run with ``make model``.
+
+Plan
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Read A to bank 5 has issued burst 0 and filled the bank's holding
+       register. Before its burst 3, a batch turn, a PRE for an older row miss
+       or a forced REFpb lets request B start on bank 5, and A's later bursts
+       leave with B's tag and slot.
+     - serious
+     - A request owns its bank from burst 0 to burst 3. No other column
+       command, PRE, PREab or REFpb goes to an owned bank, and the refresh
+       lead time allows for the owner's last bursts.
+     - pick model, ``ownership``
+   * - R2
+     - Queue valid bits behind a clock gate enabled only by enqueue or retire
+       see no edge during ``rst_n`` and keep their power-up values, so stale
+       entries issue after reset. The registers behave alike under
+       ``cfg_rst_n``.
+     - serious
+     - Every clock gate's enable includes its domain's synchronized reset. A
+       register that cannot take that stays ungated.
+     - four-state reset simulation, gate-level runs from random starts,
+       ``rst_alone``, ``cfg_rst_alone``, ``reset_min``
+   * - R3
+     - A write given slot 17 carries 17 on its WR sideband, but nothing told
+       the data path to fill slot 17. The completion also freed the slot
+       while its last burst's data were still to be read.
+     - serious
+     - The allocation link announces tag and slot two cycles after the write
+       was valid, the data path fills the slot within four cycles, and a slot
+       is reused no earlier than 16 cycles after the sideband of its last WR.
+     - data-path model in every run, ``writes``
+   * - R4
+     - The sender holds three credits when ``rst_n`` is asserted alone.
+       Requests sent while the reset is synchronized are wiped, and at release
+       the block grants its full count again, so eleven requests can arrive
+       for eight entries.
+     - serious
+     - Both ends of the link are reset by ``rst_n``. The sender restarts at
+       zero credits, the first credit comes between edges 3 and 6 of the
+       release, and transfers during synchronization are void.
+     - link model with the link reset, ``rst_alone`` (a request in the first
+       cycle that a credit allows)
+   * - R5
+     - Bank 5 is open and bank 3 owes seven refreshes when ``rst_n`` is
+       asserted alone. After release the channel takes every bank as closed,
+       sends an ACT to the open bank 5 and lets bank 3 postpone a whole limit
+       again.
+     - serious
+     - After ``rst_n`` the channel waits 128 cycles, issues PREab and waits
+       ``T_RP`` before any ACT or REFpb. Every bank starts owing
+       ``REF_POSTPONE`` refreshes.
+     - ``rst_alone``, with a protocol checker whose DRAM state survives the
+       reset
+   * - R6
+     - All 512 IDs are in use while ``cpl_ready`` is low. The first
+       completion frees an even ID and a credit is granted. When the request
+       arrives the completion logic is reading another even ID and the odd
+       bank has no free ID, so the request gets none.
+     - serious
+     - When the bank that is not being read has no free ID, the accept takes
+       the other bank and the completion read waits a cycle.
+     - link model at two IDs a bank, ``ids``
+   * - R7
+     - Four channels finish in one cycle while ``cpl_ready`` is low, and
+       nothing holds their completions.
+     - moderate
+     - A done map of 512 bits indexed by source takes four events a cycle
+       and cannot overflow.
+     - ``ids`` (IDs used up, four channels completing together)
+   * - R8
+     - The payload read of a first burst had no pipeline stage and could
+       meet an enqueue write on the SRAM's one port.
+     - moderate
+     - The sideband trails its command by two cycles, with the SRAM read from
+       the registered pick. The port conflict is settled by S1, which
+       replaced the planned one-entry write buffer.
+     - ``order`` (an enqueue and a first burst on one channel in one cycle)
+   * - R9
+     - Counted from port to port, the first pipeline gave a hit latency of 7
+       cycles, and an input buffer without a bypass gave 8, against a limit
+       of 7.
+     - moderate
+     - Hash and launch share a stage, the input buffer is bypassed when
+       empty, and the latency is counted at the ports (5 cycles).
+     - ``latency``
+   * - R10
+     - One 880 MHz margin was planned for every path, but ``cfg_clk`` paths
+       lose 80 ps and AXI4-Lite ports 48 ps at 880 MHz, against 40 ps for
+       ``clk`` paths.
+     - moderate
+     - Margins by clock and interface in the flow's repair target.
+     - first 880 MHz timing run on the 850 MHz database, not built yet
+   * - R11
+     - A ``T_REFI`` default that is legal at 880 MHz runs 3.5% long at
+       850 MHz after ``cfg_rst_n``.
+     - moderate
+     - Minimum times are rounded up at 880 MHz and maximum times rounded down
+       at 850 MHz.
+     - ``cfg_rst_alone``, with the protocol checker at 850 and 880 MHz
+   * - R12
+     - A 12-bit arrival stamp records a latency of 5,000 cycles as 904.
+     - moderate
+     - A 14-bit stamp. The channel is kept outside the table word, which
+       stays 34 bits, and the stamp's range is stated in the Interface.
+     - ``ids`` (a latency over 5,000 cycles in ``LATENCY_MAX``)
+   * - R13
+     - The ports of the ``cfg_clk`` scan chains were timed on ``clk``.
+     - moderate
+     - Those ports are constrained on ``cfg_clk`` in the shift mode.
+     - shift-mode timing in the top's sign-off run, not run yet
+   * - R14
+     - Credits were granted without regard to free write-buffer slots. Six
+       credits with two free slots let six writes arrive, four of them
+       without a slot.
+     - moderate
+     - Each outstanding credit reserves a slot until its request arrives,
+       and a read releases it.
+     - link model, ``writes``
+   * - R15
+     - The four bursts of one request are spaced by ``T_CCDL``, so one bank
+       group alone fills only every second column slot.
+     - moderate
+     - The hash puts consecutive lines of a channel in different bank groups.
+     - ``workload`` (27 column commands in 32 cycles)
+   * - R16
+     - The skew allowed between the ``clk`` and ``cfg_clk`` ports was not
+       stated.
+     - moderate
+     - The Integration notes allow 30 ps, and the constraints model it as
+       uncertainty between the two clocks.
+     - the top's sign-off timing run
+   * - R17
+     - The floorplan claimed equal bus lengths and M7 straps of 0.096 um. The
+       outer buses run about 100 um and the inner about 12 um, and the gap
+       between reserved M7 tracks holds only single-track wires.
+     - moderate
+     - The wording is corrected. The M7 straps are single-track wires of
+       32 nm on the free tracks.
+     - DRC and routing checks in the top's sign-off run. A floorplan check of
+       the reserved tracks is not built yet.
+
+Queue and pipeline rules
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Two first-burst reads in consecutive cycles, while an enqueue arrives
+       every cycle, overflow the one-entry payload write buffer and lose a
+       payload.
+     - serious
+     - No buffer. The enqueue write has priority on the payload SRAM, and no
+       first burst is picked in a cycle in which the channel input register
+       holds a request, so a read never meets a write.
+     - ``order`` (an enqueue and a first burst on one channel in one cycle),
+       ``workload``
+   * - S2
+     - A PRE picked in the evaluation cycle closes the bank after a new entry
+       was judged a row hit. A later ACT of another row makes the entry look
+       ready, and it accesses the wrong row. Dependency bits race the same way
+       with an older request's last burst.
+     - serious
+     - The evaluation in stage 3 includes the row command and the last
+       bursts picked in that same cycle.
+     - protocol checker's open-row check on every burst of every run, pick
+       model
+   * - S3
+     - After ``rst_n`` alone a forced REFpb can reach a bank that is still
+       open.
+     - serious
+     - PREab followed by ``T_RP`` is each channel's first command after the
+       startup wait, before any REFpb or ACT.
+     - ``rst_alone``, with the checker's DRAM state kept through ``rst_n``
+   * - S4
+     - The refresh lead time ignored older requests that hold back the
+       owner's remaining bursts. Thirty older requests can delay the owner's
+       second burst by about 120 cycles.
+     - serious
+     - Once a bank's refresh is forced, its owner's remaining bursts go
+       ahead of every other column command, and no new first burst or ACT
+       goes to it. The lead time is then a few bursts plus ``T_WR`` or
+       ``T_RTP`` and ``T_RP``, far inside a ``T_REFI``.
+     - ``ownership`` (a refresh forced mid-request), pick model
+   * - S5
+     - A lowest-first search of the done map holds back high IDs
+       indefinitely under sustained traffic with ``cpl_ready`` throttled.
+     - moderate
+     - A round-robin search from just after the last ID served. With
+       ``cpl_ready`` high at least every second cycle every completion is
+       delivered within 1,100 cycles.
+     - ``fairness``
+   * - S6
+     - With watermarks alone, a steady write stream starves a queued read,
+       and a read stream starves a write.
+     - moderate
+     - ``BATCH_MAX`` bounds a phase while the other direction waits, and
+       each phase serves at least one request of its own direction.
+     - ``fairness``

@@ -1,0 +1,1041 @@
+Specification
+=============
+
+Rankinite-SCH is the command scheduler of a four-channel GDDR6 memory
+controller. It takes read and write requests for 128-byte lines from the L2
+fabric, hashes each address to a channel, bank and row, queues the request in
+its channel and issues ACT, PRE, PREab, REFpb, RD and WR commands on each
+channel's DFI command interface. When the last column command of a request
+has been issued, its tag is returned to the data path as a completion. The
+block is built in the ASAP7 PDK at 850 MHz, and a second revision reaches
+880 MHz by timing ECOs on the same design.
+
+The ports, registers, link rules and address map are defined in the Interface
+document, and what a channel may issue is defined in the Scheduling rules.
+This document describes how the design meets them.
+
+Design
+------
+
+Levels and units
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Own cells (estimate)
+     - Macros
+   * - top
+     - ``sch_top``
+     - 1
+     - 10,000
+     - none
+   * - ingress partition
+     - ``sch_ingress``
+     - ``u_ingress``
+     - 18,000
+     - two ``fakeram7_256x34``
+   * - channel partition
+     - ``sch_channel``
+     - ``u_channel0`` to ``u_channel3``
+     - 22,000 each
+     - one ``fakeram7_64x28``
+
+The design has about 116,000 placed cells and six SRAM macros. The sign-off
+levels carry the module names. The four channels are one hardened block
+placed four times, so ``sch_channel`` has no parameter or tie-off that
+differs between copies. The cell counts are first estimates, which the first
+synthesis replaces.
+
+Queue depth is the size lever. It is 32 entries (``QUEUE_DEPTH`` in
+``sch_pkg``) and may be set between 24 and 48 once the first synthesis has
+counted the cells. The payload SRAM has 64 words, so any depth in that range
+fits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Unit
+     - Function
+   * - top
+     - ``sch_regs``
+     - AXI4-Lite slave and the register table, on ``cfg_clk``.
+   * - top
+     - ``sch_perf``
+     - Performance counters, on ``clk``.
+   * - top
+     - reset synchronizers
+     - Two ``sch_sync`` flops for each reset and the ``clk``-domain reset
+       pipeline register.
+   * - ingress
+     - input stage
+     - Input register at the port, address hash, input buffer of 8 entries
+       (bypassed when empty) and the launch register to the channels.
+   * - ingress
+     - credits and allocation
+     - Credit grant with reservation, request-ID allocation over two banks,
+       write-buffer slot free list and the allocation link.
+   * - ingress
+     - outstanding-request table
+     - 512 entries in the two ``fakeram7_256x34``.
+   * - ingress
+     - completion
+     - Done store, round-robin search, table read, completion output
+       register, arrival stamp and latency events.
+   * - channel
+     - input stage
+     - Channel input register with the row-hit and same-line dependency
+       evaluation.
+   * - channel
+     - queue
+     - Scheduling fields in flops, age matrix, payload in the
+       ``fakeram7_64x28``.
+   * - channel
+     - bank state
+     - 16 bank state machines in four bank groups with their per-bank
+       timers, and the ACT, four-activate-window, bank-group spacing and
+       turnaround counters.
+   * - channel
+     - refresh
+     - Refresh interval counter, owed count of each bank, early and forced
+       REFpb.
+   * - channel
+     - write batching
+     - Read and write phases, watermarks and the ``BATCH_MAX`` bound.
+   * - channel
+     - pickers
+     - Row picker (one ACT, PRE, PREab or REFpb a cycle) and column picker
+       (the pick loop).
+   * - channel
+     - output stage
+     - DFI output registers, 16 holding registers, sideband, completion
+       event and the write-slot release delay line.
+
+Every SRAM, clock gate and synchronizer is reached through a wrapper
+(``sch_sram_256x34``, ``sch_sram_64x28``, ``sch_clock_gate``, ``sch_sync``).
+The simulation models of both macros are the project's own, written from
+their Liberty and LEF views, because the PDK gives ``fakeram7_64x28`` only an
+empty stub and its ``fakeram7_256x34`` model ORs a write into the old word.
+
+The pick loop is the hardest unit and is written, timed and placed first. In
+one cycle every queue entry's ready bit is checked, the oldest ready entry is
+selected, and the ready bits of the entries to the same bank are updated for
+the next pick. Each ready bit is an AND of a few registered bits of the entry
+and of its bank group, so the loop is that AND, the age-matrix select and a
+one-hot multiplexer into the DFI column register.
+
+Data flow
+~~~~~~~~~
+
+A request that the sender drives in cycle 0 is captured in the ingress input
+register at edge 1. In the next cycle its address is hashed, a request ID
+and, for a write, a write-buffer slot are allocated, the outstanding-request
+table entry is written, and the request leaves the ingress output register
+for its channel. The input buffer is bypassed when it is empty. A write is
+announced on the allocation link in cycle 2.
+
+The channel captures the request at edge 3 and evaluates its row hit and its
+dependencies on older requests to the same line. The queue entry is written
+at edge 4 and the payload (tag, source and slot) at edge 5. The request then
+waits until its bank is open on its row, which the row picker arranges with
+an ACT, or with a PRE and an ACT where another row is open.
+
+The column picker issues the four bursts in order. At burst 0 the payload is
+read from the SRAM into the bank's holding register, which supplies the
+sideband of the later bursts. Every sideband follows its command by two
+cycles. With the sideband of burst 3 the channel raises ``done_valid`` with
+the source, and for a write it raises ``wfree_valid`` 16 cycles later.
+
+The ingress marks the source in its done store, finds it in round-robin
+order, reads the table entry and presents the completion with its tag,
+direction, slot and channel. The request ID is freed when the data path takes
+the completion, and the slot returns to its free list on ``wfree_valid``.
+
+Requests and memories
+---------------------
+
+Lines and bursts
+~~~~~~~~~~~~~~~~
+
+A request is one 128-byte line. A BL16 burst on an x16 channel carries 32
+bytes, so a line is four column commands (bursts 0 to 3) in one row of one
+bank. Address bits 6 to 0 are never read. Four bursts a request also let the
+request link keep up with the channels, because the link carries at most one
+request a cycle while the four channels can issue four column commands a
+cycle. At the streaming target of 27 column commands in 32 cycles on every
+channel, the link carries 4 × 27 / (4 × 32) = 0.84 requests a cycle.
+
+Outstanding-request table and the ID rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table has 512 entries indexed by the 9-bit request ID, which the channel
+calls ``source``. Even IDs are kept in one ``fakeram7_256x34`` and odd IDs in
+the other, at word ID / 2. An entry is written once at accept and read once at
+completion.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+   * - tag
+     - 12
+   * - write
+     - 1
+   * - write-buffer slot
+     - 7
+   * - arrival stamp
+     - 14
+
+The word is full, so the channel that holds each ID is kept in flops (2 bits
+an ID). The arrival stamp is a free-running 14-bit count of ``clk`` cycles,
+and the latency event carries the completion time less the stamp, modulo
+16,384.
+
+Both macros have one port. Each new ID is taken from the bank that the
+completion logic is not reading in that cycle, which sustains one accept and
+one completion every cycle. When that bank has no free ID, the accept takes
+the other bank and the completion read waits one cycle. An accept therefore
+never waits, and because a credit is granted only while an ID is free for it,
+every credited request finds an ID.
+
+Payload SRAM
+~~~~~~~~~~~~
+
+Each channel keeps the scheduling fields of a request (write bit, bank, row,
+line, burst count, hit and dependency bits, age) in flops, and its payload in
+the ``fakeram7_64x28`` at the word of its queue slot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+   * - tag
+     - 12
+   * - source
+     - 9
+   * - write-buffer slot
+     - 7
+
+The payload is written once, at the edge after the queue entry, and read
+once, for burst 0. The SRAM has one port and the enqueue write has priority.
+No burst 0 is picked in a cycle in which the channel input register holds a
+request, because that request's payload write falls on the same edge as the
+read for such a pick (Scheduling rules, Pipeline of a channel). A read never
+meets a write, so no write buffer or bypass is needed. The cost is that a
+first burst can be held back one cycle by an enqueue. Bursts 1 to 3 do not
+read the SRAM and are never held back.
+
+Holding registers and the sideband
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each channel has 16 holding registers of 28 bits, one a bank. The SRAM word
+read for burst 0 is loaded into the holding register of that burst's bank,
+and bursts 1 to 3 take their sideband from it. Bank ownership keeps any other
+request from starting on that bank before the owner's burst 3, so the
+register is never overwritten while it is in use.
+
+Every sideband leaves two cycles after its command. The command is picked
+into the DFI output register at one edge, the SRAM is read from that
+registered pick at the next, and the sideband register is loaded at the edge
+after that, from the SRAM output for burst 0 or from the holding register for
+the other bursts. The offset is the same for every burst, so the data path
+needs no knowledge of which burst read the SRAM.
+
+Write-buffer slots
+~~~~~~~~~~~~~~~~~~
+
+The slot is a pointer into the data path's write buffer of 128 slots. The
+ingress keeps the free slots and grants a credit only while an input-buffer
+entry, an ID and a slot are free for every outstanding credit and the new
+one. Each outstanding credit thus reserves a slot until its request arrives,
+and a read releases its reservation when it arrives.
+
+A write's slot is announced on the allocation link two cycles after the write
+was valid. The data path must fill the slot within four cycles of the
+announcement, and the first WR of the write comes three cycles after the
+announcement at the earliest. For a write valid in cycle 0 the slot is
+therefore full at the end of cycle 6, one cycle before the data path first
+reads it at the sideband of that WR in cycle 7.
+
+The channel raises ``wfree_valid`` 16 cycles after the sideband of the
+write's last WR, through a delay line, and the ingress returns the slot to
+its free list then. The 16 cycles cover the eight-cycle window in which the
+data path reads the slot for that WR, with eight cycles to spare.
+
+Done store
+~~~~~~~~~~
+
+The four channels can finish requests in the same cycle while ``cpl_ready``
+is low. The ingress keeps a done map of 512 bits indexed by source. Each
+``done_valid`` sets its bit, four can be set in one cycle, and the map cannot
+overflow because each source is outstanding at most once.
+
+The map is drained by a round-robin search that starts just after the last ID
+served. The ID found has its table entry read and its completion loaded into
+the output register, where it stays until ``cpl_ready``. A lowest-first
+search would hold back high IDs indefinitely under sustained traffic with
+``cpl_ready`` throttled. With the round-robin search every ID that is set is
+served before any other ID is served twice. With ``cpl_ready`` high at least
+every second cycle and no new requests, a completion therefore waits at most
+512 completions of two cycles (1,024 cycles) plus the pipeline, which is the
+1,100-cycle bound of the Interface.
+
+Clocks, resets and modes
+------------------------
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period at 850 MHz
+     - Period at 880 MHz
+     - Period in shift
+     - Logic
+   * - ``clk``
+     - port ``clk``
+     - 1176.47 ps
+     - 1136.36 ps
+     - 10 ns
+     - ingress, channels, counters, reset pipeline
+   * - ``cfg_clk``
+     - port ``cfg_clk``, ``clk`` divided by two outside the block
+     - 2352.94 ps
+     - 2272.73 ps
+     - 20 ns
+     - registers and AXI4-Lite slave
+
+No clock is asynchronous. ``cfg_clk`` is defined in the constraints as a clock
+generated from ``clk``, divided by two with its rising edges aligned, and
+every path between the two clocks is timed as a synchronous path with no
+exception. The partitions use ``clk`` alone. The channels' ``cfg_*`` inputs
+come from the top's ``cfg_clk`` registers and are timed as ``clk`` paths in
+the partitions' constraints.
+
+A register write, the ``PERF_CLEAR`` pulse and a counter read are each one
+register-to-register transfer between the two clocks, with no handshake.
+
+Both clocks come from one clock generator outside the block. The skew
+allowed between them at the ports is given in the Integration notes, and the
+constraints add it to the uncertainty of every path between the two clocks.
+
+Resets
+~~~~~~
+
+``rst_n`` resets the ``clk`` domain (ingress, channels and counters) and
+``cfg_rst_n`` resets the ``cfg_clk`` domain (registers and AXI4-Lite slave).
+Both are asynchronous at the ports and are synchronized in the top by two
+flops of their own clock. The ``clk``-domain reset then passes one pipeline
+register, so every partition sees a synchronous ``rst_n``. Every flop has a
+synchronous reset or none, because no ASAP7 scan flop has an asynchronous
+one. Data registers whose contents are qualified by a valid bit carry no
+reset, and neither SRAM is read at an address that has not been written since
+reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Asserted
+     - ``clk`` domain
+     - ``cfg_clk`` domain
+     - DRAM
+   * - ``rst_n`` alone
+     - Cleared. Credits, queued requests and outstanding completions are
+       lost, and the counters read 0.
+     - Keeps its register values. The AXI4-Lite port keeps working.
+     - Untouched. Banks may stay open and refreshes may be owed.
+   * - ``cfg_rst_n`` alone
+     - Runs on. A timing already running ends with the value that it started
+       with, and later timings use the defaults.
+     - Registers return to their defaults. A transfer in progress is void.
+     - Served as before.
+   * - both
+     - Cleared, as for ``rst_n`` alone.
+     - Reset, as for ``cfg_rst_n`` alone.
+     - Untouched.
+
+After ``rst_n`` each channel follows the startup of the Scheduling rules
+(Reset of the clk domain): it waits 128 cycles, issues PREab and waits
+``T_RP``. The wait is longer than any timing field can hold (127 cycles), so
+every timing that began before the reset has ended. PREab is therefore each
+channel's first command, ahead of any REFpb or ACT, so no command meets a bank
+that was left open. Every bank then owes ``REF_POSTPONE`` refreshes, so the
+first row commands are 16 forced REFpb. Spaced by ``T_RRDS`` they take 75
+cycles with the defaults.
+
+A register in reset holds its default. Whichever reset ends first, the
+channels therefore run their startup with either the old register values or
+the defaults, and both are legal. A reset of either domain in any cycle of a
+transfer between the clocks leaves that transfer done or not done, never half
+done, because each such transfer is a single register load.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+The minimum low times are 8 cycles of ``clk`` for ``rst_n`` and 4 cycles of
+``cfg_clk`` for ``cfg_rst_n``, as stated in the Interface. A low time of L
+cycles is sampled low cleanly by at least L − 1 edges, because only the edge
+at either end of the pulse can resolve either way. The synchronizer and the
+pipeline delay the pulse without shortening it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Edges in reset at the logic
+     - Edges needed
+   * - ``rst_n``
+     - 8 cycles of ``clk``
+     - at least 7
+     - 1
+   * - ``cfg_rst_n``
+     - 4 cycles of ``cfg_clk``
+     - at least 3
+     - 1
+
+One edge of reset clears every flop that holds state, for these reasons:
+
+* Every valid bit, credit count, free map, done map, counter and state
+  machine has a synchronous reset.
+* Every clock gate's enable includes the domain's reset, so a gated register
+  sees the same edge as an ungated one.
+* The pipelines between the ingress and the channels, the sideband and
+  release delay lines and the AXI4-Lite channels are cleared by their valid
+  bits in that edge.
+* Neither reset has to wait for another clock, because the transfers between
+  the clocks carry no handshake.
+
+From a random start state the synchronizer and the pipeline may pass junk
+for up to three edges before the reset arrives, which delays the reset
+without shortening it. The spare edges of ``rst_n`` cover the request sender
+and the data path, which the same reset clears outside the block.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``clk``
+     - ``cfg_clk``
+   * - ``func``
+     - 0
+     - 850 MHz (880 MHz in the second revision)
+     - 425 MHz (440 MHz)
+   * - ``shift``
+     - 1
+     - 100 MHz
+     - 50 MHz
+
+In ``shift`` every clock gate is open and the chains of the top's ``cfg_clk``
+registers shift on ``cfg_clk``.
+
+Pipeline and latency
+--------------------
+
+The stages of a channel are listed in the Scheduling rules (Pipeline of a
+channel). Every partition port is registered on both sides of its top-level
+net, so each top-level net has a whole cycle less clock skew. Counted at the
+ports, a write that hits an open row in an idle channel shows these events:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Port
+     - Event
+   * - 0
+     - ``req_valid``
+     - Request on the link.
+   * - 2
+     - ``wba_valid``
+     - Slot announced.
+   * - 5
+     - ``dfi<c>_col_valid``
+     - Burst 0 issued.
+   * - 7
+     - ``dfi<c>_sb_valid``
+     - Sideband of burst 0.
+
+The hit latency, as the Interface defines it, is 5 cycles against a limit of
+7. The two spare cycles are kept for a register stage that timing may need on
+a top-level net. The testbench prints the largest latency that it measures as
+``FIGURE max_hit_latency_cycles``.
+
+A row miss adds an ACT and ``T_RCD``, and a row conflict also adds a PRE and
+``T_RP``, each subject to the timings of the bank's open row.
+
+Timing parameters
+-----------------
+
+Every register default is legal at both clock rates. A minimum time is
+rounded up at 880 MHz, the shorter period, and a maximum time is rounded down
+at 850 MHz, the longer one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Device limit
+     - Cycles at 850 MHz
+     - Cycles at 880 MHz
+     - Default
+   * - ``T_RCD``
+     - 18 ns minimum
+     - 15.30
+     - 15.84
+     - 16
+   * - ``T_RP``
+     - 18 ns minimum
+     - 15.30
+     - 15.84
+     - 16
+   * - ``T_RAS``
+     - 32 ns minimum
+     - 27.20
+     - 28.16
+     - 29
+   * - ``T_RC``
+     - 50 ns minimum
+     - 42.50
+     - 44.00
+     - 45
+   * - ``T_RRDS``
+     - 5 ns minimum
+     - 4.25
+     - 4.40
+     - 5
+   * - ``T_RRDL``
+     - 6 ns minimum
+     - 5.10
+     - 5.28
+     - 6
+   * - ``T_FAW``
+     - 20 ns minimum
+     - 17.00
+     - 17.60
+     - 18
+   * - ``T_WR``
+     - 20 ns minimum
+     - 17.00
+     - 17.60
+     - 18
+   * - ``T_RTP``
+     - 4 ns minimum
+     - 3.40
+     - 3.52
+     - 4
+   * - ``T_RFCPB``
+     - 60 ns minimum
+     - 51.00
+     - 52.80
+     - 53
+   * - ``T_REFI``
+     - 1900 ns maximum
+     - 1615.0
+     - 1672.0
+     - 1615
+   * - ``T_CCDS``
+     - 1 cycle
+     - 1
+     - 1
+     - 1
+   * - ``T_CCDL``
+     - 2 cycles
+     - 2
+     - 2
+     - 2
+   * - ``T_WTRS``
+     - 4 cycles
+     - 4
+     - 4
+     - 4
+   * - ``T_WTRL``
+     - 7 cycles
+     - 7
+     - 7
+     - 7
+   * - ``T_RTW``
+     - 8 cycles
+     - 8
+     - 8
+     - 8
+
+``T_RC`` is exactly 44 cycles at 880 MHz. Its default of 45 is the sum of the
+``T_RAS`` and ``T_RP`` defaults, which an ACT, PRE and ACT on one bank take
+anyway, so the extra cycle costs nothing. At 880 MHz the ``T_REFI`` default is
+1835 ns, which refreshes 3.5% more often than the device needs. The column
+spacings and turnarounds are set in clock cycles and scale with the clock.
+How a changed parameter takes effect is stated in the Interface (Registers).
+
+Address hash
+------------
+
+The hash is given in the Interface (Address map). The channel bits count the
+line address, so consecutive lines go to the four channels in turn. Within a
+channel the next two bits of the line address select the bank group, so
+consecutive lines of one channel fall in different bank groups. The four
+bursts of one request are spaced by ``T_CCDL`` (2 cycles), while bursts to
+different bank groups need only ``T_CCDS`` (1 cycle). With two requests in
+different bank groups in flight the picker can alternate between them and
+fill every column slot, which the streaming target needs.
+
+The bank bits then advance, so 16 consecutive lines of a channel cover all 16
+banks before the line within the row advances, and a stream keeps its rows
+open. The low row bits are folded into the channel, bank group and bank
+fields, so addresses that differ only in their row are spread over banks
+instead of meeting as row conflicts in one bank.
+
+Write batching and refresh
+--------------------------
+
+The rules are in the Scheduling rules (Write batching, Refresh). With the
+defaults a write batch starts at 24 queued writes and ends at 8.
+
+The wait of a request of one direction behind a phase of the other is
+bounded. Once it is queued, the phase issues at most ``BATCH_MAX`` (64) more
+column commands before it turns. The requests that own their banks at the
+turn then finish, with at most three bursts each. With 16 banks a waiting
+read therefore sees at most 64 + 48 = 112 WR commands on its channel between
+entering the queue and the turn, and a waiting write sees at most 112 RD
+commands. The new phase lasts until a request of its own direction has
+finished, so a single waiting request is served in it. This is measured in
+column commands because a phase's length in cycles depends on the other
+requests' row misses.
+
+Note that a request that conflicts with the open row of its bank waits while
+younger requests hit that row, because the bank is precharged only when no
+queued request of the current direction hits it. That wait is bounded only
+by the bank's refresh. A bank with queued requests is not refreshed early, so
+it is forced at the latest ``REF_POSTPONE`` intervals after its last REFpb
+(about 13,000 cycles with the defaults). Its REFpb closes the row, and the
+row picker, which opens rows for the oldest request first, then opens the
+waiting request's row.
+
+A forced refresh has a whole ``T_REFI`` before its bank would owe one more
+refresh than ``REF_POSTPONE``. Because the owner's remaining bursts go ahead
+of every other column command and no new first burst or ACT goes to the
+forced bank, its REFpb follows within a short lead time. With the defaults
+that lead time is at most:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - owner's last three bursts, after a turnaround
+     - 8 + 2 + 2 = 12
+   * - last burst to PRE (``T_WR`` after a WR)
+     - 18
+   * - PRE to REFpb (``T_RP``)
+     - 16
+   * - REFpb held by ``T_FAW`` behind recent ACTs
+     - 18
+   * - total
+     - 64
+
+Even when all 16 banks are forced in the same cycle, their REFpb spaced by
+``T_RRDS`` add 75 cycles, which keeps the last one within about 140 cycles of
+being forced, against a ``T_REFI`` of 1,615.
+
+Floorplan
+---------
+
+The outline is a rectangle of about 2:1. The four channels stand in a row
+along the south edge, channel 0 in the west to channel 3 in the east,
+facing the two PHYs (channels 0 and 1 the west PHY, channels 2 and 3 the east
+one). Above the row lies a strip with the top's own logic in the west, next
+to the AXI4-Lite port, and the ingress in the middle, above channels 1 and 2.
+The request link enters the ingress from the north edge, and the completion
+and allocation links leave from the ingress's east end to the east edge. No
+register stage is placed on those links in the top, because the Interface
+fixes the cycle of ``wba_valid``.
+
+::
+
+   +-----------------------------------------------------------+
+   |  top logic        |          ingress          |           |
+   |  AXI4-Lite west   |  request link from north  |  cpl, wba |
+   +-----------------------------------------------------------+
+   |  channel 0   |  channel 1   |  channel 2   |  channel 3   |
+   +-----------------------------------------------------------+
+       DFI 0          DFI 1          DFI 2          DFI 3
+
+First sizes
+~~~~~~~~~~~
+
+The first sizes take 0.13 um2 a cell and 52% utilization. They are first
+figures, which the first synthesis replaces. The outline is fixed at RTL
+freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Cell area
+     - At 52%
+     - Macros with halo
+     - Outline
+   * - channel
+     - 22,000
+     - 2,860 um2
+     - 5,500 um2
+     - 150 um2 (14.63 × 6 um)
+     - 65 × 87 um
+   * - ingress
+     - 18,000
+     - 2,340 um2
+     - 4,500 um2
+     - 1,090 um2 (two of 8.93 × 42 um)
+     - 117 × 48 um
+   * - top's own logic
+     - 10,000
+     - 1,300 um2
+     - 2,500 um2
+     - none
+     - in the strip, west of the ingress
+
+The ingress height is the SRAMs' 42 um and a few rows below them. The
+die is the channel row (four channels of 65 um and three channels of up to
+12 um, 296 um) with a margin at each end, about 320 um wide. It is half as
+high (160 um), which holds the row (87 um), a 12 um channel and the strip
+(48 um) with about 13 um to spare.
+
+Plain channels between partitions are at most 12 um wide. The channel
+between the strip and the row carries the four ingress buses (52 bits down
+and 19 up for each channel), the register bus (112 bits to all four
+channels) and the event strobes (five for each channel). At its busiest cut,
+west of the ingress, it holds about 200 wires, against about 770 horizontal
+tracks on M2, M4 and M6 in 12 um. No top-level signal has to cross a
+partition. The longest top-level nets are the register bus to channel 3 and
+the strobes back from it (about 260 um), and the ingress buses to channels 0
+and 3 (about 100 um). The buses to channels 1 and 2 are about 12 um long.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Top-level ports
+   * - north
+     - ``req_*``, ``req_credit``, and ``clk`` and ``rst_n`` at the middle
+   * - east
+     - ``cpl_*``, ``wba_*``
+   * - south
+     - ``dfi<c>_*``, each group below its channel
+   * - west
+     - ``axi_*``, ``cfg_clk``, ``cfg_rst_n``, ``scan_en``, ``scan_in``,
+       ``scan_out``
+
+Each channel has its DFI pins on its south edge and its ingress, register,
+event and scan pins on its north edge, with the clock pin at the middle of the
+north edge. The four channels have one orientation, so their pins line up in
+every copy. The ingress has the request link and its clock pin on its north
+edge, the completion and allocation links on its east edge, the channel buses
+on its south edge, and its reset, event and scan pins on its west edge.
+
+Macros
+~~~~~~
+
+Macros stand flush with a partition edge, with their pins facing the logic
+that uses them. Their pins are all on M4 on the macro's west side, so a macro
+may be mirrored about its vertical axis but is never turned by 90 degrees,
+which would put its pins across the preferred direction of M4. Each macro has
+a halo that leaves room for about five hold buffers on every input, because
+the SRAM pins need about 50 ps of hold at every corner.
+
+The channel's payload SRAM is in the north-east corner, its pins facing west
+into the queue. The two table SRAMs stand upright at the east end of the
+ingress against its north edge, both with their pins to the west. A gap of
+about 9 um between them takes the eastern SRAM's pins and hold buffers, and a
+strip of about 11 um between them and the east edge holds the completion
+output registers and the east pins.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+The partitions route on M1 to M6 and the top on M1 to M7. Every third M7
+track over the whole outline is reserved for chip wiring passing overhead.
+M7 is vertical with a pitch of 64 nm, so a reserved track comes every 192 nm.
+The top places routing obstructions on those tracks by script and keeps its
+own M7 wires, straps included, on the two free tracks between them.
+
+The gap between two reserved wires is 160 nm. A 32 nm wire needs 32 nm of
+spacing and fits on each free track. The next width that the M7 rules allow
+is 160 nm, which needs 72 nm of spacing on each side and does not fit. The
+top's M7 straps are therefore single-track wires of 32 nm.
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Grid
+     - Supply pins
+   * - channel, ingress
+     - M1 and M2 rails, M5 and M6 straps
+     - M6
+   * - top
+     - M1 and M2 rails for its own cells, M5 and M6 straps outside the
+       partitions, M7 straps over the whole outline
+     - M7 straps
+
+The supply nets are ``VDD`` and ``VSS``. The top joins each partition's M6
+pins with its M7 straps, which are the block's supply pins. The 3% static
+drop allowed on each rail is split into 1.5% inside a partition and 1.5% in
+the top, because the drops of the two levels add.
+
+The SRAM powers are taken as 1.2 mW for each ``fakeram7_64x28`` and 2.5 mW
+for each ``fakeram7_256x34``, 9.8 mW for the six. The standard cells' power
+comes from the streaming workload's activity.
+
+Clock tree
+----------
+
+The top builds one ``clk`` trunk from the port at the middle of the north
+edge to the five partition clock pins and its own flops. It is balanced so
+that the registers of every partition see the same arrival. The four
+channels have one internal insertion delay because they are one block, and
+the ingress is built to match it. The top is balanced against the routed
+partitions' views, not earlier ones, because the insertion delay changes
+between the clock tree and the routed block.
+
+The ``cfg_clk`` tree is balanced to the ``clk`` arrival at the top's register
+block. The SRAMs are clocked from the same tree as the registers around them,
+so that no macro is clocked early. The registers at the ports are held within
+30 ps of the mean clock arrival.
+
+Scan and clock gating
+---------------------
+
+Every flop is a scan flop. Synthesis uses only flops that have a scan twin,
+and the layout flow swaps each for its twin after the floorplan. The chains
+and their numbering are given in the Interface (Scan and test). Each partition
+has four chains and the top has two ``clk`` chains and two ``cfg_clk``
+chains. All are stitched by location after a first placement. No chain ends
+on the first flop of a synchronizer. In ``shift`` the ports of the
+``cfg_clk`` chains are timed on ``cfg_clk``.
+
+Every register bank with an enable is clocked through ``sch_clock_gate``,
+which wraps the PDK's ``ICGx1_ASAP7_75t_R``. The enable of every gate
+includes its domain's synchronized reset, because a synchronous reset needs a
+clock edge. A register that cannot take that stays ungated. The test enable
+of every gate is ``scan_en``.
+
+Timing budget
+-------------
+
+At the slow corner (SS, 0.63 V, 100 C) a ``clk`` cycle is 1176 ps. The
+constraints take 35 ps of setup uncertainty and 8 ps of hold uncertainty, and
+derate cells and nets by 5% early and late. With about 250 ps of clock
+insertion below the last common buffer of a path, the derates cost about
+2 × 5% × 250 = 25 ps of skew, and a register-to-register path keeps about
+(1176 − 35 − 25) / 1.05 = 1,063 ps of delay before derating. Hold is
+checked at the fast corner as well.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every net between two partitions runs from a port register in one partition
+through the top's wire and buffers to a port register in the other. The
+budgets are set by the longest such net, about 260 um from the top's register
+block to channel 3. The cycle is split into three shares:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the net
+     - Share
+     - At 850 MHz
+     - Estimated need
+   * - launching partition, clock to output pin
+     - 25%
+     - 294 ps
+     - about 80 ps (clock to output and a buffer to the pin)
+   * - top, pin to pin
+     - 40%
+     - 471 ps
+     - about 200 ps (260 um on M4 to M6 with four repeaters)
+   * - capturing partition, input pin to setup
+     - 35%
+     - 412 ps
+     - about 70 ps (a buffer from the pin and setup), plus the uncertainty
+       and derates
+
+A partition output must therefore reach its pin by 25% of the period (output
+delay 75%), and a partition input arrives at 65% of the period (input delay
+65%). The channel's ``cfg_*`` inputs are the exception. They feed the timing
+counters without a port register, so that a register write takes effect at
+the edge that the Interface states, and they must arrive by 40% of the
+period. That leaves the register bus 40% less the clock to output of the
+top's register, which is the top's tightest wire. A partition port that faces
+a top-level port takes that port's budget from the Integration notes plus the
+top's wire to it. The flat timing of each level with its partitions checks
+the real paths against the cycle.
+
+Margins for 880 MHz
+~~~~~~~~~~~~~~~~~~~
+
+The 880 MHz revision is reached by timing ECOs alone, so the 850 MHz
+implementation carries the difference as extra setup margin in the flow's
+repair target wherever that costs little. The sign-off constraints state only
+the specification's figures. A port's outside share of the period scales with
+the period, so the time left inside the block shrinks by the inside share of
+the 40.1 ps difference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Outside share
+     - Inside at 850 MHz
+     - Inside at 880 MHz
+     - Margin
+   * - ``clk`` to ``clk``
+     - none
+     - 1176.5 ps
+     - 1136.4 ps
+     - 40 ps
+   * - ``cfg_clk`` to ``cfg_clk``
+     - none
+     - 2352.9 ps
+     - 2272.7 ps
+     - 80 ps
+   * - AXI4-Lite ports
+     - 40% of ``cfg_clk``
+     - 1411.8 ps
+     - 1363.6 ps
+     - 48 ps
+   * - request link
+     - 50%
+     - 588.2 ps
+     - 568.2 ps
+     - 20 ps
+   * - completion and allocation links
+     - 45%
+     - 647.1 ps
+     - 625.0 ps
+     - 22 ps
+   * - DFI command
+     - 40%
+     - 705.9 ps
+     - 681.8 ps
+     - 24 ps
+
+Paths between ``clk`` and ``cfg_clk`` are timed over one ``clk`` period and
+take the ``clk`` margin.
+
+880 MHz revision
+----------------
+
+The netlist freezes at 850 MHz. The second revision runs ``clk`` at 880 MHz
+and ``cfg_clk`` at 440 MHz with the same budget shares, and is reached by
+timing ECO rounds on the routed databases of the first. The register
+defaults are already legal at 880 MHz. Every round keeps these rules:
+
+* The RTL, floorplan, pins and flops stay frozen.
+* Sizing, Vt swaps and buffering touch at most 3% of the instances of any
+  partition.
+* SLVT cells stay at 35% of the cells or fewer, and hold is met at the fast
+  corner.
+* The round's netlist is proved equivalent to the frozen RTL and signed off.
+
+Each round is a script on the routed database, with its own sign-off
+configuration holding the same limits. Its record gives WNS, TNS and the
+instances changed.
+
+Verification
+------------
+
+The reference model (``model/sch_model.py``) states the scheduling rules in
+Python. It holds the address hash, a cycle-level model of one channel under
+every rule, and a checker that reports every violation in a command trace.
+It runs the streaming workload and shows that both the throughput target and
+the hit latency are reachable under the rules.
+
+Two protocol models check the parts of the design where requests meet. The
+link model holds the request, credit, allocation and completion messages with
+same-address order, the link reset, the credit reservations and the two ID
+banks. The pick model follows the channel's pick pipeline cycle by cycle at
+the smallest size at which requests collide (two bank groups, two banks and
+three queue entries), with bank ownership, refresh forcing and write-batch
+turns. Both check ownership, data, order and deadlock. ``make model`` runs
+them outside CI.
+
+The self-checking testbench of ``sch_top`` is written from the Interface and
+the Scheduling rules. Every run has a GDDR6 protocol checker on all four DFI
+ports, which checks each timing in cycles against the registers in force and
+in nanoseconds against the device limits, and which no reset of the design
+clears. Every run also has a scoreboard of completions and a model of the
+data path that checks each allocation, sideband and slot release. Each run is
+selected by ``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Contents
+   * - ``workload``
+     - Streaming traffic on all four channels with refresh enabled. Prints
+       ``FIGURE columns_per_32_cycles``, the least channel's column commands
+       per 32 cycles, which must be at least 27.0. Its activity gives the
+       power.
+   * - ``latency``
+     - Row hits in an idle channel. Prints
+       ``FIGURE max_hit_latency_cycles``.
+   * - ``axi``
+     - Every register's default, write and read back, read-only and unmapped
+       addresses, byte strobes, ``PERF_CLEAR`` and the counters against the
+       commands seen.
+   * - ``rst_alone``
+     - ``rst_n`` alone in mid-traffic, and a request in the first cycle that
+       a credit allows. PREab must come first.
+   * - ``cfg_rst_alone``
+     - ``cfg_rst_n`` alone in mid-traffic, an AXI4-Lite access in the first
+       cycle after it, and the protocol checker at 850 and 880 MHz.
+   * - ``reset_min``
+     - Both resets at their minimum lengths, alone and together, from a
+       random start state and released in each phase of a ``cfg_clk``
+       period.
+   * - ``ownership``
+     - An older row miss behind a younger hit, a refresh forced mid-request
+       and a batch turn mid-request, checking every burst's sideband.
+   * - ``ids``
+     - ``cpl_ready`` held low until the 512 IDs are used, then released,
+       all four channels completing together, and a latency over 5,000
+       cycles in ``LATENCY_MAX``.
+   * - ``writes``
+     - A burst of writes only.
+   * - ``order``
+     - Same-line reads after writes and writes after reads, and an enqueue
+       and a first burst on one channel in the same cycle.
+   * - ``fairness``
+     - ``cpl_ready`` high every second cycle under sustained traffic, against
+       the 1,100-cycle bound, and a steady write stream with one read queued,
+       against the bound of Write batching and refresh.
+
+Every run is repeated on the synthesized and the final netlists from random
+start states. A short four-state simulation checks that no control output is
+unknown once reset has acted, a shift simulation passes a pattern through
+every scan chain, and the flat timing of each level checks the paths across
+partition boundaries. Sign-off is ``signoff run`` on
+``signoff/sch_channel.toml``, ``signoff/sch_ingress.toml`` and
+``signoff/sch_top.toml``, and the design is signed off when each level passes
+together with those checks.
