@@ -495,7 +495,9 @@ timing and N the parameter.
      - ``LATENCY_MAX``
      - 13:0
      - 0
-     - Longest accept-to-completion time in cycles, modulo 16,384.
+     - Longest latency in cycles, modulo 16,384, counted from the cycle in
+       which the request was valid on the link to the cycle in which its
+       completion is taken.
    * - 0x18C
      - ``LATENCY_SUM``
      - 31:0
@@ -508,7 +510,9 @@ timing and N the parameter.
      - Writing 1 clears every counter above. Reads as 0. An event in the
        two ``clk`` cycles of the clear may or may not be counted.
 
-Counters wrap at 2^32 and count in the ``clk`` domain. A read returns the
+Counters wrap at 2^32 and count in the ``clk`` domain. An event reaches its
+counter up to four ``clk`` cycles after it is seen at the ports, so a read
+made sooner may not include it. A read returns the
 value of the counter at the ``cfg_clk`` edge that captures the read data. A
 register write reaches the channels at the ``clk`` edge that coincides with
 the ``cfg_clk`` edge that writes it. A changed timing parameter applies to
