@@ -31,6 +31,12 @@ document). A request to a line (bank, row and line equal) never issues a
 burst before every older request to the same line has issued its last burst.
 Requests to different lines may issue in any order.
 
+Row hits cannot hold back a row miss for ever. The bank of the oldest waiting
+request of the current phase is marked starved when that request needs
+another row. No new first burst then goes to that bank, and the bank is
+precharged once its owner, if any, has finished, even though younger requests
+hit the open row.
+
 Bursts and bank ownership
 -------------------------
 
@@ -47,18 +53,24 @@ A channel is in a read phase or a write phase; column commands of the other
 direction wait, except the remaining bursts of a request that already owns
 its bank, which always finish. After reset the channel is in a read phase.
 
+In these rules a read or a write "waits" when it is queued, or in the
+channel input register, and has no older request to the same line still
+queued. A request that waits behind an older one to its line cannot start,
+so it does not count.
+
 * A read phase turns to a write phase when the queue holds at least
-  ``WM_HIGH`` writes, or holds writes and no reads, or has issued
-  ``BATCH_MAX`` column commands in this phase while a write waits.
+  ``WM_HIGH`` writes, or a write waits and no read does, or the phase has
+  issued ``BATCH_MAX`` column commands while a write waits.
 * A write phase turns to a read phase when the queue holds ``WM_LOW`` writes
-  or fewer while a read waits, or holds reads and no writes, or has issued
-  ``BATCH_MAX`` column commands in this phase while a read waits.
-* A phase always lasts until at least one request of its direction has issued
-  its last burst, so that each turn serves the oldest waiting request of the
-  new direction. Together with ``BATCH_MAX`` this bounds the wait of any
-  request.
+  or fewer while a read waits, or a read waits and no write does, or the
+  phase has issued ``BATCH_MAX`` column commands while a read waits.
+* A phase lasts until the oldest waiting request of its direction has issued
+  its last burst, unless no request of its direction waits. Each turn
+  therefore serves the oldest request of the new direction, and together
+  with ``BATCH_MAX`` this bounds the wait of any request.
 * While the column slot waits out ``T_RTW`` or ``T_WTRS``/``T_WTRL`` after a
-  turn, an owed REFpb is preferred for the row slot.
+  turn, an owed REFpb to a bank with no queued request is preferred for the
+  row slot.
 
 Refresh
 -------
