@@ -514,8 +514,9 @@ Counters wrap at 2^32 and count in the ``clk`` domain. An event reaches its
 counter up to four ``clk`` cycles after it is seen at the ports, so a read
 made sooner may not include it. A read returns the
 value of the counter at the ``cfg_clk`` edge that captures the read data. A
-register write reaches the channels at the ``clk`` edge that coincides with
-the ``cfg_clk`` edge that writes it. A changed timing parameter applies to
+register write reaches the channels' logic one ``clk`` cycle after the
+``cfg_clk`` edge that writes it, because each channel registers its
+``cfg_*`` inputs. A changed timing parameter applies to
 timings that start after the change; a timing already running ends with the
 value that it started with. ``T_REFI`` applies from the next interval.
 Values that break the DRAM's rules, ``WM_LOW`` at or above ``WM_HIGH``, a
