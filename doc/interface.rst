@@ -97,7 +97,8 @@ Request link
      - 1 for a write of a 128-byte line, 0 for a read.
 
 The sender starts with zero credits after a reset of the ``clk`` domain, which
-resets the sender too. It may send one request for each credit that it holds,
+resets the sender too. It must count credits from edge 3 of the reset release,
+because a credit granted while the sender is still in reset is lost. It may send one request for each credit that it holds,
 at most one a cycle. The block grants its first credit no earlier than edge 3
 and no later than edge 6 of the reset release (counted as above), and holds
 at most 8 credits outstanding. A credit is granted only when an input-buffer
@@ -204,7 +205,8 @@ completion appears no earlier than the cycle after that command's sideband.
 Once ``cpl_valid`` is high it stays high with the same fields until a cycle
 with ``cpl_ready`` high. Every accepted request completes exactly once while
 no reset intervenes. Completions of different requests may come in any
-order. While ``cpl_ready`` is high at least every second cycle and no new
+order, requests to the same line included: their order holds at the last
+burst, not on this link. While ``cpl_ready`` is high at least every second cycle and no new
 requests arrive, every outstanding completion is delivered within 1,100
 cycles (512 IDs drained round robin at one completion every two cycles, plus
 the pipeline).

@@ -58,8 +58,8 @@ channel input register, and has no older request to the same line still
 queued. A request that waits behind an older one to its line cannot start,
 so it does not count.
 
-* A read phase turns to a write phase when the queue holds at least
-  ``WM_HIGH`` writes, or a write waits and no read does, or the phase has
+* A read phase turns to a write phase when the queue and the input register
+  hold at least ``WM_HIGH`` writes, or a write waits and no read does, or the phase has
   issued ``BATCH_MAX`` column commands while a write waits.
 * A write phase turns to a read phase when the queue holds ``WM_LOW`` writes
   or fewer while a read waits, or a read waits and no write does, or the
@@ -75,8 +75,8 @@ so it does not count.
 Refresh
 -------
 
-Every ``T_REFI`` cycles each bank owes one more refresh, up to
-``REF_POSTPONE``. A REFpb pays one back. A bank is refreshed early, while it
+One interval counter serves the channel. Every ``T_REFI`` cycles each bank
+owes one more refresh, up to ``REF_POSTPONE``. A REFpb pays one back. A bank is refreshed early, while it
 has no queued request and no owner. A bank that owes ``REF_POSTPONE`` is
 forced: no ACT or first burst goes to it, its owner's remaining bursts go
 ahead of every other column command, it is precharged when its timings allow,
