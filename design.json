@@ -78,8 +78,7 @@
   "flow": {
     "config": "flow/sch_top/config.tcl",
     "sdc": [
-      "constraints/sch_top/func.sdc",
-      "constraints/sch_top/shift.sdc"
+      "constraints/sch_top/func.sdc"
     ]
   },
   "goal": null,

@@ -64,8 +64,7 @@
   "flow": {
     "config": "flow/sch_ingress/config.tcl",
     "sdc": [
-      "constraints/sch_ingress/func.sdc",
-      "constraints/sch_ingress/shift.sdc"
+      "constraints/sch_ingress/func.sdc"
     ]
   },
   "goal": null,

@@ -1,0 +1,49 @@
+include = "signoff/sch_channel.limits.toml"
+design = "designs/sch_channel.json"
+
+[files]
+synth = "build/sch_channel/synth/sch_channel.v"
+def = "build/sch_channel/layout/final.def"
+gds = "build/sch_channel/layout/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sch_channel/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sch_channel/shift.sdc"]
+
+# partition port budgets, as derived in the Port budgets document
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_pct = [0, 40]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_pct = [0, 65]
+output_pct = [0, 75]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["models/fakeram7_64x28.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched after placement"
