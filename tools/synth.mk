@@ -1,0 +1,59 @@
+SYNTH_THREADS ?= 4
+EQCHECK_THREADS ?= 4
+EQCHECK_WALL_S ?= 3600
+
+design_file = $(if $(filter sch_top,$(1)),design.json,designs/$(1).json)
+design_rtl = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(call design_file,$(1)))
+
+# a stamp is rewritten only when the sha256 of its inputs changes, so edits that keep the content redo nothing
+define content_stamp
+	@mkdir -p $(@D)
+	@{ echo '$(2)'; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define synth_level
+SYNTH_RTL_$(1) ?= $$(call design_rtl,$(1))
+SYNTH_INPUTS_$(1) = tools/synth.tcl constraints/$(1)/func.sdc $$(wildcard $$(call design_file,$(1))) $$(SYNTH_RTL_$(1))
+SYNTH_COMMAND_$(1) = gatesyn tools/synth.tcl $(1) build/$(1)/synth constraints/$(1)/func.sdc $$(SYNTH_THREADS) $$(SYNTH_RTL_$(1))
+
+build/$(1)/synth/inputs.sha256: FORCE
+	$$(call content_stamp,$$(SYNTH_INPUTS_$(1)),$$(SYNTH_COMMAND_$(1)) $$(shell gatesyn --version))
+
+build/$(1)/synth/$(1).v: build/$(1)/synth/inputs.sha256
+	rm -rf build/$(1)/synth/stages
+	$$(SYNTH_COMMAND_$(1)) > build/$(1)/synth/synth.log 2>&1 || { tail -20 build/$(1)/synth/synth.log; exit 1; }
+	grep -h 'FLOW-040\|PROOF-001' build/$(1)/synth/synth.log
+
+.PHONY: synth-$(1) eqcheck-$(1)
+synth-$(1): build/$(1)/synth/$(1).v
+
+build/$(1)/eqcheck/job.yaml: build/$(1)/synth/$(1).v tools/eqcheck.yaml
+	rm -rf build/$(1)/eqcheck
+	mkdir -p build/$(1)/eqcheck/inputs
+	cp -r build/$(1)/synth/$(1).v build/$(1)/synth/reference.v build/$(1)/synth/reference.v.boxes build/$(1)/synth/stages build/$(1)/eqcheck/inputs/
+	golden_x=free; grep -qE '^(x|undriven|full_case|parallel_case) ' build/$(1)/synth/findings.txt && golden_x=dont_care; \
+	sed -e 's|@TOP@|$(1)|g' \
+	    -e "s|@GOLDEN_X@|$$$$golden_x|" \
+	    -e "s|@LIBRARIES@|$$$$(sed "s/.*/'&'/" build/$(1)/synth/libraries.txt | paste -sd, -)|" \
+	    -e 's|@CLOCKS@|$(EQCHECK_CLOCKS_$(1))|' \
+	    -e 's|@THREADS@|$(EQCHECK_THREADS)|' \
+	    -e 's|@WALL@|$(EQCHECK_WALL_S)|' tools/eqcheck.yaml > $$@
+	$(if $(filter sch_top,$(1)),echo 'control_rule: off' >> $$@)
+
+build/$(1)/eqcheck/pass: build/$(1)/eqcheck/job.yaml
+	rm -f $$@
+	cd "$$$$(readlink -f build/$(1)/eqcheck)" && eqcheck --config job.yaml > run.log 2>&1; status=$$$$?; tail -3 run.log; exit $$$$status
+	touch $$@
+
+eqcheck-$(1): build/$(1)/eqcheck/pass
+endef
+
+EQCHECK_CLOCKS_sch_channel = clk
+EQCHECK_CLOCKS_sch_ingress = clk
+EQCHECK_CLOCKS_sch_top = clk, cfg_clk
+
+$(foreach level,$(LEVELS),$(eval $(call synth_level,$(level))))
+
+.PHONY: FORCE
+FORCE:
