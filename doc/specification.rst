@@ -854,41 +854,15 @@ Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Every net between two partitions runs from a port register in one partition
-through the top's wire and buffers to a port register in the other. The
-budgets are set by the longest such net, about 260 um from the top's register
-block to channel 3. The cycle is split into three shares:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Part of the net
-     - Share
-     - At 850 MHz
-     - Estimated need
-   * - launching partition, clock to output pin
-     - 25%
-     - 294 ps
-     - about 80 ps (clock to output and a buffer to the pin)
-   * - top, pin to pin
-     - 40%
-     - 471 ps
-     - about 200 ps (260 um on M4 to M6 with four repeaters)
-   * - capturing partition, input pin to setup
-     - 35%
-     - 412 ps
-     - about 70 ps (a buffer from the pin and setup), plus the uncertainty
-       and derates
-
-A partition output must therefore reach its pin by 25% of the period (output
-delay 75%), and a partition input arrives at 65% of the period (input delay
-65%). The channel's ``cfg_*`` inputs are the exception. They feed the timing
-counters without a port register, so that a register write takes effect at
-the edge that the Interface states, and they must arrive by 40% of the
-period. That leaves the register bus 40% less the clock to output of the
-top's register, which is the top's tightest wire. A partition port that faces
-a top-level port takes that port's budget from the Integration notes plus the
-top's wire to it. The flat timing of each level with its partitions checks
-the real paths against the cycle.
+through the top's wire and buffers to a port register in the other, so each
+partition is constrained alone with a share of the cycle. The Port budgets
+document derives the split from the longest such net, the register bus to
+channel 3. A partition output must reach its pin by 25% of the period, the
+top's wire takes 40%, and a partition input arrives at 65%. The partitions'
+``rst_n`` must arrive by 40%, because it fans out to every register behind a
+tree of buffers. The channel registers its ``cfg_*`` inputs, so they take the
+ordinary input budget. The flat timing of each level with its partitions
+checks the real paths against the cycle.
 
 Margins for 880 MHz
 ~~~~~~~~~~~~~~~~~~~
