@@ -522,7 +522,7 @@ register write reaches the channels' logic one ``clk`` cycle after the
 timings that start after the change; a timing already running ends with the
 value that it started with. ``T_REFI`` applies from the next interval.
 Values that break the DRAM's rules, ``WM_LOW`` at or above ``WM_HIGH``, a
-``WM_HIGH`` above the queue depth (32) and a ``REF_POSTPONE`` of 0 are not
+``WM_HIGH`` above the queue depth (29) and a ``REF_POSTPONE`` of 0 are not
 supported.
 
 The arrival stamp of each request is 14 bits wide, so a latency of 16,384
@@ -602,7 +602,7 @@ Every partition port is registered on both sides of the top-level net.
      - in, in, out
      - Scan.
 
-The ingress keeps a count of free queue entries for each channel, 32 after
+The ingress keeps a count of free queue entries for each channel, 29 after
 reset, and sends a request to a channel only while that count is above 0.
 
 ``sch_channel``

@@ -25,7 +25,7 @@ registers as they stood when the timing started. In addition:
 Queue and same-line order
 -------------------------
 
-Each channel queues up to 32 requests. A request enters the queue three
+Each channel queues up to 29 requests. A request enters the queue three
 cycles after it was valid on the request link (hit latency in the interface
 document). A request to a line (bank, row and line equal) never issues a
 burst before every older request to the same line has issued its last burst.

@@ -8,7 +8,7 @@ from dataclasses import dataclass, field
 
 CHANNELS = 4
 BANKS = 16
-QUEUE_DEPTH = 32
+QUEUE_DEPTH = 29
 INPUT_DEPTH = 8
 CREDIT_LIMIT = 8
 WBUF_SLOTS = 128
