@@ -1,0 +1,178 @@
+proc to_um {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc snap_up {value grid} {
+  return [expr {ceil($value / $grid - 1e-9) * $grid}]
+}
+
+proc snap_down {value grid} {
+  return [expr {floor($value / $grid + 1e-9) * $grid}]
+}
+
+proc rect_um {rect} {
+  return [list [to_um [$rect xMin]] [to_um [$rect yMin]] [to_um [$rect xMax]] [to_um [$rect yMax]]]
+}
+
+proc die_box {} {
+  return [rect_um [[ord::get_db_block] getDieArea]]
+}
+
+proc core_box {} {
+  return [rect_um [[ord::get_db_block] getCoreArea]]
+}
+
+proc instance_box {inst} {
+  return [rect_um [$inst getBBox]]
+}
+
+proc block_instances {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command compare_names $found]
+}
+
+proc compare_names {a b} {
+  return [string compare [$a getName] [$b getName]]
+}
+
+proc port_names {args} {
+  set except {}
+  if {[lindex $args 0] eq "-except"} {
+    set except [lindex $args 1]
+    set args [lrange $args 2 end]
+  }
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {$name in $except} {
+      continue
+    }
+    if {$args eq {}} {
+      lappend names $name
+      continue
+    }
+    foreach pattern $args {
+      if {[string match $pattern $name]} {
+        lappend names $name
+        break
+      }
+    }
+  }
+  return $names
+}
+
+# standard-cell area of the netlist with every flop already counted as its scan twin
+proc netlist_cell_area {} {
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    set scan [scan_master $master]
+    if {$scan ne ""} {
+      set master $scan
+    }
+    set area [expr {$area + [to_um [$master getWidth]] * [to_um [$master getHeight]]}]
+  }
+  return $area
+}
+
+proc netlist_macro_area {} {
+  set area 0.0
+  foreach inst [block_instances] {
+    set master [$inst getMaster]
+    set area [expr {$area + [to_um [$master getWidth]] * [to_um [$master getHeight]]}]
+  }
+  return $area
+}
+
+proc make_outline {} {
+  global core_margin site target_utilization tap_distance row_height
+  set cell_area [netlist_cell_area]
+  set macro_area [netlist_macro_area]
+
+  # taps take one cell every tap_distance in every row
+  set tap_share [expr {0.108 / (2.0 * $tap_distance)}]
+  set core_area [expr {($cell_area + $macro_area) / ($target_utilization - $tap_share)}]
+  lassign [level_outline $core_area] die_width die_height
+  initialize_floorplan -site $site \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+  puts [format "outline: %.3f x %.3f um, standard cells %.1f um2, macros %.1f um2" \
+    $die_width $die_height $cell_area $macro_area]
+}
+
+proc make_tracks_and_rows {} {
+  global platform_dir
+  source $platform_dir/openRoad/make_tracks.tcl
+}
+
+proc place_taps {} {
+  global tap_master tap_distance macro_halo
+  tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+}
+
+# partial blockage beside a macro's pin side, kept half empty for hold buffers; it stops
+# short of the row-end taps, which check_placement rejects under any blockage
+proc buffer_strip {inst side} {
+  global buffer_strip_width buffer_strip_density macro_halo
+  lassign [instance_box $inst] x0 y0 x1 y1
+  lassign [core_box] cx0 cy0 cx1 cy1
+  set clearance [expr {$macro_halo + 0.216}]
+  switch $side {
+    west {
+      set box [list [expr {max($cx0, $x0 - $clearance - $buffer_strip_width)}] [expr {max($cy0, $y0 - $macro_halo)}] \
+        [expr {$x0 - $clearance}] [expr {min($cy1, $y1 + $macro_halo)}]]
+    }
+    east {
+      set box [list [expr {$x1 + $clearance}] [expr {max($cy0, $y0 - $macro_halo)}] \
+        [expr {min($cx1, $x1 + $clearance + $buffer_strip_width)}] [expr {min($cy1, $y1 + $macro_halo)}]]
+    }
+  }
+  create_blockage -region $box -max_density $buffer_strip_density
+}
+
+# the nearest height at or below y that puts the macro's horizontal pins on their tracks,
+# since the router reaches no pin between tracks
+proc track_aligned_y {master y} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getDirection] eq "HORIZONTAL"} {
+          set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+          set target [expr {round($y * $units) + $centre}]
+          set best ""
+          foreach track [[$block findTrackGrid $layer] getGridY] {
+            if {$track <= $target} {
+              set best $track
+            }
+          }
+          return [expr {double($best - $centre) / $units}]
+        }
+      }
+    }
+  }
+  return $y
+}
+
+proc place_block_macro {inst x y orientation} {
+  set y [track_aligned_y [$inst getMaster] $y]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+}
