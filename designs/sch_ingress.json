@@ -45,6 +45,8 @@
       "rtl/sch_regs.sv",
       "rtl/sch_perf.sv",
       "rtl/sch_top.sv",
+      "tb/sch_tb_pkg.sv",
+      "tb/sch_dram_checker.sv",
       "tb/sch_tb.sv"
     ],
     "inc": [],
@@ -52,7 +54,18 @@
     "seconds": 40,
     "instance": "dut.u_ingress",
     "plusargs": [
-      "+test=workload"
+      "+test=stream_workload",
+      "+test=hit_latency",
+      "+test=registers",
+      "+test=clk_reset",
+      "+test=cfg_reset",
+      "+test=cfg_reset +clock_ns=1.13636",
+      "+test=min_resets",
+      "+test=ownership",
+      "+test=id_exhaust",
+      "+test=ordering",
+      "+test=fairness",
+      "+test=random_mix +seed=3"
     ]
   },
   "spec": "doc/specification.rst",
