@@ -60,7 +60,8 @@ cycles in which its reset is still being synchronized. A transfer made in
 those cycles is void: the testbench may not count on it either way.
 
 A reset of one domain alone leaves the other running. ``cfg_rst_n`` alone
-returns every register to its default while the channels run on. ``rst_n``
+returns every register to its default while the channels run on, and leaves
+the performance counters, which are ``clk``-domain state, as they are. ``rst_n``
 alone clears the ingress, the channels and the performance counters, and
 leaves the registers and the DRAM untouched (see the specification for the
 channel's startup sequence).
@@ -162,8 +163,9 @@ written the line into the slot by the end of the fourth cycle after
 ``wba_valid``. The first WR of that write is never on a DFI port earlier than
 three cycles after ``wba_valid``, and its sideband comes two cycles after the
 WR. The data path reads the slot for each WR during the eight cycles that
-start with the WR's sideband. The block gives the slot to another write no
-earlier than 16 cycles after the sideband of the write's last WR.
+start with the WR's sideband. The block names the slot on ``wba_wbuf`` for
+another write no earlier than 16 cycles after the sideband of the write's last
+WR.
 
 Completion link
 ---------------

@@ -83,7 +83,8 @@ ahead of every other column command, it is precharged when its timings allow,
 and its REFpb goes ahead of every other row command. With the defaults the
 forced refresh has a whole ``T_REFI`` before the bank would owe one more than
 ``REF_POSTPONE``, which never happens. When ``CTRL.refresh_enable`` is 0 no
-REFpb issues and the owed counts hold.
+REFpb issues, the owed counts hold and no bank is forced. The interval counter
+starts a whole ``T_REFI`` when the ``clk`` domain leaves reset.
 
 Reset of the clk domain
 -----------------------
