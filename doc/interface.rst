@@ -99,14 +99,16 @@ Request link
 
 The sender starts with zero credits after a reset of the ``clk`` domain, which
 resets the sender too. It must count credits from edge 3 of the reset release,
-because a credit granted while the sender is still in reset is lost. It may send one request for each credit that it holds,
-at most one a cycle. The block grants its first credit no earlier than edge 3
+because a credit granted while the sender is still in reset is lost. It may
+send one request for each credit that it holds, at most one a cycle. The block grants its first credit no earlier than edge 3
 and no later than edge 6 of the reset release (counted as above), and holds
 at most 8 credits outstanding. A credit is granted only when an input-buffer
 entry, a request ID and a write-buffer slot are free for it, so every request
 that the link can send is accepted in the cycle in which it is valid. A
 request sent without a credit is a protocol error of the sender, and the
-block's behaviour is then undefined.
+block's behaviour is then undefined, with one exception: a request that is
+valid after the ``clk`` domain has left reset and before its first credit has
+been granted is ignored, so a sender that was not reset leaves no trace.
 
 Address map
 ~~~~~~~~~~~
