@@ -123,9 +123,12 @@ their Liberty and LEF views, because the PDK gives ``fakeram7_64x28`` only an
 empty stub and its ``fakeram7_256x34`` model ORs a write into the old word.
 
 The pick loop is the hardest unit and is written, timed and placed first. In
-one cycle every queue entry's ready bit is checked, the oldest ready entry is
-selected, and the ready bits of the entries to the same bank are updated for
-the next pick. Each ready bit is an AND of a few registered bits of the entry
+one cycle every queue entry's ready bit is checked, one ready entry is
+selected (a first burst ahead of remaining bursts, then the oldest), and the
+ready bits of the entries to the same bank are updated for the next pick.
+Taking first bursts early keeps more requests in flight, which doubles the
+length of a write phase on the streaming workload and halves the number of
+turnarounds. Each ready bit is an AND of a few registered bits of the entry
 and of its bank group, so the loop is that AND, the age-matrix select and a
 one-hot multiplexer into the DFI column register.
 
@@ -607,7 +610,8 @@ defaults a write batch starts at 24 queued writes and ends at 8.
 
 The wait of a request of one direction behind a phase of the other is
 bounded. Once it is queued, the phase issues at most ``BATCH_MAX`` (64) more
-column commands before it turns. The requests that own their banks at the
+column commands, and its own oldest request finishes, before it turns. The
+requests that own their banks at the
 turn then finish, with at most three bursts each. With 16 banks a waiting
 read therefore sees at most 64 + 48 = 112 WR commands on its channel between
 entering the queue and the turn, and a waiting write sees at most 112 RD
@@ -616,14 +620,11 @@ finished, so a single waiting request is served in it. This is measured in
 column commands because a phase's length in cycles depends on the other
 requests' row misses.
 
-Note that a request that conflicts with the open row of its bank waits while
-younger requests hit that row, because the bank is precharged only when no
-queued request of the current direction hits it. That wait is bounded only
-by the bank's refresh. A bank with queued requests is not refreshed early, so
-it is forced at the latest ``REF_POSTPONE`` intervals after its last REFpb
-(about 13,000 cycles with the defaults). Its REFpb closes the row, and the
-row picker, which opens rows for the oldest request first, then opens the
-waiting request's row.
+A request that conflicts with the open row of its bank is not held back by
+younger hits for long. When it is the oldest waiting request of the current
+phase, its bank is marked starved, no new first burst goes to the bank, and
+the bank is precharged as soon as its owner has finished, so the wait is a
+few bursts plus ``T_RTP`` or ``T_WR``, ``T_RP`` and ``T_RCD``.
 
 A forced refresh has a whole ``T_REFI`` before its bank would owe one more
 refresh than ``REF_POSTPONE``. Because the owner's remaining bursts go ahead
