@@ -6,6 +6,7 @@ all: synth eqcheck
 include $(sort $(wildcard tools/*.mk))
 -include model/model.mk
 -include checks.mk
+-include ci.mk
 
 ifeq ($(wildcard model/model.mk),)
 model:

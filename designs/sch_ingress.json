@@ -45,6 +45,7 @@
       "rtl/sch_regs.sv",
       "rtl/sch_perf.sv",
       "rtl/sch_top.sv",
+      "models/fakeram7_64x28.sv",
       "tb/sch_tb_pkg.sv",
       "tb/sch_dram_checker.sv",
       "tb/sch_tb.sv"

@@ -14,6 +14,7 @@ make_outline
 make_tracks_and_rows
 
 source $flow_dir/$level/macros.tcl
+check_macros
 place_taps
 source $flow_dir/$level/pdn.tcl
 source $flow_dir/$level/pins.tcl

@@ -117,15 +117,52 @@ proc make_tracks_and_rows {} {
 }
 
 proc place_taps {} {
-  global tap_master tap_distance macro_halo
+  global tap_master tap_distance macro_halo buffer_strip_density
   tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
+  if {[info exists ::buffer_strips]} {
+    foreach box $::buffer_strips {
+      foreach piece [clear_of_taps $box] {
+        create_blockage -region $piece -max_density $buffer_strip_density
+      }
+    }
+  }
+}
+
+# check_placement rejects a fixed tap under any blockage, and a tap column can fall inside a
+# strip once the outline moves, so the strip is cut one site clear of each column it crosses
+proc clear_of_taps {box} {
+  global tap_master site_width
+  lassign $box x0 y0 x1 y1
+  set columns {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $tap_master} {
+      continue
+    }
+    lassign [instance_box $inst] tx0 ty0 tx1 ty1
+    if {$tx1 > $x0 && $tx0 < $x1 && $ty1 > $y0 && $ty0 < $y1} {
+      lappend columns [list [expr {$tx0 - $site_width}] [expr {$tx1 + $site_width}]]
+    }
+  }
+  set pieces {}
+  set left $x0
+  foreach column [lsort -real -index 0 [lsort -unique $columns]] {
+    lassign $column cut0 cut1
+    if {$cut0 - $left >= 4 * $site_width} {
+      lappend pieces [list $left $y0 $cut0 $y1]
+    }
+    set left [expr {max($left, $cut1)}]
+  }
+  if {$x1 - $left >= 4 * $site_width} {
+    lappend pieces [list $left $y0 $x1 $y1]
+  }
+  return $pieces
 }
 
 # partial blockage beside a macro's pin side, kept half empty for hold buffers; it stops
-# short of the row-end taps, which check_placement rejects under any blockage
+# short of the row-end taps and is made once the taps are in
 proc buffer_strip {inst side} {
-  global buffer_strip_width buffer_strip_density macro_halo
+  global buffer_strip_width macro_halo
   lassign [instance_box $inst] x0 y0 x1 y1
   lassign [core_box] cx0 cy0 cx1 cy1
   set clearance [expr {$macro_halo + 0.216}]
@@ -139,7 +176,7 @@ proc buffer_strip {inst side} {
         [expr {min($cx1, $x1 + $clearance + $buffer_strip_width)}] [expr {min($cy1, $y1 + $macro_halo)}]]
     }
   }
-  create_blockage -region $box -max_density $buffer_strip_density
+  lappend ::buffer_strips $box
 }
 
 # the nearest height at or below y that puts the macro's horizontal pins on their tracks,
