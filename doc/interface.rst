@@ -108,7 +108,8 @@ that the link can send is accepted in the cycle in which it is valid. A
 request sent without a credit is a protocol error of the sender, and the
 block's behaviour is then undefined, with one exception: a request that is
 valid after the ``clk`` domain has left reset and before its first credit has
-been granted is ignored, so a sender that was not reset leaves no trace.
+been granted is ignored, so a sender that was not reset leaves no trace. That
+window starts with the request sampled by edge 3.
 
 Address map
 ~~~~~~~~~~~

@@ -55,7 +55,8 @@ its bank, which always finish. After reset the channel is in a read phase.
 
 In these rules a read or a write "waits" when it is queued, or in the
 channel input register, and has no older request to the same line still
-queued. A request that waits behind an older one to its line cannot start,
+queued. A request stops being queued in the cycle after its last burst is on
+the DFI port. A request that waits behind an older one to its line cannot start,
 so it does not count.
 
 * A read phase turns to a write phase when the queue and the input register
