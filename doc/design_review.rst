@@ -39,7 +39,7 @@ Plan
      - Every clock gate's enable includes its domain's synchronized reset. A
        register that cannot take that stays ungated.
      - four-state reset simulation, gate-level runs from random starts,
-       ``rst_alone``, ``cfg_rst_alone``, ``reset_min``
+       ``clk_reset``, ``cfg_reset``, ``min_resets``
    * - R3
      - A write given slot 17 carries 17 on its WR sideband, but nothing told
        the data path to fill slot 17. The completion also freed the slot
@@ -48,7 +48,7 @@ Plan
      - The allocation link announces tag and slot two cycles after the write
        was valid, the data path fills the slot within four cycles, and a slot
        is reused no earlier than 16 cycles after the sideband of its last WR.
-     - data-path model in every run, ``writes``
+     - data-path model in every run, ``ordering``
    * - R4
      - The sender holds three credits when ``rst_n`` is asserted alone.
        Requests sent while the reset is synchronized are wiped, and at release
@@ -58,7 +58,7 @@ Plan
      - Both ends of the link are reset by ``rst_n``. The sender restarts at
        zero credits, the first credit comes between edges 3 and 6 of the
        release, and transfers during synchronization are void.
-     - link model with the link reset, ``rst_alone`` (a request in the first
+     - link model with the link reset, ``clk_reset`` (a request in the first
        cycle that a credit allows)
    * - R5
      - Bank 5 is open and bank 3 owes seven refreshes when ``rst_n`` is
@@ -69,7 +69,7 @@ Plan
      - After ``rst_n`` the channel waits 128 cycles, issues PREab and waits
        ``T_RP`` before any ACT or REFpb. Every bank starts owing
        ``REF_POSTPONE`` refreshes.
-     - ``rst_alone``, with a protocol checker whose DRAM state survives the
+     - ``clk_reset``, with a protocol checker whose DRAM state survives the
        reset
    * - R6
      - All 512 IDs are in use while ``cpl_ready`` is low. The first
@@ -79,14 +79,14 @@ Plan
      - serious
      - When the bank that is not being read has no free ID, the accept takes
        the other bank and the completion read waits a cycle.
-     - link model at two IDs a bank, ``ids``
+     - link model at two IDs a bank, ``id_exhaust``
    * - R7
      - Four channels finish in one cycle while ``cpl_ready`` is low, and
        nothing holds their completions.
      - moderate
      - A done map of 512 bits indexed by source takes four events a cycle
        and cannot overflow.
-     - ``ids`` (IDs used up, four channels completing together)
+     - ``id_exhaust`` (IDs used up, four channels completing together)
    * - R8
      - The payload read of a first burst had no pipeline stage and could
        meet an enqueue write on the SRAM's one port.
@@ -94,7 +94,7 @@ Plan
      - The sideband trails its command by two cycles, with the SRAM read from
        the registered pick. The port conflict is settled by S1, which
        replaced the planned one-entry write buffer.
-     - ``order`` (an enqueue and a first burst on one channel in one cycle)
+     - ``ordering`` (an enqueue and a first burst on one channel in one cycle)
    * - R9
      - Counted from port to port, the first pipeline gave a hit latency of 7
        cycles, and an input buffer without a bypass gave 8, against a limit
@@ -102,27 +102,28 @@ Plan
      - moderate
      - Hash and launch share a stage, the input buffer is bypassed when
        empty, and the latency is counted at the ports (5 cycles).
-     - ``latency``
+     - ``hit_latency``
    * - R10
      - One 880 MHz margin was planned for every path, but ``cfg_clk`` paths
        lose 80 ps and AXI4-Lite ports 48 ps at 880 MHz, against 40 ps for
        ``clk`` paths.
      - moderate
      - Margins by clock and interface in the flow's repair target.
-     - first 880 MHz timing run on the 850 MHz database, not built yet
+     - the layout flow's post-route report at 1136.36 ps on every level (run
+       record All levels to GDS)
    * - R11
      - A ``T_REFI`` default that is legal at 880 MHz runs 3.5% long at
        850 MHz after ``cfg_rst_n``.
      - moderate
      - Minimum times are rounded up at 880 MHz and maximum times rounded down
        at 850 MHz.
-     - ``cfg_rst_alone``, with the protocol checker at 850 and 880 MHz
+     - ``cfg_reset``, with the protocol checker at 850 and 880 MHz
    * - R12
      - A 12-bit arrival stamp records a latency of 5,000 cycles as 904.
      - moderate
      - A 14-bit stamp. The channel is kept outside the table word, which
        stays 34 bits, and the stamp's range is stated in the Interface.
-     - ``ids`` (a latency over 5,000 cycles in ``LATENCY_MAX``)
+     - ``id_exhaust`` (a latency over 5,000 cycles in ``LATENCY_MAX``)
    * - R13
      - The ports of the ``cfg_clk`` scan chains were timed on ``clk``.
      - moderate
@@ -135,13 +136,13 @@ Plan
      - moderate
      - Each outstanding credit reserves a slot until its request arrives,
        and a read releases it.
-     - link model, ``writes``
+     - link model, ``ordering``
    * - R15
      - The four bursts of one request are spaced by ``T_CCDL``, so one bank
        group alone fills only every second column slot.
      - moderate
      - The hash puts consecutive lines of a channel in different bank groups.
-     - ``workload`` (27 column commands in 32 cycles)
+     - ``stream_workload`` (27 column commands in 32 cycles)
    * - R16
      - The skew allowed between the ``clk`` and ``cfg_clk`` ports was not
        stated.
@@ -156,8 +157,9 @@ Plan
      - moderate
      - The wording is corrected. The M7 straps are single-track wires of
        32 nm on the free tracks.
-     - DRC and routing checks in the top's sign-off run. A floorplan check of
-       the reserved tracks is not built yet.
+     - DRC and routing checks in the top's sign-off run, and the reserved-track
+       checks of the floorplan check and the target check (``make
+       check-targets``)
 
 Queue and pipeline rules
 ------------------------
@@ -179,8 +181,8 @@ Queue and pipeline rules
      - No buffer. The enqueue write has priority on the payload SRAM, and no
        first burst is picked in a cycle in which the channel input register
        holds a request, so a read never meets a write.
-     - ``order`` (an enqueue and a first burst on one channel in one cycle),
-       ``workload``
+     - ``ordering`` (an enqueue and a first burst on one channel in one cycle),
+       ``stream_workload``
    * - S2
      - A PRE picked in the evaluation cycle closes the bank after a new entry
        was judged a row hit. A later ACT of another row makes the entry look
@@ -197,7 +199,7 @@ Queue and pipeline rules
      - serious
      - PREab followed by ``T_RP`` is each channel's first command after the
        startup wait, before any REFpb or ACT.
-     - ``rst_alone``, with the checker's DRAM state kept through ``rst_n``
+     - ``clk_reset``, with the checker's DRAM state kept through ``rst_n``
    * - S4
      - The refresh lead time ignored older requests that hold back the
        owner's remaining bursts. Thirty older requests can delay the owner's
