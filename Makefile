@@ -7,6 +7,7 @@ include $(sort $(wildcard tools/*.mk))
 -include model/model.mk
 -include checks.mk
 -include ci.mk
+-include timing.mk
 
 ifeq ($(wildcard model/model.mk),)
 model:

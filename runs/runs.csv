@@ -6,3 +6,12 @@ ingress-clock-match-before,sch_ingress,final + GDS,,,,,0,6613.5,,ingress registe
 all-levels,sch_channel,final + GDS,0.0,0.0,13.2,3,0,7614.3,4083.5,SS setup 26.2 (12.1 at 880 MHz); sign-off quick setup 26.7 and hold 13.5
 all-levels,sch_ingress,final + GDS,0.0,0.0,10.6,0,0,6613.5,3489.5,SS setup 39.4 (29.4 at 880 MHz); sign-off quick setup 53.4 and hold 6.6; tree within 2.7 ps of the channel's
 all-levels,sch_top,final + GDS,0.0,0.0,9.6,1,0,57853.4,38369.2,SS setup 60.1 (20.0 at 880 MHz); partition registers within -5 and +14 ps of the top's at SS
+buffer-strip-taps-before,sch_channel,detailed placement,,,,,,6996.5,,DPL-0033: 14 fixed taps of the column at x 50.976 under the SRAM buffer strip after synthesis gave 21814 cells
+buffer-strip-taps,sch_channel,final + GDS,0.0,0.0,13.8,,0,6996.5,3711.9,strip cut around the tap column; flow SS setup 12.7 and FF hold 13.8
+first-signoff-first,sch_channel,sign-off,0.0,0.0,13.1,,0,6996.5,3592.5,FAIL: structure (cfg_wm_*[5] unread) and record; bench did not build; setup 21.2
+first-signoff-first,sch_ingress,sign-off,0.0,0.0,13.8,,0,6592.5,2699.5,FAIL: structure (16 req_addr bits unread) and record; bench did not build; setup 35.0
+first-signoff-first,sch_top,sign-off,,,,,0,54369.2,,FAIL: no typical view of either partition stopped every check that reads Liberty; mutants 80%; goal 25.59 columns
+first-signoff-last,sch_channel,sign-off,0.0,0.0,8.6,,0,7192.5,3699.5,FAIL only on a stale pending row (mutants passed); setup 29.7; 17:13 and 4.3 GB; the run before on older RTL failed mutants at 83%
+first-signoff-last,sch_ingress,sign-off,0.0,0.0,13.8,1,0,6592.5,2699.5,PASS; setup 35.0; 14:01 and 3.2 GB
+first-signoff-last,sch_top,sign-off,0.0,0.0,11.0,2,0,55361.1,1125.7,FAIL: structure and crossings (fixed in the configuration after the run) and levels; setup 102.9; 28:44 and 6.8 GB
+flat-timing,sch_top,flat timing,0.0,0.0,5.1,,,,,setup at SS 76.4 (u_ingress) and hold at FF 5.1 (scan_in[20] to u_perf.accepted[6]) in func; shift 460.4 and 14.4

@@ -42,6 +42,17 @@ load_ff = 10
 name = "fakeram7_64x28"
 model = ["models/fakeram7_64x28.sv"]
 
+# the bench runs the whole top around this level, so the other partition's SRAM needs its model too
+[[macro]]
+name = "fakeram7_256x34"
+model = ["models/fakeram7_256x34.sv"]
+
+# the batch counter compares five bits, enough for the queue depth of 29 (Interface, Registers)
+[[allow]]
+what = "unread_input"
+names = ["cfg_wm_high[5]", "cfg_wm_low[5]"]
+reason = "watermarks above the queue depth of 29 are not supported, so bit 5 of each is never read"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

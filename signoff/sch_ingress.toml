@@ -42,6 +42,17 @@ load_ff = 10
 name = "fakeram7_256x34"
 model = ["models/fakeram7_256x34.sv"]
 
+# the bench runs the whole top around this level, so the other partition's SRAM needs its model too
+[[macro]]
+name = "fakeram7_64x28"
+model = ["models/fakeram7_64x28.sv"]
+
+# the line address is req_addr[39:7], of which the hash reads bits 30:7 (Interface, Address map)
+[[allow]]
+what = "unread_input"
+names = ["req_addr[0]", "req_addr[1]", "req_addr[2]", "req_addr[3]", "req_addr[4]", "req_addr[5]", "req_addr[6]", "req_addr[31]", "req_addr[32]", "req_addr[33]", "req_addr[34]", "req_addr[35]", "req_addr[36]", "req_addr[37]", "req_addr[38]", "req_addr[39]"]
+reason = "bits 6:0 address the byte within a line and bits 39:31 select the controller, and neither is read"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -34,6 +34,19 @@ lef = "build/sch_ingress/abstract/sch_ingress.lef"
 gds = "build/sch_ingress/layout/final.gds"
 lib = { slow = "build/sch_ingress/abstract/sch_ingress_ss.lib", typical = "build/sch_ingress/abstract/sch_ingress_tt.lib", fast = "build/sch_ingress/abstract/sch_ingress_ff.lib" }
 
+# the register port ignores address bits 1 and 0, answers OKAY to everything, and has no writable
+# field above bit 11 (Interface, AXI4-Lite register port and Registers)
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]", "axi_wstrb[2]", "axi_wstrb[3]",
+         "axi_wdata[12]", "axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]"]
+reason = "address bits 1 and 0 are ignored, and no writable field is wider than 12 bits, so data bits 31 to 12 and the strobes of byte lanes 2 and 3 are never read"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp", "axi_rresp"]
+reason = "every response is OKAY"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -51,9 +64,3 @@ scheme = "synchroniser"
 from = ["cfg_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset of the cfg_clk domain, sampled as a level by two flops of cfg_clk"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "cfg_rst_n"]
-modes = ["shift"]
-reason = "in shift mode every flop takes its scan input, so the reset reaches the synchronizers' first stage through a scan mux"

@@ -1,0 +1,50 @@
+name,figure,value
+sch_channel,bench_columns_per_32_cycles,28.15
+sch_channel,bench_hit_latency_cycles,5
+sch_channel,bench_workload_end_ns,6995.6
+sch_channel,bench_workload_start_ns,1066.7
+sch_channel,cell_area_um2,3699.54
+sch_channel,core_area_um2,6824.84
+sch_channel,die_area_um2,7192.49
+sch_channel,excepted_endpoints,0
+sch_channel,exceptions,2
+sch_channel,hold_slack_ns,0.008585
+sch_channel,period_ns,1.17647
+sch_channel,power_mw,7.00203
+sch_channel,setup_slack_ns,0.02969
+sch_channel,synth_cells,22403
+sch_channel,timed_endpoints,16370
+sch_channel,wire_length_um,154537
+sch_ingress,bench_columns_per_32_cycles,28.25
+sch_ingress,bench_hit_latency_cycles,5
+sch_ingress,bench_workload_end_ns,6968.5
+sch_ingress,bench_workload_start_ns,1066.7
+sch_ingress,cell_area_um2,2699.46
+sch_ingress,core_area_um2,6199.18
+sch_ingress,die_area_um2,6592.49
+sch_ingress,excepted_endpoints,0
+sch_ingress,exceptions,2
+sch_ingress,hold_slack_ns,0.013812
+sch_ingress,period_ns,1.17647
+sch_ingress,power_mw,14.4712
+sch_ingress,setup_slack_ns,0.034971
+sch_ingress,synth_cells,14953
+sch_ingress,timed_endpoints,15168
+sch_ingress,wire_length_um,103519
+sch_top,bench_columns_per_32_cycles,28.15
+sch_top,bench_hit_latency_cycles,5
+sch_top,bench_workload_end_ns,6995.6
+sch_top,bench_workload_start_ns,1066.7
+sch_top,cell_area_um2,1125.66
+sch_top,core_area_um2,54296.4
+sch_top,die_area_um2,55361.1
+sch_top,excepted_endpoints,8
+sch_top,exceptions,6
+sch_top,hold_slack_ns,0.011003
+sch_top,max_delays_ns,0.588235
+sch_top,period_ns,1.17647
+sch_top,power_mw,1.10279
+sch_top,setup_slack_ns,0.102879
+sch_top,synth_cells,4870
+sch_top,timed_endpoints,6204
+sch_top,wire_length_um,97174
