@@ -114,8 +114,9 @@ define layout_abstract
 build/$(1)/abstract/$(1).sha256: build/$(1)/layout/final.def flow/abstract.tcl layout-force
 	$$(call layout_stamp,flow/abstract.tcl $$< $$(LAYOUT_LEVEL_FILES_$(1)),abstract)
 
-build/$(1)/abstract/$(1).lef build/$(1)/abstract/$(1)_ss.lib build/$(1)/abstract/$(1)_ff.lib build/$(1)/abstract/$(1)_ss.clock.txt build/$(1)/abstract/$(1)_ff.clock.txt &: build/$(1)/abstract/$(1).sha256
+build/$(1)/abstract/$(1).lef build/$(1)/abstract/$(1)_ss.lib build/$(1)/abstract/$(1)_tt.lib build/$(1)/abstract/$(1)_ff.lib build/$(1)/abstract/$(1)_ss.clock.txt build/$(1)/abstract/$(1)_ff.clock.txt &: build/$(1)/abstract/$(1).sha256
 	$$(call layout_run,$(1),abstract,CORNER=SS,_ss)
+	$$(call layout_run,$(1),abstract,CORNER=TT,_tt)
 	$$(call layout_run,$(1),abstract,CORNER=FF,_ff)
 
 .PHONY: abstract-$(1)
