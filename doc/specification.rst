@@ -716,6 +716,41 @@ die is the channel row (four channels of 65 um and three channels of up to
 high (160 um), which holds the row (87 um), a 12 um channel and the strip
 (48 um) with about 13 um to spare.
 
+Sizes at RTL freeze
+~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit ``7eb73e2``. Later RTL changes need a reason
+from a report, a review or a failing test. The outline that the layout gives
+at freeze replaces the first sizes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Synthesized cells
+     - Placed cells
+     - Outline
+     - Utilization (placed)
+   * - channel
+     - 22,228
+     - 25,057
+     - 70.8 × 101.5 um
+     - 55.4%
+   * - ingress
+     - 14,953
+     - 17,623
+     - 135.6 × 48.6 um
+     - 56.2%
+   * - top's own logic
+     - 4,870
+     - 9,547
+     - die 324.4 × 170.6 um (1.90:1), 55,361 um2
+     - 67.5% with the partitions
+
+The channel is 27% larger in area than its first figure, because scan flops,
+hold buffers and the port buffers are counted, so the die is wider and
+taller than the first 320 × 160 um.
+
 Plain channels between partitions are at most 12 um wide. The channel
 between the strip and the row carries the four ingress buses (52 bits down
 and 19 up for each channel), the register bus (112 bits to all four

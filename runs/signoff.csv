@@ -15,22 +15,22 @@ sch_channel,setup_slack_ns,0.02969
 sch_channel,synth_cells,22403
 sch_channel,timed_endpoints,16370
 sch_channel,wire_length_um,154537
-sch_ingress,bench_columns_per_32_cycles,28.25
+sch_ingress,bench_columns_per_32_cycles,28.15
 sch_ingress,bench_hit_latency_cycles,5
-sch_ingress,bench_workload_end_ns,6968.5
+sch_ingress,bench_workload_end_ns,6995.6
 sch_ingress,bench_workload_start_ns,1066.7
-sch_ingress,cell_area_um2,2699.46
+sch_ingress,cell_area_um2,2696.76
 sch_ingress,core_area_um2,6199.18
 sch_ingress,die_area_um2,6592.49
 sch_ingress,excepted_endpoints,0
 sch_ingress,exceptions,2
-sch_ingress,hold_slack_ns,0.013812
+sch_ingress,hold_slack_ns,0.010667
 sch_ingress,period_ns,1.17647
-sch_ingress,power_mw,14.4712
-sch_ingress,setup_slack_ns,0.034971
+sch_ingress,power_mw,14.4767
+sch_ingress,setup_slack_ns,0.048449
 sch_ingress,synth_cells,14953
 sch_ingress,timed_endpoints,15168
-sch_ingress,wire_length_um,103519
+sch_ingress,wire_length_um,104035
 sch_top,bench_columns_per_32_cycles,28.15
 sch_top,bench_hit_latency_cycles,5
 sch_top,bench_workload_end_ns,6995.6
