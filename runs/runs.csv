@@ -17,3 +17,4 @@ first-signoff-last,sch_top,sign-off,0.0,0.0,11.0,2,0,55361.1,1125.7,FAIL: struct
 flat-timing,sch_top,flat timing,0.0,0.0,5.1,,,,,setup at SS 76.4 (u_ingress) and hold at FF 5.1 (scan_in[20] to u_perf.accepted[6]) in func; shift 460.4 and 14.4
 final-signoff,sch_channel,sign-off,0.0,0.0,8.6,,0,7192.5,3699.5,PASS at 006a6d8; setup 29.7 (shift 4363); IR 1.29%; mutants 27 of 30; 15:26 and 4.3 GB
 final-signoff,sch_ingress,sign-off,0.0,0.0,10.7,,0,6592.5,2696.8,PASS at 1c8f870 on the RTL and layout of 006a6d8; setup 48.4; IR 0.45%; 13:37 and 3.1 GB
+final-signoff,sch_top,sign-off,0.0,0.0,11.0,,0,55361.1,1125.7,PASS at 006a6d8 with both partitions' passing runs; setup 102.9 (shift 460.4); IR 0.60%; mutants 27 of 30; 19:00 and 6.9 GB

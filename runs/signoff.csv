@@ -43,7 +43,7 @@ sch_top,exceptions,6
 sch_top,hold_slack_ns,0.011003
 sch_top,max_delays_ns,0.588235
 sch_top,period_ns,1.17647
-sch_top,power_mw,1.10279
+sch_top,power_mw,43.5877
 sch_top,setup_slack_ns,0.102879
 sch_top,synth_cells,4870
 sch_top,timed_endpoints,6204
