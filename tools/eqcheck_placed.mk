@@ -48,8 +48,8 @@ $$(EQCHECK_PLACED_DIR_$(1))/pass: $$(EQCHECK_PLACED_DIR_$(1))/job.yaml
 	cd "$$$$(readlink -f $$(EQCHECK_PLACED_DIR_$(1)))" && eqcheck --config job.yaml > run.log 2>&1; status=$$$$?; tail -3 run.log; exit $$$$status
 	touch $$@
 
-.PHONY: eqcheck-placed-$(1)
-eqcheck-placed-$(1): $$(EQCHECK_PLACED_DIR_$(1))/pass
+.PHONY: equiv-placed-$(1)
+equiv-placed-$(1): $$(EQCHECK_PLACED_DIR_$(1))/pass
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call eqcheck_placed_level,$(level))))

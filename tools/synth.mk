@@ -25,7 +25,7 @@ build/$(1)/synth/$(1).v: build/$(1)/synth/inputs.sha256
 	$$(SYNTH_COMMAND_$(1)) > build/$(1)/synth/synth.log 2>&1 || { tail -20 build/$(1)/synth/synth.log; exit 1; }
 	grep -h 'FLOW-040\|PROOF-001' build/$(1)/synth/synth.log
 
-.PHONY: synth-$(1) eqcheck-$(1)
+.PHONY: synth-$(1) equiv-$(1)
 synth-$(1): build/$(1)/synth/$(1).v
 
 build/$(1)/eqcheck/job.yaml: build/$(1)/synth/$(1).v tools/eqcheck.yaml
@@ -46,7 +46,7 @@ build/$(1)/eqcheck/pass: build/$(1)/eqcheck/job.yaml
 	cd "$$$$(readlink -f build/$(1)/eqcheck)" && eqcheck --config job.yaml > run.log 2>&1; status=$$$$?; tail -3 run.log; exit $$$$status
 	touch $$@
 
-eqcheck-$(1): build/$(1)/eqcheck/pass
+equiv-$(1): build/$(1)/eqcheck/pass
 endef
 
 EQCHECK_CLOCKS_sch_channel = clk
