@@ -1,7 +1,7 @@
 LEVELS := sch_channel sch_ingress sch_top
 
-.PHONY: all synth eqcheck early bench signoff model
-all: synth eqcheck
+.PHONY: all synth equiv early bench signoff model
+all: synth equiv
 
 include $(sort $(wildcard tools/*.mk))
 -include model/model.mk
@@ -16,7 +16,7 @@ endif
 
 synth: $(addprefix synth-,$(LEVELS))
 
-eqcheck: $(addprefix eqcheck-,$(LEVELS))
+equiv: $(addprefix equiv-,$(LEVELS))
 
 # constraints and taps on each synthesized netlist
 early: $(addprefix early-,$(LEVELS))

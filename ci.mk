@@ -8,7 +8,7 @@ CI_STEP_SECONDS ?= 3600
 CI_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
 CI_STEPS := bench-sch_channel bench-sch_ingress bench-sch_top \
-  flow-sch_channel eqcheck-placed-sch_channel \
+  flow-sch_channel equiv-placed-sch_channel \
   early-sch_channel early-sch_ingress early-sch_top \
   floorplan-sch_channel cases-floorplan cases-flow cases-own
 
@@ -51,8 +51,8 @@ ci-flow-sch_channel:
 	grep 'checks:' build/sch_channel/layout/1_floorplan.log build/sch_channel/layout/2_global_place.log
 	grep -q 'checks: every endpoint constrained' build/sch_channel/layout/2_global_place.log
 
-.PHONY: ci-eqcheck-placed-sch_channel
-ci-eqcheck-placed-sch_channel: eqcheck-placed-sch_channel
+.PHONY: ci-equiv-placed-sch_channel
+ci-equiv-placed-sch_channel: equiv-placed-sch_channel
 
 # constraints and taps, on the placed channel and on the other levels' netlists
 .PHONY: ci-early-sch_channel ci-early-sch_ingress ci-early-sch_top

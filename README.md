@@ -92,7 +92,7 @@ holds the placed channel to the floorplan and scan targets. Other targets:
 | Command | What it does |
 |---|---|
 | `make synth` | synthesis of every level into `build/<level>/synth/` |
-| `make eqcheck` | equivalence of each synthesized netlist with its RTL |
+| `make equiv` | equivalence of each synthesized netlist with its RTL |
 | `make -f tools/layout.mk layout` | floorplan to merged GDS for every level |
 | `make signoff` | every level from a clean checkout to GDS, then the whole sign-off of each |
 | `make model` | the reference model and the two protocol models (outside CI) |
