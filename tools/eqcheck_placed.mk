@@ -16,24 +16,25 @@ endef
 export EQCHECK_SCAN_OUTPUTS_OFF
 
 # the stitched chains differ from the RTL's feed-through only on scan_out, which both sides lose,
-# and only while scan_en is held at 0
+# and only while scan_en is held at 0; arguments are the level, its layout, the job's folder, the
+# target, the folder of partition views and an edit of the layout before the netlist is written
 define eqcheck_placed_level
-EQCHECK_PLACED_DIR_$(1) := build/$(1)/eqcheck_placed
+EQCHECK_DIR_$(4) := $(3)
 
-$$(EQCHECK_PLACED_DIR_$(1))/job.yaml: build/$(1)/layout/$(EQCHECK_PLACED_STAGE).def build/$(1)/synth/$(1).v tools/eqcheck.yaml tools/eqcheck_placed.mk tests/scan/write_netlist.tcl
-	rm -rf $$(EQCHECK_PLACED_DIR_$(1))
-	mkdir -p $$(EQCHECK_PLACED_DIR_$(1))/inputs
-	cd $(CURDIR) && env LEVEL=$(1) RESULTS_DIR=$$(EQCHECK_PLACED_DIR_$(1))/layout BLOCKS_DIR=build DEF_FILE=$$< \
-	  NETLIST_FILE=$$(EQCHECK_PLACED_DIR_$(1))/placed.v $$(LAYOUT) -exit tests/scan/write_netlist.tcl \
-	  > $$(EQCHECK_PLACED_DIR_$(1))/write.log 2>&1 || { tail -20 $$(EQCHECK_PLACED_DIR_$(1))/write.log; exit 1; }
-	python3 -c "$$$$EQCHECK_SCAN_OUTPUTS_OFF" $$(EQCHECK_PLACED_DIR_$(1))/placed.v $$(EQCHECK_PLACED_DIR_$(1))/inputs/$(1).v
+$$(EQCHECK_DIR_$(4))/job.yaml: $(2) $(6) build/$(1)/synth/$(1).v tools/eqcheck.yaml tools/eqcheck_placed.mk tests/scan/write_netlist.tcl
+	rm -rf $$(EQCHECK_DIR_$(4))
+	mkdir -p $$(EQCHECK_DIR_$(4))/inputs
+	cd $(CURDIR) && env LEVEL=$(1) RESULTS_DIR=$$(EQCHECK_DIR_$(4))/layout BLOCKS_DIR=$(5) DEF_FILE=$$< NETLIST_EDIT=$(6) \
+	  NETLIST_FILE=$$(EQCHECK_DIR_$(4))/placed.v $$(LAYOUT) -exit tests/scan/write_netlist.tcl \
+	  > $$(EQCHECK_DIR_$(4))/write.log 2>&1 || { tail -20 $$(EQCHECK_DIR_$(4))/write.log; exit 1; }
+	python3 -c "$$$$EQCHECK_SCAN_OUTPUTS_OFF" $$(EQCHECK_DIR_$(4))/placed.v $$(EQCHECK_DIR_$(4))/inputs/$(1).v
 	gatesyn ref --top $(1) $$$$(sed 's/^/--lib /' build/$(1)/synth/libraries.txt) --ignore-assertions \
 	  $(if $(filter sch_top,$(1)),--blackbox sch_channel --blackbox sch_ingress) --remove-port scan_out \
-	  -o $$(EQCHECK_PLACED_DIR_$(1))/inputs/reference.v --findings $$(EQCHECK_PLACED_DIR_$(1))/findings.txt \
-	  $$(SYNTH_RTL_$(1)) > $$(EQCHECK_PLACED_DIR_$(1))/reference.log 2>&1 \
-	  || { tail -20 $$(EQCHECK_PLACED_DIR_$(1))/reference.log; exit 1; }
-	cp -r build/$(1)/synth/stages $$(EQCHECK_PLACED_DIR_$(1))/inputs/
-	golden_x=free; grep -qE '^(x|undriven|full_case|parallel_case) ' $$(EQCHECK_PLACED_DIR_$(1))/findings.txt && golden_x=dont_care; \
+	  -o $$(EQCHECK_DIR_$(4))/inputs/reference.v --findings $$(EQCHECK_DIR_$(4))/findings.txt \
+	  $$(SYNTH_RTL_$(1)) > $$(EQCHECK_DIR_$(4))/reference.log 2>&1 \
+	  || { tail -20 $$(EQCHECK_DIR_$(4))/reference.log; exit 1; }
+	cp -r build/$(1)/synth/stages $$(EQCHECK_DIR_$(4))/inputs/
+	golden_x=free; grep -qE '^(x|undriven|full_case|parallel_case) ' $$(EQCHECK_DIR_$(4))/findings.txt && golden_x=dont_care; \
 	sed -e 's|@TOP@|$(1)|g' \
 	    -e "s|@GOLDEN_X@|$$$$golden_x|" \
 	    -e "s|@LIBRARIES@|$$$$(sed "s/.*/'&'/" build/$(1)/synth/libraries.txt | paste -sd, -)|" \
@@ -43,13 +44,15 @@ $$(EQCHECK_PLACED_DIR_$(1))/job.yaml: build/$(1)/layout/$(EQCHECK_PLACED_STAGE).
 	echo 'constants: {scan_en: 0}' >> $$@
 	$(if $(filter sch_top,$(1)),echo 'control_rule: off' >> $$@)
 
-$$(EQCHECK_PLACED_DIR_$(1))/pass: $$(EQCHECK_PLACED_DIR_$(1))/job.yaml
+$$(EQCHECK_DIR_$(4))/pass: $$(EQCHECK_DIR_$(4))/job.yaml
 	rm -f $$@
-	cd "$$$$(readlink -f $$(EQCHECK_PLACED_DIR_$(1)))" && eqcheck --config job.yaml > run.log 2>&1; status=$$$$?; tail -3 run.log; exit $$$$status
+	cd "$$$$(readlink -f $$(EQCHECK_DIR_$(4)))" && eqcheck --config job.yaml > run.log 2>&1; status=$$$$?; tail -3 run.log; exit $$$$status
 	touch $$@
 
-.PHONY: equiv-placed-$(1)
-equiv-placed-$(1): $$(EQCHECK_PLACED_DIR_$(1))/pass
+.PHONY: $(4)
+$(4): $$(EQCHECK_DIR_$(4))/pass
 endef
 
-$(foreach level,$(LEVELS),$(eval $(call eqcheck_placed_level,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call eqcheck_placed_level,$(level),build/$(level)/layout/$(EQCHECK_PLACED_STAGE).def,build/$(level)/eqcheck_placed,equiv-placed-$(level),build)))
+# the 880 MHz revision's routed netlists
+$(foreach level,$(LEVELS),$(eval $(call eqcheck_placed_level,$(level),build/rev880/$(level)/layout/final.def,build/rev880/$(level)/eqcheck,equiv-eco-$(level),build/rev880,eco/netlist_edit.tcl)))

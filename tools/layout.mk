@@ -112,7 +112,7 @@ endef
 # loaded gives the fast view the slow clock-to-output
 define layout_abstract
 build/$(1)/abstract/$(1).sha256: build/$(1)/layout/final.def flow/abstract.tcl layout-force
-	$$(call layout_stamp,flow/abstract.tcl $$< $$(LAYOUT_LEVEL_FILES_$(1)),abstract)
+	$$(call layout_stamp,flow/abstract.tcl $$< $$(LAYOUT_LEVEL_FILES_$(1)) $$(LAYOUT_BLOCK_VIEWS_$(1)),abstract)
 
 build/$(1)/abstract/$(1).lef build/$(1)/abstract/$(1)_ss.lib build/$(1)/abstract/$(1)_tt.lib build/$(1)/abstract/$(1)_ff.lib build/$(1)/abstract/$(1)_ss.clock.txt build/$(1)/abstract/$(1)_ff.clock.txt &: build/$(1)/abstract/$(1).sha256
 	$$(call layout_run,$(1),abstract,CORNER=SS,_ss)
@@ -124,7 +124,8 @@ abstract-$(1): build/$(1)/abstract/$(1).lef
 endef
 
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_level,$(level))))
-$(foreach level,$(LAYOUT_PARTITIONS),$(eval $(call layout_abstract,$(level))))
+# the top's views are the block's hand-off to the chip
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_abstract,$(level))))
 
 .PHONY: place route layout check-floorplan layout-force
 place: $(addprefix place-,$(LAYOUT_LEVELS))
