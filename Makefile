@@ -8,6 +8,8 @@ include $(sort $(wildcard tools/*.mk))
 -include checks.mk
 -include ci.mk
 -include timing.mk
+-include eco.mk
+-include handoff.mk
 
 ifeq ($(wildcard model/model.mk),)
 model:
@@ -29,11 +31,24 @@ bench:
 	signoff run signoff/sch_top.toml --only design,bench
 
 # the partitions are signed off before the top, which reads their views, and one run at a time because
-# a whole run of a level can take most of the machine's memory
-signoff: signoff-sch_channel signoff-sch_ingress signoff-sch_top
+# a whole run of a level can take most of the machine's memory; the 880 MHz revision follows the
+# frozen design, and the project's own checks come last
+signoff: signoff-sch_channel signoff-sch_ingress signoff-sch_top \
+  signoff-sch_channel_880 signoff-sch_ingress_880 signoff-sch_top_880 signoff-checks
 .NOTPARALLEL: signoff
 
 signoff-sch_top: signoff-sch_channel signoff-sch_ingress
+signoff-sch_top_880: signoff-sch_channel_880 signoff-sch_ingress_880
+
+REVISION_SIGNOFF := $(addsuffix _880,$(addprefix signoff-,$(LEVELS)))
+$(REVISION_SIGNOFF): signoff-%_880: eco-gds-% equiv-eco-%
+	signoff run signoff/$*_880.toml
 
 signoff-%: synth-% layout-%
 	signoff run signoff/$*.toml
+
+# the targets that sign-off does not measure, on both revisions
+.PHONY: signoff-checks
+signoff-checks: xprop scan-shift scan-shift-880 flat-timing clock-tree
+	python3 scripts/check_targets.py
+	python3 scripts/check_targets.py --revision 880

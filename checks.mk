@@ -4,7 +4,7 @@ export SIMULATE
 CHECK_LEVELS := sch_channel sch_ingress sch_top
 CASES_DIR := build/checks/cases
 
-.PHONY: xprop xprop-rtl xprop-netlist scan-shift check-targets check-cases
+.PHONY: xprop xprop-rtl xprop-netlist scan-shift scan-shift-880 check-targets check-cases
 
 xprop: xprop-rtl xprop-netlist
 
@@ -21,6 +21,12 @@ scan-shift: $(addprefix scan-shift-,$(CHECK_LEVELS))
 scan-shift-%:
 	LAYOUT="$(LAYOUT)" python3 scripts/scan_shift.py $*
 
+# the 880 MHz revision keeps the frozen design's chains, which the frozen layout logs record
+scan-shift-880: $(addprefix scan-shift-880-,$(CHECK_LEVELS))
+
+scan-shift-880-%:
+	LAYOUT="$(LAYOUT)" python3 scripts/scan_shift.py $* --build build/rev880 --chains-from build
+
 check-targets:
 	python3 scripts/check_targets.py
 
@@ -36,6 +42,8 @@ endef
 
 TARGET_CASE := python3 scripts/check_targets.py sch_top --def tests/cases/check_targets/sch_top_bad.def \
   --floorplan tests/cases/check_targets/sch_top_bad.def --lef tests/cases/check_targets/blocks.lef
+ECO_CASE := python3 scripts/check_targets.py sch_channel --revision 880 --only eco \
+  --start tests/cases/check_targets/eco/start.def --def tests/cases/check_targets/eco/changed.def
 IR_CASE := python3 scripts/check_targets.py --only ir \
   $(foreach level,$(CHECK_LEVELS),--report $(level)=tests/cases/check_targets/ir_over_share/$(level).json)
 
@@ -49,4 +57,7 @@ check-cases:
 	$(call expect_failure,targets_power_on_reserved,$(TARGET_CASE) --only tracks,FAIL sch_top: 1 of 2 power shapes on M7 lie on reserved tracks)
 	$(call expect_failure,targets_ir_share,$(IR_CASE),FAIL sch_top: static IR drop 1.70%)
 	$(call expect_failure,targets_ir_split,$(IR_CASE),in the worst partition is 3.10%)
+	$(call expect_failure,targets_eco_share,$(ECO_CASE),FAIL sch_channel: 3 of 39 instances changed)
+	$(call expect_failure,targets_eco_register,$(ECO_CASE),1 registers or other frozen cells changed)
+	$(call expect_failure,targets_eco_macro,$(ECO_CASE),1 macros or partitions moved)
 	$(call expect_failure,targets_ir_missing,python3 scripts/check_targets.py sch_channel --only ir --report sch_channel=$(CASES_DIR)/absent.json,is missing)

@@ -972,6 +972,19 @@ Each round is a script on the routed database, with its own sign-off
 configuration holding the same limits. Its record gives WNS, TNS and the
 instances changed.
 
+A round starts from the frozen level's routed database and times it at
+1136.36 ps on extracted wires at both corners. Registers, clock gates,
+macros, partitions and every clock net are held, so that the flops and the
+clock trees stay as frozen. Where setup at SS or hold at FF is under 15 ps,
+the round repairs on extracted wires with sizing, threshold swaps and
+buffers only, routes the touched nets again and extracts once more. Hold is
+taken to the same 15 ps as setup, because the first revision's hold margins
+of 8 to 11 ps at sign-off leave little room for the few ps that flat timing
+loses against a block alone. The partitions go first. The top's round then
+reads the partition views written from the revised partitions. The 3% limit
+counts instances added, removed or given another master against the
+round's start, with fill and taps left out, and applies to the top as well.
+
 Verification
 ------------
 

@@ -15,11 +15,15 @@ import check_floorplan
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 LEVELS = ("sch_channel", "sch_ingress", "sch_top")
 PARTITIONS = ("sch_channel", "sch_ingress")
-CHECKS = ("slvt", "floorplan", "tracks", "ir")
+CHECKS = ("slvt", "floorplan", "tracks", "ir", "eco")
+REVISIONS = ("850", "880")
 
 SLVT_SHARE_MAX = 35.0
+ECO_CHANGE_MAX_PCT = 3.0
 RAIL_IR_DROP_PCT = 3.0
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+# flops, latches and clock gates of the kit, which the revision keeps as frozen
+REGISTER = re.compile(r"^(DFF|SDF|DHL|DLL|ICG|ASYNC_DFF)")
 
 # the newest of these files is read, so that a later stage left from an older run is not
 PLACED_STAGES = ("3_place", "4_cts", "5_1_global_route", "5_route", "final")
@@ -100,6 +104,51 @@ def check_slvt(check, level, path):
     share = 100.0 * slvt / cells if cells else 100.0
     check.expect(cells > 0 and share <= SLVT_SHARE_MAX, "%s: SLVT %d of %d cells (%.1f%%), at most %.0f%%, in %s"
                  % (level, slvt, cells, share, SLVT_SHARE_MAX, relative(path)))
+
+
+def placed_components(path):
+    """Name to (master, x, y, orientation) for every component of a DEF."""
+    sections, _ = def_sections(path, ["COMPONENTS"])
+    components = {}
+    for statement in sections["COMPONENTS"]:
+        if len(statement) < 3 or statement[0] != "-":
+            continue
+        place = None
+        for index, word in enumerate(statement):
+            if word in ("PLACED", "FIXED") and index + 5 < len(statement):
+                place = (statement[index + 2], statement[index + 3], statement[index + 5])
+        components[statement[1]] = (statement[2], place)
+    return components
+
+
+def check_eco(check, level, start_path, eco_path):
+    start = placed_components(start_path)
+    end = placed_components(eco_path)
+    if not start or not end:
+        check.expect(False, "%s: no components in %s or %s" % (level, relative(start_path), relative(eco_path)))
+        return
+    logic = {name for name, (master, _) in start.items() if not PHYSICAL_ONLY.match(master)}
+    added = [name for name, (master, _) in end.items() if name not in start and not PHYSICAL_ONLY.match(master)]
+    removed = [name for name in logic if name not in end]
+    resized = [name for name in logic if name in end and end[name][0] != start[name][0]]
+    changed = len(added) + len(removed) + len(resized)
+    share = 100.0 * changed / len(logic)
+    check.expect(share <= ECO_CHANGE_MAX_PCT,
+                 "%s: %d of %d instances changed (%d added, %d removed, %d resized, %.2f%%), at most %.0f%%"
+                 % (level, changed, len(logic), len(added), len(removed), len(resized), share, ECO_CHANGE_MAX_PCT))
+
+    def frozen_master(name):
+        return any(REGISTER.match(components[name][0]) or not components[name][0].endswith(
+            ("_L", "_R", "_SL")) for components in (start, end) if name in components)
+
+    registers = sorted(name for name in added + removed + resized if frozen_master(name))
+    check.expect(not registers, "%s: no register, clock gate, macro or partition added, removed or resized"
+                 % level, "%s: %d registers or other frozen cells changed (first %s)"
+                 % (level, len(registers), ", ".join(registers[:3])))
+    fixed = sorted(name for name in logic if name in end and not start[name][0].endswith(("_L", "_R", "_SL"))
+                   and end[name][1] != start[name][1])
+    check.expect(not fixed, "%s: every macro and partition where the floorplan put it" % level,
+                 "%s: %d macros or partitions moved (first %s)" % (level, len(fixed), ", ".join(fixed[:3])))
 
 
 def lef_layer_widths(path):
@@ -352,18 +401,22 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("levels", nargs="*", metavar="LEVEL", help="of %s, default all" % ", ".join(LEVELS))
     parser.add_argument("--build", default=os.path.join(ROOT, "build"))
-    parser.add_argument("--only", default=",".join(CHECKS), help="checks to run, of %s" % ", ".join(CHECKS))
+    parser.add_argument("--only", help="checks to run, of %s; eco only for the revision" % ", ".join(CHECKS))
     parser.add_argument("--def", dest="definition", help="a layout to read instead of the newest stage")
     parser.add_argument("--floorplan", help="the layout at the floorplan, for the start utilization")
     parser.add_argument("--lef", action="append", default=[], help="more LEF for the sizes of blocks")
     parser.add_argument("--report", action="append", default=[], metavar="LEVEL=FILE",
                         help="a sign-off report other than build/signoff/LEVEL/report.json")
+    parser.add_argument("--revision", choices=REVISIONS, default="850",
+                        help="880 reads the revision's layouts and sign-off runs, and holds them to the frozen design")
+    parser.add_argument("--start", help="the frozen layout that the revision started from")
     arguments = parser.parse_args()
 
     levels = arguments.levels or list(LEVELS)
     if set(levels) - set(LEVELS):
         parser.error("unknown levels %s" % ", ".join(sorted(set(levels) - set(LEVELS))))
-    checks = arguments.only.split(",")
+    default_checks = CHECKS if arguments.revision == "880" else tuple(check for check in CHECKS if check != "eco")
+    checks = arguments.only.split(",") if arguments.only else list(default_checks)
     unknown = set(checks) - set(CHECKS)
     if unknown:
         parser.error("unknown checks %s" % ", ".join(sorted(unknown)))
@@ -371,7 +424,11 @@ def main():
         print("check_targets: FLOW_HOME is not set, so the kit cannot be found")
         return 1
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
-    reports = {level: os.path.join(arguments.build, "signoff", level, "report.json") for level in LEVELS}
+    # the revision's layouts lie in a folder of their own, and its sign-off runs carry its name
+    revised = arguments.revision == "880"
+    layouts = os.path.join(arguments.build, "rev880") if revised else arguments.build
+    suffix = "_880" if revised else ""
+    reports = {level: os.path.join(arguments.build, "signoff", level + suffix, "report.json") for level in LEVELS}
     for override in arguments.report:
         level, _, path = override.partition("=")
         reports[level] = path
@@ -379,9 +436,9 @@ def main():
     check = Check()
     for level in levels:
         settings = check_floorplan.read_settings(os.path.join(ROOT, "flow", level, "config.tcl"))
-        placed = arguments.definition or newest(arguments.build, level, PLACED_STAGES)
-        if ("slvt" in checks or "floorplan" in checks) and placed is None:
-            check.expect(False, "%s: no placed layout in %s" % (level, relative(os.path.join(arguments.build, level, "layout"))))
+        placed = arguments.definition or newest(layouts, level, PLACED_STAGES)
+        if ("slvt" in checks or "floorplan" in checks or "eco" in checks) and placed is None:
+            check.expect(False, "%s: no placed layout in %s" % (level, relative(os.path.join(layouts, level, "layout"))))
             continue
         if "slvt" in checks:
             check_slvt(check, level, placed)
@@ -392,11 +449,17 @@ def main():
             floorplan = arguments.floorplan or os.path.join(arguments.build, level, "layout", "1_floorplan.def")
             check_floorplan_targets(check, level, floorplan, placed, settings, lefs)
         if "tracks" in checks and level == "sch_top":
-            routed = arguments.definition or newest(arguments.build, level, ROUTED_STAGES)
+            routed = arguments.definition or newest(layouts, level, ROUTED_STAGES)
             if routed is None:
                 check.expect(False, "%s: not routed yet, so wires on the reserved tracks cannot be looked for" % level)
             else:
                 check_tracks(check, level, routed, settings, platform)
+        if "eco" in checks:
+            start = arguments.start or os.path.join(arguments.build, level, "layout", "final.def")
+            if not os.path.isfile(start):
+                check.expect(False, "%s: the frozen layout %s is missing" % (level, relative(start)))
+            else:
+                check_eco(check, level, start, placed)
     if "ir" in checks:
         check_ir(check, levels, reports)
 

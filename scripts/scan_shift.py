@@ -125,10 +125,13 @@ def main():
     parser.add_argument("--netlist", help="a netlist to use instead of one written from the latest layout")
     parser.add_argument("--stage", choices=STAGES, help="the layout stage of the level to read, default the newest")
     parser.add_argument("--edit", help="a layout script that changes a copy of the level before its netlist is written")
+    parser.add_argument("--chains-from", help="the build folder whose layout logs record the chains, for a revision "
+                        "that keeps the frozen design's chains (default --build)")
     arguments = parser.parse_args()
 
     level = arguments.level
     build = os.path.abspath(arguments.build)
+    chain_build = os.path.abspath(arguments.chains_from or arguments.build)
     name = level + ("_" + arguments.stage if arguments.stage else "")
     name += "_" + os.path.splitext(os.path.basename(arguments.edit))[0] if arguments.edit else ""
     scratch = os.path.join(build, "checks", "scan", name)
@@ -147,7 +150,7 @@ def main():
                 print("scan_shift: %s from %s" % (part, os.path.relpath(definition, ROOT)))
                 netlists[part] = write_netlist(build, part, definition, scratch,
                                                arguments.edit if part == level else None)
-            recorded = recorded_chains(build, part, definition)
+            recorded = recorded_chains(chain_build, part, definition)
             ports, flops = module_ports(netlists[part], part)
             lengths = sum(length for _, length in recorded.values())
             print("scan_shift: %s has %d scan flops, and its chains record %d" % (part, flops, lengths))

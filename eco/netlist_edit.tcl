@@ -1,0 +1,2 @@
+# fill has no function and no timing view
+remove_fillers

@@ -1,0 +1,77 @@
+include = "signoff/sch_channel.limits.toml"
+name = "sch_channel_880"
+design = "designs/sch_channel.json"
+
+[files]
+synth = "build/sch_channel/synth/sch_channel.v"
+def = "build/rev880/sch_channel/layout/final.def"
+gds = "build/rev880/sch_channel/layout/final.gds"
+
+# the revision is reached by timing changes alone on the frozen design's routed database
+[frozen]
+start = "build/sch_channel/layout/final.def"
+keep = ["logic", "clock_tree", "ports", "pins", "pin_order", "outline"]
+reason = "RTL, floorplan, pins, flops and clock trees stay as frozen at 850 MHz; only sizes, threshold swaps and buffers may change"
+
+# the streaming workload runs at the revision's period, which sign-off's power and drop are taken at
+[power]
+workload = "test=stream_workload +clock_ns=1.13636"
+[[mode]]
+name = "func"
+sdc = ["constraints/sch_channel/func_880.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sch_channel/shift.sdc"]
+
+# partition port budgets, as derived in the Port budgets document
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_pct = [0, 40]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_pct = [0, 65]
+output_pct = [0, 75]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["models/fakeram7_64x28.sv"]
+
+# the bench runs the whole top around this level, so the other partition's SRAM needs its model too
+[[macro]]
+name = "fakeram7_256x34"
+model = ["models/fakeram7_256x34.sv"]
+
+# the batch counter compares five bits, enough for the queue depth of 29 (Interface, Registers)
+[[allow]]
+what = "unread_input"
+names = ["cfg_wm_high[5]", "cfg_wm_low[5]"]
+reason = "watermarks above the queue depth of 29 are not supported, so bit 5 of each is never read"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched after placement"
+
+# the 880 MHz revision
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.13636
+uncertainty_ns = [0.008, 0.035]
