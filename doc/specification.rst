@@ -854,10 +854,20 @@ the ingress is built to match it. The top is balanced against the routed
 partitions' views, not earlier ones, because the insertion delay changes
 between the clock tree and the routed block.
 
-The ``cfg_clk`` tree is balanced to the ``clk`` arrival at the top's register
-block. The SRAMs are clocked from the same tree as the registers around them,
-so that no macro is clocked early. The registers at the ports are held within
-30 ps of the mean clock arrival.
+Every register of the register block is on ``cfg_clk``, so the ``cfg_clk``
+tree is balanced to the mean ``clk`` arrival of the top's own registers. The
+SRAMs are clocked from the same tree as the registers around them, so that no
+macro is clocked early. The registers at the ports are held within 30 ps of
+the mean clock arrival.
+
+The mean register arrival of the ingress matches the channel's within 8 ps,
+each measured alone with an ideal clock port, because the ports' hold checks
+assume the two are clocked together and only the 8 ps hold uncertainty
+covers a difference. In the chip, the mean arrival of every partition's
+registers and of the ``cfg_clk`` registers lies within 30 ps of the mean of
+the top's own ``clk`` registers. No SRAM clock pin comes more than 8 ps
+before the earliest register of its partition. These limits are checked at
+SS and FF by ``make -f timing.mk clock-tree``.
 
 Scan and clock gating
 ---------------------

@@ -9,7 +9,18 @@ extracted SPEF (the four channels and the ingress by ``-path``), and times
 the top's constraints in OpenSTA, one session for each mode and corner. Port
 budgets then count from the mean clock arrival of every register in the
 chip. The SRAMs get the 10% derate of a typical-only view, as in the
-partitions' own constraints.
+partitions' own constraints. The target fails on a negative worst slack in
+any region and prints a line starting with ``FAIL`` that names the run and
+the region.
+
+Inputs
+------
+
+The figures below come from the passing sign-off runs of ``sch_channel`` and
+``sch_top`` at commit 006a6d8 and of ``sch_ingress`` at commit 1c8f870. The
+two commits hold identical RTL and layouts, so all three levels are one
+build. Each sign-off run extracts its SPEF once and writes the same file for
+every corner, so the FF sessions use the same parasitics as the SS sessions.
 
 Results
 -------
@@ -27,40 +38,44 @@ failing endpoint.
      - Shift hold
    * - top
      - 102.9
-     - 5.1
+     - 11.3
      - 460.4
      - 17.7
    * - ``u_channel0`` to ``u_channel3``
-     - 78.6
-     - 13.0
-     - 4,605.9
-     - 14.4
+     - 73.8
+     - 8.6
+     - 4,540.5
+     - 8.6
    * - ``u_ingress``
-     - 76.4
-     - 13.8
-     - 4,497.1
-     - 15.2
+     - 87.9
+     - 13.4
+     - 4,540.6
+     - 15.0
 
-The shift figures of the channels are the worst of the four copies, which
-differ only in their port paths.
+The shift setup figure of the channels is the worst of the four copies
+(4,540.5 to 4,597.2 ps), which differ only in their port paths. The other
+channel figures are the same in all four.
 
-The worst functional hold path runs from ``scan_in[20]`` to
-``u_perf.accepted[6]``, 5.1 ps flat against 11.0 ps for the top's worst hold
-path in its own sign-off run. The input's budget counts from the mean
-arrival of all registers, which the partitions' registers move, so scan and
-other port paths of the top read a few ps worse flat. Inside the partitions,
-hold was within 1 ps of each partition's own run (13.0 against 12.5 ps for
-the channel, 13.8 against 13.8 for the ingress).
+In the channels and the top, the worst hold path is the one found at the
+level alone. In the channels it runs from ``u_refresh.forced[11]`` to
+``u_refresh.owed[14]`` (8.6 ps in both). In the top it runs from
+``scan_in[22]`` to ``u_regs.axi_rdata[23]`` (11.3 ps in both). The ingress's own worst hold path
+starts at the ``cpl_ready`` port with the budget's minimum input delay of 0
+(10.7 ps). Flat, that port is driven through the top, and the ingress's worst
+hold is 13.4 ps.
 
-Caveats
--------
+The partitions' own worst setup paths are port paths against their budgets
+(29.7 ps from ``cfg_t_rc[1]`` in the channel, 48.4 ps to ``wba_tag[1]`` in the
+ingress). Flat, the real port paths are shorter than the budgets, and the
+worst channel path is internal, from ``u_queue.entry_free[21]`` to
+``u_refresh.owed_count[62]`` (73.8 ps).
 
-* The partitions' netlists and SPEF were those of their last whole runs,
-  while the top had been laid out once more against partition views built
-  from the next channel RTL. Port names were the same, so the run links, but
-  the flat figures mix the two builds and must be repeated once every level
-  has run whole on the same RTL.
+Notes
+-----
+
 * The top's constraints derate the partitions' timing views, which a flat
   netlist does not have, so those two lines match nothing here and warn.
-* Each session took about six minutes at two threads, most of it reading
-  Liberty and SPEF.
+* The flat chip is read with the top's ``BUFx2`` driving cell on the clock
+  ports, as in the top's sign-off.
+* Each session took two to five minutes at two threads. The functional
+  sessions are the longer ones.

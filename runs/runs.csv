@@ -18,3 +18,5 @@ flat-timing,sch_top,flat timing,0.0,0.0,5.1,,,,,setup at SS 76.4 (u_ingress) and
 final-signoff,sch_channel,sign-off,0.0,0.0,8.6,,0,7192.5,3699.5,PASS at 006a6d8; setup 29.7 (shift 4363); IR 1.29%; mutants 27 of 30; 15:26 and 4.3 GB
 final-signoff,sch_ingress,sign-off,0.0,0.0,10.7,,0,6592.5,2696.8,PASS at 1c8f870 on the RTL and layout of 006a6d8; setup 48.4; IR 0.45%; 13:37 and 3.1 GB
 final-signoff,sch_top,sign-off,0.0,0.0,11.0,,0,55361.1,1125.7,PASS at 006a6d8 with both partitions' passing runs; setup 102.9 (shift 460.4); IR 0.60%; mutants 27 of 30; 19:00 and 6.9 GB
+flat-timing-final,sch_top,flat timing,0.0,0.0,8.6,,,,,all levels from the passing sign-off runs at 006a6d8 (1c8f870 for sch_ingress); func setup at SS 73.8 (u_channel*) and hold at FF 8.6 (u_refresh.forced[11] to owed[14]); shift 460.4 and 8.6
+clock-tree,sch_top,clock tree check,,,,,,,,PASS at SS and FF; ingress 7.7 ps after the channel alone (limit 8); partitions -4.0 to +15.2 ps against the top's clk registers and cfg_clk -4.4 ps at SS (limit 30)

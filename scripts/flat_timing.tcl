@@ -40,6 +40,11 @@ set_propagated_clock [all_clocks]
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells [lmap master $sram_masters { string cat */ $master }]]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells [lmap master $sram_masters { string cat */ $master }]]
 
+# fault cases of the check
+if {[info exists ::env(EDIT)] && $::env(EDIT) ne ""} {
+  source $::env(EDIT)
+}
+
 proc region {pin_name} {
   if {[regexp {^(u_channel\d|u_ingress)/} $pin_name -> instance]} {
     return $instance
