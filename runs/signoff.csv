@@ -15,6 +15,22 @@ sch_channel,setup_slack_ns,0.02969
 sch_channel,synth_cells,22403
 sch_channel,timed_endpoints,16370
 sch_channel,wire_length_um,154537
+sch_channel_880,bench_columns_per_32_cycles,28.15
+sch_channel_880,bench_hit_latency_cycles,5
+sch_channel_880,bench_workload_end_ns,6995.6
+sch_channel_880,bench_workload_start_ns,1066.7
+sch_channel_880,cell_area_um2,3723.35
+sch_channel_880,core_area_um2,6824.84
+sch_channel_880,die_area_um2,7192.49
+sch_channel_880,excepted_endpoints,0
+sch_channel_880,exceptions,2
+sch_channel_880,hold_slack_ns,0.016362
+sch_channel_880,period_ns,1.13636
+sch_channel_880,power_mw,7.20448
+sch_channel_880,setup_slack_ns,0.014338
+sch_channel_880,synth_cells,22403
+sch_channel_880,timed_endpoints,16370
+sch_channel_880,wire_length_um,154763
 sch_ingress,bench_columns_per_32_cycles,28.15
 sch_ingress,bench_hit_latency_cycles,5
 sch_ingress,bench_workload_end_ns,6995.6
@@ -31,6 +47,22 @@ sch_ingress,setup_slack_ns,0.048449
 sch_ingress,synth_cells,14953
 sch_ingress,timed_endpoints,15168
 sch_ingress,wire_length_um,104035
+sch_ingress_880,bench_columns_per_32_cycles,28.15
+sch_ingress_880,bench_hit_latency_cycles,5
+sch_ingress_880,bench_workload_end_ns,6995.6
+sch_ingress_880,bench_workload_start_ns,1066.7
+sch_ingress_880,cell_area_um2,2719.04
+sch_ingress_880,core_area_um2,6199.18
+sch_ingress_880,die_area_um2,6592.49
+sch_ingress_880,excepted_endpoints,0
+sch_ingress_880,exceptions,2
+sch_ingress_880,hold_slack_ns,0.014508
+sch_ingress_880,period_ns,1.13636
+sch_ingress_880,power_mw,14.8111
+sch_ingress_880,setup_slack_ns,0.042341
+sch_ingress_880,synth_cells,14953
+sch_ingress_880,timed_endpoints,15168
+sch_ingress_880,wire_length_um,104432
 sch_top,bench_columns_per_32_cycles,28.15
 sch_top,bench_hit_latency_cycles,5
 sch_top,bench_workload_end_ns,6995.6
@@ -48,3 +80,20 @@ sch_top,setup_slack_ns,0.102879
 sch_top,synth_cells,4870
 sch_top,timed_endpoints,6204
 sch_top,wire_length_um,97174
+sch_top_880,bench_columns_per_32_cycles,28.15
+sch_top_880,bench_hit_latency_cycles,5
+sch_top_880,bench_workload_end_ns,6758
+sch_top_880,bench_workload_start_ns,1030.5
+sch_top_880,cell_area_um2,1138.28
+sch_top_880,core_area_um2,54296.4
+sch_top_880,die_area_um2,55361.1
+sch_top_880,excepted_endpoints,8
+sch_top_880,exceptions,6
+sch_top_880,hold_slack_ns,0.01984
+sch_top_880,max_delays_ns,0.588235
+sch_top_880,period_ns,1.13636
+sch_top_880,power_mw,44.7716
+sch_top_880,setup_slack_ns,0.062733
+sch_top_880,synth_cells,4870
+sch_top_880,timed_endpoints,6204
+sch_top_880,wire_length_um,97278.1

@@ -1,6 +1,7 @@
 include = "signoff/sch_top.limits.toml"
 name = "sch_top_880"
-design = "design.json"
+# the revision's description gives both clocks at 880 MHz, which the power run is held to
+design = "designs/sch_top_880.json"
 
 [files]
 synth = "build/sch_top/synth/sch_top.v"

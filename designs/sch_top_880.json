@@ -1,0 +1,102 @@
+{
+  "top": "sch_top",
+  "files": [
+    "rtl/sch_pkg.sv",
+    "rtl/sch_sync.sv",
+    "rtl/sch_clock_gate.sv",
+    "rtl/sch_sram_64x28.sv",
+    "rtl/sch_sram_256x34.sv",
+    "rtl/sch_chan_bank.sv",
+    "rtl/sch_chan_batch.sv",
+    "rtl/sch_chan_oldest.sv",
+    "rtl/sch_chan_output.sv",
+    "rtl/sch_chan_queue.sv",
+    "rtl/sch_chan_refresh.sv",
+    "rtl/sch_chan_row_pick.sv",
+    "rtl/sch_chan_timing.sv",
+    "rtl/sch_channel.sv",
+    "rtl/sch_ing_completion.sv",
+    "rtl/sch_ing_credit.sv",
+    "rtl/sch_ing_done_store.sv",
+    "rtl/sch_ing_find_first.sv",
+    "rtl/sch_ing_free_map.sv",
+    "rtl/sch_ing_launch.sv",
+    "rtl/sch_ing_request.sv",
+    "rtl/sch_ing_slots.sv",
+    "rtl/sch_ing_table.sv",
+    "rtl/sch_ingress.sv",
+    "rtl/sch_regs.sv",
+    "rtl/sch_perf.sv",
+    "rtl/sch_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.13636,
+      "target_ns": 1.13636
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 2.27272,
+      "target_ns": 2.27272
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "sch_tb",
+    "files": [
+      "tb/sch_tb_pkg.sv",
+      "tb/sch_dram_checker.sv",
+      "tb/sch_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=stream_workload",
+      "+test=hit_latency",
+      "+test=registers",
+      "+test=clk_reset",
+      "+test=cfg_reset",
+      "+test=cfg_reset +clock_ns=1.13636",
+      "+test=min_resets",
+      "+test=ownership",
+      "+test=id_exhaust",
+      "+test=ordering",
+      "+test=fairness",
+      "+test=random_mix +seed=3"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/sch_model.py",
+  "macros": [
+    "fakeram7_64x28",
+    "fakeram7_256x34",
+    "sch_channel",
+    "sch_ingress"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/sch_top/config.tcl",
+    "sdc": [
+      "constraints/sch_top/func_880.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
