@@ -3,6 +3,7 @@ FLAT_DIR ?= build/flat
 FLAT_THREADS ?= 2
 FLAT_RUNS ?= func_SS func_FF shift_SS shift_FF
 FLAT_EDIT ?=
+FLAT_REVISION ?=
 
 # the parasitics come from each level's own sign-off run, so all three must have run on the current layouts
 FLAT_INPUTS := $(foreach level,sch_channel sch_ingress sch_top,$(FLAT_SIGNOFF_DIR)/$(level)/layout/final.v \
@@ -23,7 +24,7 @@ flat-timing: $(addprefix flat-timing-,$(FLAT_RUNS))
 $(addprefix flat-timing-,$(FLAT_RUNS)): flat-timing-%: $(FLAT_INPUTS)
 	@mkdir -p $(FLAT_DIR)
 	env MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) SIGNOFF_DIR=$(FLAT_SIGNOFF_DIR) OUT_DIR=$(FLAT_DIR) \
-	  EDIT=$(FLAT_EDIT) sta -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$*.log 2>&1 \
+	  EDIT=$(FLAT_EDIT) REVISION=$(FLAT_REVISION) sta -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$*.log 2>&1 \
 	  || { tail -20 $(FLAT_DIR)/$*.log; exit 1; }
 
 CLOCK_DIR ?= build/clock
@@ -87,3 +88,18 @@ check-cases-timing:
 	  CLOCK_EDIT_flat=tests/cases/clock_tree/channel2_pin_late.tcl,FAIL SS u_channel2 registers mean against top clk)
 	$(call expect_timing_failure,flat_timing_ingress_pin_late,$(MAKE) --no-print-directory -f timing.mk flat-timing FLAT_RUNS=func_FF \
 	  FLAT_DIR=$(TIMING_CASES_DIR)/ingress_pin_late FLAT_EDIT=tests/cases/flat_timing/ingress_pin_late.tcl,FAIL func_FF hold: u_ingress)
+
+# the 880 MHz revision, from its own sign-off runs, which carry the revision's name
+REVISION_SIGNOFF_DIR := build/signoff_880
+
+.PHONY: flat-timing-880 clock-tree-880 revision-signoff-links
+
+revision-signoff-links:
+	mkdir -p $(REVISION_SIGNOFF_DIR)
+	for level in sch_channel sch_ingress sch_top; do ln -sfn ../signoff/$${level}_880 $(REVISION_SIGNOFF_DIR)/$$level; done
+
+flat-timing-880: revision-signoff-links
+	$(MAKE) --no-print-directory -f timing.mk flat-timing FLAT_SIGNOFF_DIR=$(REVISION_SIGNOFF_DIR) FLAT_DIR=build/flat_880 FLAT_REVISION=880
+
+clock-tree-880: revision-signoff-links
+	$(MAKE) --no-print-directory -f timing.mk clock-tree FLAT_SIGNOFF_DIR=$(REVISION_SIGNOFF_DIR) CLOCK_DIR=build/clock_880

@@ -109,8 +109,9 @@ Plan
        ``clk`` paths.
      - moderate
      - Margins by clock and interface in the flow's repair target.
-     - the layout flow's post-route report at 1136.36 ps on every level (run
-       record All levels to GDS)
+     - sign-off's timing checks at 1136.36 ps on the frozen databases, before
+       any change, and the whole sign-off of the 880 MHz revision (run record
+       880 MHz revision, ECO round 1)
    * - R11
      - A ``T_REFI`` default that is legal at 880 MHz runs 3.5% long at
        850 MHz after ``cfg_rst_n``.

@@ -305,6 +305,11 @@ pin comes after the earliest register of its block, and the channel's SRAM
 is the latest clock pin of the channel. The skew inside every partition is
 the same alone and flat, because the flat chip reads the same SPEF.
 
+The 880 MHz revision (``make -f timing.mk clock-tree-880``, on the
+revision's sign-off runs at commit 4b826a9) gave every figure within 0.1 ps
+of these and passed every limit, since its ECO round held the clock nets and
+clock pins.
+
 Bad inputs
 ----------
 

@@ -70,6 +70,41 @@ ingress). Flat, the real port paths are shorter than the budgets, and the
 worst channel path is internal, from ``u_queue.entry_free[21]`` to
 ``u_refresh.owed_count[62]`` (73.8 ps).
 
+880 MHz revision
+----------------
+
+``make -f timing.mk flat-timing-880`` does the same on the revision's
+sign-off runs (``sch_channel_880``, ``sch_ingress_880`` and the first whole
+run of ``sch_top_880``, on the same layouts as the passing one), with the
+top's functional constraints at 1136.36 ps. Every region passed.
+
+.. list-table:: Worst slack of the revision (ps)
+   :header-rows: 1
+
+   * - Region
+     - Functional setup
+     - Functional hold
+     - Shift setup
+     - Shift hold
+   * - top
+     - 62.7
+     - 19.8
+     - 460.4
+     - 19.9
+   * - ``u_channel0`` to ``u_channel3``
+     - 33.9
+     - 16.4
+     - 4,540.5
+     - 16.4
+   * - ``u_ingress``
+     - 47.8
+     - 14.5
+     - 4,540.6
+     - 15.3
+
+The ECO round's hold buffers lifted the channels' worst hold from 8.6 to
+16.4 ps, flat as alone.
+
 Notes
 -----
 

@@ -20,3 +20,11 @@ final-signoff,sch_ingress,sign-off,0.0,0.0,10.7,,0,6592.5,2696.8,PASS at 1c8f870
 final-signoff,sch_top,sign-off,0.0,0.0,11.0,,0,55361.1,1125.7,PASS at 006a6d8 with both partitions' passing runs; setup 102.9 (shift 460.4); IR 0.60%; mutants 27 of 30; 19:00 and 6.9 GB
 flat-timing-final,sch_top,flat timing,0.0,0.0,8.6,,,,,all levels from the passing sign-off runs at 006a6d8 (1c8f870 for sch_ingress); func setup at SS 73.8 (u_channel*) and hold at FF 8.6 (u_refresh.forced[11] to owed[14]); shift 460.4 and 8.6
 clock-tree,sch_top,clock tree check,,,,,,,,PASS at SS and FF; ingress 7.7 ps after the channel alone (limit 8); partitions -4.0 to +15.2 ps against the top's clk registers and cfg_clk -4.4 ps at SS (limit 30)
+eco-880-round-1,sch_channel,ECO round 1 + GDS,0.0,0.0,16.6,,0,7192.5,,flow extraction at 1136.36 ps: setup 11.3 and hold 8.5 to 16.6; 307 added and 49 resized of 25318 (1.41%)
+eco-880-round-1,sch_ingress,ECO round 1 + GDS,0.0,0.0,15.5,,0,6592.5,,flow extraction at 1136.36 ps: setup 18.7 and hold 12.7 to 15.5; 294 added and 29 resized of 17613 (1.83%)
+eco-880-round-1,sch_top,ECO round 1 + GDS,0.0,0.0,20.1,,0,55361.1,,flow extraction at 1136.36 ps: setup 58.4 and hold 10.4 to 20.1; 166 added and 80 resized of 9552 (2.58%)
+final-signoff-880,sch_channel,sign-off,0.0,0.0,16.4,,0,7192.5,3723.4,PASS on the files of 4b826a9; setup 14.3 at 1136.36 ps; IR 1.32%; 11:16 and 4.3 GB
+final-signoff-880,sch_ingress,sign-off,0.0,0.0,14.5,,0,6592.5,2719.0,PASS on the files of 4b826a9; setup 42.3; IR 0.45%; 8:38 and 3.3 GB
+final-signoff-880,sch_top,sign-off,0.0,0.0,19.8,,0,55361.1,1138.3,PASS at 4b826a9 with both partitions' passing runs; setup 62.7; IR 0.61%; mutants 27 of 30; 12:40 and 8.1 GB
+flat-timing-880,sch_top,flat timing,0.0,0.0,14.5,,,,,revision at 1136.36 ps: func setup 33.9 (u_channel*) and hold 14.5 (u_ingress); shift 460.4 and 15.3
+clock-tree-880,sch_top,clock tree check,,,,,,,,PASS at SS and FF on the revision at 4b826a9; every figure within 0.1 ps of the frozen design

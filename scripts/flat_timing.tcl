@@ -32,7 +32,11 @@ read_spef -path u_ingress $signoff_dir/sch_ingress/parasitics/$corner.spef
 
 # the top's constraints, with port budgets against the mean arrival of every register in the chip
 set ::clock_tree_built 1
-read_sdc constraints/sch_top/$mode.sdc
+set sdc_file constraints/sch_top/$mode.sdc
+if {[info exists ::env(REVISION)] && $::env(REVISION) ne "" && $mode eq "func"} {
+  set sdc_file constraints/sch_top/func_$::env(REVISION).sdc
+}
+read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
 # the partitions' own constraints give the SRAMs' typical-only views twice the derate, which the
