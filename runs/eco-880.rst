@@ -172,6 +172,10 @@ description of its own (``designs/sch_top_880.json``) with both clocks at
 880 MHz, and passed. All three runs above are on the files of commit
 ``4b826a9``, and their excerpts are in ``runs/signoff-<level>_880.txt``.
 
+Scan shift through every chain of each revised level (``make
+scan-shift-880``, which takes the chains from the frozen layout's logs)
+passed, with the top's 24 chains over 1,200 cycles.
+
 Not checked
 -----------
 
