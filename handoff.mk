@@ -27,3 +27,8 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval $(call handoff_level,$(level),rev880,$(E
 # GDS, netlist, extracted wires, LEF, Liberty at three corners and constraints of every level, for both revisions
 .PHONY: handoff
 handoff: $(foreach revision,rev850 rev880,$(addprefix handoff-$(revision)-,$(LAYOUT_LEVELS)))
+
+# the README's picture: the revision's merged top GDS, partitions drawn with their wiring
+.PHONY: readme-picture
+readme-picture: $(ECO_DIR)/sch_top/layout/final.gds flow/gds_picture.py
+	$(LAYOUT_PYTHON) flow/gds_picture.py $< doc/images/sch_top_880.png --width 800
