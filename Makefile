@@ -49,6 +49,6 @@ signoff-%: synth-% layout-%
 
 # the targets that sign-off does not measure, on both revisions
 .PHONY: signoff-checks
-signoff-checks: xprop scan-shift scan-shift-880 flat-timing clock-tree flat-timing-880 clock-tree-880
+signoff-checks: xprop xprop-880 scan-shift scan-shift-880 flat-timing clock-tree flat-timing-880 clock-tree-880
 	python3 scripts/check_targets.py
 	python3 scripts/check_targets.py --revision 880

@@ -4,7 +4,7 @@ export SIMULATE
 CHECK_LEVELS := sch_channel sch_ingress sch_top
 CASES_DIR := build/checks/cases
 
-.PHONY: xprop xprop-rtl xprop-netlist scan-shift scan-shift-880 check-targets check-cases
+.PHONY: xprop xprop-rtl xprop-netlist xprop-880 scan-shift scan-shift-880 check-targets check-cases
 
 xprop: xprop-rtl xprop-netlist
 
@@ -13,6 +13,10 @@ xprop-rtl:
 
 xprop-netlist:
 	python3 scripts/xprop.py netlist
+
+# the 880 MHz revision's routed netlists, fill and taps left out
+xprop-880:
+	python3 scripts/xprop.py netlist $(foreach level,$(CHECK_LEVELS),--netlist $(level)=build/rev880/$(level)/layout/final.v)
 
 # these read the newest netlists and layouts as they stand and build none, so a stale input is
 # named in the output rather than rebuilt

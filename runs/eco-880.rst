@@ -172,14 +172,13 @@ description of its own (``designs/sch_top_880.json``) with both clocks at
 880 MHz, and passed. All three runs above are on the files of commit
 ``4b826a9``, and their excerpts are in ``runs/signoff-<level>_880.txt``.
 
+Own checks
+----------
+
 Scan shift through every chain of each revised level (``make
 scan-shift-880``, which takes the chains from the frozen layout's logs)
 passed, with the top's 24 chains over 1,200 cycles.
 
-Not checked
------------
-
-The four-state reset simulation runs on the synthesized netlists, which the
-revision shares with the first, and was not repeated on the revised routed
-netlists. Sign-off's gate-level runs of every testbench run on those
-netlists, from random starts, passed.
+The four-state reset simulation (``make xprop-880``) ran on the revision's
+routed netlists of all three levels and passed, with no unknown sample on
+the 59 control outputs over 500 cycles from reset release.

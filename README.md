@@ -79,9 +79,6 @@ Open and weak points:
 - In the channel, the revision's setup (+14.3 ps at sign-off) is bound by
   `cfg_*` input paths at 65% of the period through hold buffers, which the
   round could not shorten without breaking hold.
-- The four-state reset simulation runs on the synthesized netlists and was
-  not repeated on the revision's routed netlists (sign-off's gate-level runs
-  were).
 - Refresh of all 16 banks of a channel falls due at one interval end, which
   costs about 2% of the streaming workload (run record Streaming throughput).
 - Survivors of the mutant draws that no legal stimulus shows at the ports are
