@@ -33,6 +33,9 @@ bench:
 # the partitions are signed off before the top, which reads their views, and one run at a time because
 # a whole run of a level can take most of the machine's memory; the 880 MHz revision follows the
 # frozen design, and the project's own checks come last
+# a release run leaves nothing open, so it is the default; SIGNOFF_FLAGS= runs the working bars
+SIGNOFF_FLAGS ?= --release
+
 signoff: signoff-sch_channel signoff-sch_ingress signoff-sch_top \
   signoff-sch_channel_880 signoff-sch_ingress_880 signoff-sch_top_880 signoff-checks
 .NOTPARALLEL: signoff
@@ -42,10 +45,14 @@ signoff-sch_top_880: signoff-sch_channel_880 signoff-sch_ingress_880
 
 REVISION_SIGNOFF := $(addsuffix _880,$(addprefix signoff-,$(LEVELS)))
 $(REVISION_SIGNOFF): signoff-%_880: eco-gds-% equiv-eco-%
-	signoff run signoff/$*_880.toml
+	@date -u '+%F %T $@ starts'
+	signoff run signoff/$*_880.toml $(SIGNOFF_FLAGS)
+	@date -u '+%F %T $@ ends'
 
 signoff-%: synth-% layout-%
-	signoff run signoff/$*.toml
+	@date -u '+%F %T $@ starts'
+	signoff run signoff/$*.toml $(SIGNOFF_FLAGS)
+	@date -u '+%F %T $@ ends'
 
 # the targets that sign-off does not measure, on both revisions
 .PHONY: signoff-checks

@@ -69,9 +69,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after placement"
 
-# the 880 MHz revision
-[[timing.clock]]
-name = "clk"
-modes = ["func"]
-period_ns = 1.13636
-uncertainty_ns = [0.008, 0.035]
+# the revision's clock: the locked limits hold clk to the 850 MHz period, so this goal holds the
+# period that the revision's constraints give at 880 MHz
+[[goal]]
+figure = "period_ns"
+max = 1.13636
+
+[[goal]]
+figure = "period_clk_ns"
+max = 1.13636

@@ -76,15 +76,16 @@ from = ["cfg_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset of the cfg_clk domain, sampled as a level by two flops of cfg_clk"
 
-# the 880 MHz revision, with cfg_clk at half its rate
-[[timing.clock]]
-name = "cfg_clk"
-modes = ["func"]
-period_ns = 2.27272
-uncertainty_ns = [0.008, 0.035]
+# the revision's clocks: the locked limits hold clk to the 850 MHz period, so these goals hold the
+# periods that the revision's constraints give at 880 MHz and 440 MHz
+[[goal]]
+figure = "period_ns"
+max = 1.13636
 
-[[timing.clock]]
-name = "clk"
-modes = ["func"]
-period_ns = 1.13636
-uncertainty_ns = [0.008, 0.035]
+[[goal]]
+figure = "period_clk_ns"
+max = 1.13636
+
+[[goal]]
+figure = "period_cfg_clk_ns"
+max = 2.27273
