@@ -10,6 +10,7 @@ include $(sort $(wildcard tools/*.mk))
 -include timing.mk
 -include eco.mk
 -include handoff.mk
+-include handoff_sdc.mk
 
 ifeq ($(wildcard model/model.mk),)
 model:

@@ -1,34 +1,112 @@
-HANDOFF_DIR := build/handoff
+HANDOFF_DIR ?= build/handoff
+HANDOFF_SDC_DIR ?= build/handoff_sdc
+HANDOFF_SDC_TARGET ?= handoff-sdc
+HANDOFF_SIGNOFF_DIR ?= build/signoff
+HANDOFF_SCRIPT := scripts/handoff_manifest.py
+HANDOFF_REVISIONS := rev850 rev880
 
-# views of one level of one revision: $(1) level, $(2) revision, $(3) layout folder, $(4) SPEF, $(5) constraints
+# where each revision's layout and abstracts lie, its SPEF, and its sign-off runs
+HANDOFF_SOURCE_rev850 ?= build
+HANDOFF_SOURCE_rev880 ?= $(ECO_DIR)
+HANDOFF_SPEF_rev850 := final
+HANDOFF_SPEF_rev880 := eco_1
+HANDOFF_SIGNOFF_SUFFIX_rev850 :=
+HANDOFF_SIGNOFF_SUFFIX_rev880 := _880
+HANDOFF_ECO_ROUNDS_rev880 := 1
+
+handoff_layout_inputs = $(foreach level,$(LAYOUT_LEVELS),\
+  $(addprefix $(HANDOFF_SOURCE_$(1))/$(level)/layout/,final.gds final.def final.v final_supplies.v reports/$(HANDOFF_SPEF_$(1)).spef) \
+  $(addprefix $(HANDOFF_SOURCE_$(1))/$(level)/abstract/,$(level).lef $(level)_ss.lib $(level)_tt.lib $(level)_ff.lib) \
+  $(foreach round,$(HANDOFF_ECO_ROUNDS_$(1)),$(addprefix $(HANDOFF_SOURCE_$(1))/$(level)/layout/reports/eco_$(round),.txt .changes.tsv)) \
+  $(HANDOFF_SIGNOFF_DIR)/$(level)$(HANDOFF_SIGNOFF_SUFFIX_$(1))/report.json \
+  constraints/$(level)/func.sdc constraints/$(level)/shift.sdc $(if $(filter rev880,$(1)),constraints/$(level)/func_880.sdc) \
+  $(HANDOFF_SDC_DIR)/$(1)/$(level)/*_ss.sdc $(HANDOFF_SDC_DIR)/$(1)/$(level)/*_ff.sdc)
+
+# one level's views, copied as they stand
 define handoff_level
-HANDOFF_FILES_$(2)_$(1) := $(3)/layout/final.gds $(3)/layout/final.v $(3)/layout/reports/$(4).spef \
-  $(3)/abstract/$(1).lef $(3)/abstract/$(1)_ss.lib $(3)/abstract/$(1)_tt.lib $(3)/abstract/$(1)_ff.lib
-
-$(HANDOFF_DIR)/$(2)/$(1)/files.sha256: $$(HANDOFF_FILES_$(2)_$(1)) $(5)
+$(HANDOFF_DIR)/$(1)/$(2)/$(2).gds: $(HANDOFF_DIR)/$(1).inputs
 	rm -rf $$(@D)
-	mkdir -p $$(@D)/constraints
-	cp $(3)/layout/final.gds $$(@D)/$(1).gds
-	cp $(3)/layout/final.v $$(@D)/$(1).v
-	cp $(3)/layout/reports/$(4).spef $$(@D)/$(1).spef
-	cp $(3)/abstract/$(1).lef $(3)/abstract/$(1)_ss.lib $(3)/abstract/$(1)_tt.lib $(3)/abstract/$(1)_ff.lib $$(@D)/
-	cp $(5) $$(@D)/constraints/
-	cd $$(@D) && sha256sum $(1).* $(1)_*.lib constraints/*.sdc > files.sha256
-
-$(3)/layout/final.v $(3)/layout/reports/$(4).spef: $(3)/layout/final.def
-
-.PHONY: handoff-$(2)-$(1)
-handoff-$(2)-$(1): $(HANDOFF_DIR)/$(2)/$(1)/files.sha256
+	mkdir -p $$(@D)
+	cp $(3)/$(2)/layout/final.v $$(@D)/$(2).v
+	cp $(3)/$(2)/layout/final_supplies.v $$(@D)/$(2)_supplies.v
+	cp $(3)/$(2)/layout/reports/$(HANDOFF_SPEF_$(1)).spef $$(@D)/$(2).spef
+	cp $(3)/$(2)/abstract/$(2).lef $(3)/$(2)/abstract/$(2)_ss.lib $(3)/$(2)/abstract/$(2)_tt.lib $(3)/$(2)/abstract/$(2)_ff.lib $$(@D)/
+	for file in $(HANDOFF_SDC_DIR)/$(1)/$(2)/*_ss.sdc $(HANDOFF_SDC_DIR)/$(1)/$(2)/*_ff.sdc; do cp $$$$file $$(@D)/$(2)_$$$$(basename $$$$file); done
+	cp $(3)/$(2)/layout/final.gds $$@.new
+	mv $$@.new $$@
 endef
 
-$(foreach level,$(LAYOUT_LEVELS),$(eval $(call handoff_level,$(level),rev850,build/$(level),final,constraints/$(level)/func.sdc constraints/$(level)/shift.sdc)))
-$(foreach level,$(LAYOUT_LEVELS),$(eval $(call handoff_level,$(level),rev880,$(ECO_DIR)/$(level),eco_1,constraints/$(level)/func.sdc constraints/$(level)/func_880.sdc constraints/$(level)/shift.sdc)))
+# the layout outputs are never rebuilt here, because the package must hold the databases that sign-off
+# passed; the stamp changes with the sha256 of any input, the commit or the state of the work tree, and a
+# missing input fails it
+define handoff_revision
+$(HANDOFF_DIR)/$(1).inputs: handoff-force $(HANDOFF_SDC_TARGET)
+	@mkdir -p $$(@D)
+	python3 $(HANDOFF_SCRIPT) inputs --out $$@ $$(call handoff_layout_inputs,$(1)) doc/budgets.rst handoff.mk $(HANDOFF_SCRIPT)
 
-# GDS, netlist, extracted wires, LEF, Liberty at three corners and constraints of every level, for both revisions
-.PHONY: handoff
-handoff: $(foreach revision,rev850 rev880,$(addprefix handoff-$(revision)-,$(LAYOUT_LEVELS)))
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call handoff_level,$(1),$(level),$(HANDOFF_SOURCE_$(1)))))
 
-# the README's picture: the revision's merged top GDS, partitions drawn with their wiring
+$(HANDOFF_DIR)/$(1)/manifest.tsv: $(HANDOFF_DIR)/$(1).inputs $(foreach level,$(LAYOUT_LEVELS),$(HANDOFF_DIR)/$(1)/$(level)/$(level).gds)
+	rm -f $$@
+	python3 $(HANDOFF_SCRIPT) budgets --revision $(1) --levels $(LAYOUT_LEVELS) --out $$(@D)/budgets.tsv
+	$(if $(HANDOFF_ECO_ROUNDS_$(1)),python3 $(HANDOFF_SCRIPT) eco --out $$(@D)/eco_rounds.tsv \
+	  $(foreach round,$(HANDOFF_ECO_ROUNDS_$(1)),$(foreach level,$(LAYOUT_LEVELS),$(round):$(level):$(HANDOFF_SOURCE_$(1))/$(level)/layout/reports/eco_$(round).txt)))
+	python3 $(HANDOFF_SCRIPT) manifest --revision $(1) --package $$(@D) --source $(HANDOFF_SOURCE_$(1)) \
+	  --levels $(LAYOUT_LEVELS) --tables budgets.tsv $(if $(HANDOFF_ECO_ROUNDS_$(1)),eco_rounds.tsv) --inputs $$< \
+	  --signoff-dir $(HANDOFF_SIGNOFF_DIR) --signoff-suffix "$(HANDOFF_SIGNOFF_SUFFIX_$(1))"
+
+.PHONY: handoff-$(1)
+handoff-$(1): $(HANDOFF_DIR)/$(1)/manifest.tsv
+endef
+
+$(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_revision,$(revision))))
+
+# views, netlists, SPEF, SDCs, budgets, ECO record and manifest of both revisions
+.PHONY: handoff handoff-force
+handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
+handoff-force:
+
+# a case passes only when the package fails with the message that names the fault
+HANDOFF_CASES_DIR := build/handoff_try/cases
+
+define expect_handoff_failure
+	@mkdir -p $(HANDOFF_CASES_DIR)
+	@if $(2) > $(HANDOFF_CASES_DIR)/$(1).log 2>&1; then \
+	  echo "FAIL case $(1): the package was made from a bad input"; exit 1; fi
+	@if grep -qF -- '$(3)' $(HANDOFF_CASES_DIR)/$(1).log; then \
+	  echo "PASS case $(1): $(3)"; \
+	else tail -20 $(HANDOFF_CASES_DIR)/$(1).log; echo "FAIL case $(1): the package failed for another reason"; exit 1; fi
+endef
+
+HANDOFF_CASE_SDC := HANDOFF_SDC_TARGET= HANDOFF_SDC_DIR=$(HANDOFF_SDC_DIR)
+HANDOFF_CASE_STAMP := $(HANDOFF_DIR)/rev850.inputs
+
+.PHONY: handoff-cases
+handoff-cases: handoff-rev850
+	$(call expect_handoff_failure,handoff_missing_layout,$(MAKE) --no-print-directory handoff-rev850 $(HANDOFF_CASE_SDC) \
+	  HANDOFF_DIR=$(HANDOFF_CASES_DIR)/missing HANDOFF_SOURCE_rev850=tests/cases/handoff/absent,FAIL missing input tests/cases/handoff/absent/sch_channel/layout/final.gds)
+	$(call expect_handoff_failure,handoff_eco_garbled,python3 $(HANDOFF_SCRIPT) eco --out $(HANDOFF_CASES_DIR)/eco_rounds.tsv \
+	  1:sch_channel:tests/cases/handoff/eco_garbled/eco_1.txt,FAIL cannot parse 11.340698ps in tests/cases/handoff/eco_garbled/eco_1.txt)
+	$(call expect_handoff_failure,handoff_eco_count,python3 $(HANDOFF_SCRIPT) eco --out $(HANDOFF_CASES_DIR)/eco_rounds.tsv \
+	  1:sch_channel:tests/cases/handoff/eco_count/eco_1.txt,FAIL sch_channel: tests/cases/handoff/eco_count/eco_1.changes.tsv lists 2 resized)
+	$(call expect_handoff_failure,handoff_budget_share,python3 $(HANDOFF_SCRIPT) budgets --revision rev850 --levels $(LAYOUT_LEVELS) \
+	  --doc tests/cases/handoff/budgets_wrong_share.rst --out $(HANDOFF_CASES_DIR)/budgets.tsv,FAIL sch_channel: share 55% of every input but rst_n is not in its functional constraints)
+	$(call expect_handoff_failure,handoff_signoff_gds,python3 $(HANDOFF_SCRIPT) manifest --revision rev850 --package $(HANDOFF_DIR)/rev850 \
+	  --source build --levels $(LAYOUT_LEVELS) --tables budgets.tsv --inputs $(HANDOFF_CASE_STAMP) \
+	  --signoff-dir tests/cases/handoff/signoff --out $(HANDOFF_CASES_DIR)/manifest.tsv,FAIL sch_channel: sch_channel/sch_channel.gds differs from build/sch_channel/layout/final.gds as sign-off run sch_channel judged it)
+	@rm -rf $(HANDOFF_CASES_DIR)/partial && mkdir -p $(HANDOFF_CASES_DIR)/partial && cp -rl $(HANDOFF_DIR)/rev850/. $(HANDOFF_CASES_DIR)/partial/ \
+	  && rm $(HANDOFF_CASES_DIR)/partial/sch_ingress/sch_ingress_tt.lib
+	$(call expect_handoff_failure,handoff_missing_corner,python3 $(HANDOFF_SCRIPT) manifest --revision rev850 --package $(HANDOFF_CASES_DIR)/partial \
+	  --source build --levels $(LAYOUT_LEVELS) --tables budgets.tsv --inputs $(HANDOFF_CASE_STAMP) --signoff-dir $(HANDOFF_SIGNOFF_DIR),FAIL missing sch_ingress/sch_ingress_tt.lib)
+
+# the README's picture: the revision's top floorplan with its partitions, SRAMs and pin groups
+# The revision's layout is drawn as it stands and never rebuilt here, because it is the signed-off one.
 .PHONY: readme-picture
-readme-picture: $(ECO_DIR)/sch_top/layout/final.gds flow/gds_picture.py
-	$(LAYOUT_PYTHON) flow/gds_picture.py $< doc/images/sch_top_880.png --width 800
+readme-picture: flow/floorplan_picture.py
+	$(LAYOUT_PYTHON) flow/floorplan_picture.py --top $(ECO_DIR)/sch_top --blocks $(ECO_DIR) --width 800 doc/images/sch_top_880.png
+
+# the picture is refused when its labels collide, as they do at a larger font
+.PHONY: readme-picture-case
+readme-picture-case:
+	$(call expect_handoff_failure,picture_labels_collide,$(LAYOUT_PYTHON) flow/floorplan_picture.py --top $(ECO_DIR)/sch_top \
+	  --blocks $(ECO_DIR) --width 800 --font-size 40 $(HANDOFF_CASES_DIR)/picture_case.png,picture: labels collide)

@@ -86,7 +86,45 @@ Top-level ports
 The top's port budgets are the specification's shares of the clock of each
 interface, which the locked limits also hold. The ``cfg_clk`` ports (AXI4-Lite,
 and scan chains 22 and 23) count their share from ``cfg_clk``, the others from
-``clk``. The skew between the two clock ports is modelled as 30 ps of extra
+``clk``. Each share is both the input delay and the output delay of its ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Share
+   * - request link
+     - ``req_*``, ``req_credit``
+     - ``clk``
+     - 50%
+   * - completion link
+     - ``cpl_*``
+     - ``clk``
+     - 45%
+   * - write-buffer allocation
+     - ``wba_*``
+     - ``clk``
+     - 45%
+   * - DFI command
+     - ``dfi<c>_*``
+     - ``clk``
+     - 40%
+   * - AXI4-Lite
+     - ``axi_*``
+     - ``cfg_clk``
+     - 40%
+   * - scan chains 0 to 21
+     - ``scan_in[21:0]``, ``scan_out[21:0]``
+     - ``clk``
+     - 50%
+   * - scan chains 22 and 23
+     - ``scan_in[23:22]``, ``scan_out[23:22]``
+     - ``cfg_clk``
+     - 50%
+
+The skew between the two clock ports is modelled as 30 ps of extra
 uncertainty on the paths between the clocks (65 ps setup, 38 ps hold). The
 asynchronous resets carry no port delay. Their wire to the first synchronizer
 stage is bounded to half a ``clk`` period (588 ps), and they have no hold

@@ -2,12 +2,21 @@ Integration notes
 =================
 
 ``sch_top`` is the hardened command scheduler of a four-channel GDDR6 memory
-controller, about 320 × 160 um in the ASAP7 PDK. It takes requests from the
+controller, 324.432 × 170.64 um in the ASAP7 PDK. It takes requests from the
 L2 fabric on the request link, returns completions to the data path and
 announces write-buffer slots to it, drives four DFI command groups towards
 the two PHYs, and holds its timing registers behind an AXI4-Lite port. The
 signals and their cycle timing are defined in the Interface. These notes give
-what the chip must provide around the block.
+what the chip must provide around the block, for the frozen design at
+850 MHz (``rev850``) and for the 880 MHz revision (``rev880``), which differ
+only in the cells and wires that the revision's timing ECO changed.
+
+Figures marked as estimates rest on the SRAM macros ``fakeram7_64x28`` (one
+in each channel) and ``fakeram7_256x34`` (two in the ingress). The platform
+gives them a typical timing view only, which the constraints read at every
+corner with twice the usual derate (10% early and late), and their power is
+taken as 1.2 mW and 2.5 mW each. Their real timing, clock pin load and power
+will differ.
 
 Clocks
 ------
@@ -36,6 +45,95 @@ The rising edges of ``clk`` and ``cfg_clk`` may differ by at most 30 ps at the
 block's ports, in either direction. The block's constraints model this skew
 as clock uncertainty between the two clocks, added to the setup and hold
 uncertainty of every path between them.
+
+Clock, reset and test pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Pin
+     - Connect to
+   * - ``clk``
+     - M5, north edge, x = 162.204 um
+     - the chip's ``clk`` tree, from a ``BUFx2_ASAP7_75t_L`` or a stronger
+       driver
+   * - ``cfg_clk``
+     - M4, west edge, y = 110.220 um
+     - the clock generator's ``clk`` divided by two, on its own tree
+   * - ``rst_n``
+     - M5, north edge, x = 163.212 um
+     - the reset of the ``clk`` domain, which also resets the request sender
+       and the data path
+   * - ``cfg_rst_n``
+     - M4, west edge, y = 110.796 um
+     - the reset of the register domain, which also resets the AXI4-Lite
+       master
+   * - ``scan_en``
+     - M4, west edge, y = 117.516 um
+     - the test controller's shift enable, tied or driven to 0 in the
+       functional mode
+   * - ``scan_in[23:0]``, ``scan_out[23:0]``
+     - M4, west edge, y = 88.9 to 140.9 um
+     - the test controller's chain ports, or ``scan_in`` tied to 0 where the
+       chip has no scan
+
+The exact pin shapes are those of the block's LEF.
+
+Clock arrival
+~~~~~~~~~~~~~
+
+The port budgets of the block count from the mean clock arrival at its own
+registers, not from the edge at its ``clk`` pin. The chip must therefore clock
+the registers on the other side of each interface at that mean arrival, and
+any difference comes out of the interface's share of the period. The block's
+timing views carry the insertion of both clocks as minimum and maximum clock
+tree paths for every input transition, so the chip's timing sees the block as
+a clock sink with that insertion.
+
+.. list-table:: Clock arrival at the block's registers (ps)
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - mean arrival at the top's ``clk`` registers from an ideal ``clk`` pin
+     - 337.3
+     - 254.9
+     - 207.4
+   * - the same behind a ``BUFx2_ASAP7_75t_L`` on ``clk``
+     - 379.8
+     -
+     - 226.2
+   * - skew among the top's ``clk`` registers
+     - 13.3
+     -
+     - 6.4
+   * - mean of the ``cfg_clk`` registers against the top's ``clk`` registers
+     - −4.4
+     -
+     - −5.0
+   * - mean of each partition's registers against the top's ``clk`` registers
+     - −4.0 to +15.2
+     -
+     - −6.9 to +4.3
+   * - skew inside a channel, inside the ingress
+     - 33.7, 26.4
+     -
+     - 20.1, 20.1
+   * - SRAM clock pins after the earliest register of their partition
+       (estimate)
+     - +18.4 to +37.8
+     -
+     - +16.1 to +23.8
+
+The first row is the clock figure of the top's timing views, written with
+the frozen layout. The other rows are from the run record Clock tree
+insertion and skew, measured on the whole sign-off runs of the 850 MHz
+design at commit ``006a6d8``. The 880 MHz revision held every clock net and
+clock pin, and its figures lie within 0.1 ps of these.
 
 Resets
 ------
@@ -142,8 +240,34 @@ The block is full scan with 24 chains on ``scan_in[23:0]`` and
 in channel c, and chains 20 to 23 in the top's own logic. Chains 22 and 23
 hold the ``cfg_clk`` registers and must be shifted on ``cfg_clk``, the others
 on ``clk``. ``scan_en`` is 1 in the shift mode, where it also opens every
-clock gate, and must be held at 0 in the functional mode. The chain lengths
-are those of the hand-off netlist.
+clock gate, and must be held at 0 in the functional mode. The chains are the
+same in both revisions, because the ECO round changed no flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Level
+     - Clock
+     - Flops in each
+   * - 0, 1, 2, 3
+     - ingress
+     - ``clk``
+     - 835, 836, 836, 836
+   * - 4 + 4c to 7 + 4c
+     - channel c
+     - ``clk``
+     - 1,000
+   * - 20, 21
+     - top
+     - ``clk``
+     - 395
+   * - 22, 23
+     - top
+     - ``cfg_clk``
+     - 94, 95
+
+A full load therefore takes 1,000 shift cycles of ``clk``.
 
 Physical
 --------
@@ -167,37 +291,88 @@ Port edges
      - ``axi_*``, ``cfg_clk``, ``cfg_rst_n``, ``scan_en``, ``scan_in``,
        ``scan_out``
 
-The outline and pin positions are first figures until RTL freeze and are
-given exactly by the block's LEF abstract.
+The outline is 324.432 × 170.64 um, and the pin positions are given exactly
+by the block's LEF. Signal pins are on M4 on the east and west edges and on
+M5 on the north and south edges.
 
 Routing layers
 ~~~~~~~~~~~~~~
 
 The block routes on M1 to M7 and leaves M8 and above to the chip. Every third
 M7 track over the whole outline is kept free for chip wiring passing over the
-block. These are the first track of the PDK's M7 grid inside the outline and
-every third track after it. M7 is vertical with a 64 nm pitch, so one track in
-every 192 nm is left to the chip. The block's abstract shows those tracks
-clear, and the block places neither signal wires nor straps on them.
+block. M7 is vertical, and the PDK's grid puts its tracks at
+x = 0.016 + 0.064 n um. The reserved tracks are n = 0, 3, 6 and so on, at
+x = 0.016 + 0.192 k um for k = 0 to 1689, which are 1,690 of the 5,069 tracks
+inside the outline. Each runs the full height of the block and takes a
+32 nm wire. The top's floorplan places a routing obstruction on each of them,
+and the block has neither signal wires nor straps there.
+
+The top's LEF obstructs M1 to M6 over the whole outline. On M7 it obstructs
+only the block's own wires and supply straps, so a chip router that reads it
+sees the reserved tracks as free. The abstract step writes that layer from
+the layout without the reservation obstructions, which serve only the
+block's own router.
 
 Supplies
 ~~~~~~~~
 
 The supplies are ``VDD`` and ``VSS``, and the block's supply pins are its M7
-straps, which are single-track wires on the tracks that are not reserved. The
-chip connects them from M8. The block's 3% static drop budget is measured
-from those pins, so any drop in the chip's grid above them comes on top. The
-six SRAMs are estimated at 9.8 mW together.
+straps. Each is a 32 nm single-track wire over the full height of the block,
+on the two free tracks between a pair of reserved ones, ``VSS`` on the
+western and ``VDD`` on the eastern. The pairs repeat every 2.88 um, from
+x = 1.616 um (``VSS``) and 1.680 um (``VDD``), 112 straps of each net. The chip
+connects them from M8.
+
+The static drop allowed on each rail is 3% of the supply, measured from these
+pins. It is split into 1.5% inside a partition and 1.5% in the top, and none of
+it is kept for the chip, so the drop in the chip's own grid down to the pins
+comes on top of the 3%. The measured drops below were taken at 0.7 V with the
+power of the streaming workload, 43.6 mW for the whole block at 850 MHz and
+44.8 mW at 880 MHz, of which the six SRAMs make up 9.8 mW (estimate).
+
+.. list-table:: Static drop at sign-off, worst point of each rail (% of the supply)
+   :header-rows: 1
+
+   * - Level
+     - Limit
+     - ``VDD`` 850 MHz
+     - ``VSS`` 850 MHz
+     - ``VDD`` 880 MHz
+     - ``VSS`` 880 MHz
+   * - ``sch_channel``
+     - 1.5
+     - 1.27
+     - 1.29
+     - 1.29
+     - 1.32
+   * - ``sch_ingress``
+     - 1.5
+     - 0.35
+     - 0.45
+     - 0.36
+     - 0.45
+   * - ``sch_top``, partitions as loads at their pins
+     - 1.5
+     - 0.60
+     - 0.59
+     - 0.61
+     - 0.61
+
+The figures are from the whole sign-off runs of each level, at commit
+``006a6d8`` for 850 MHz and ``4b826a9`` for 880 MHz. A channel's worst point
+adds its own drop to the top's, at most 1.93% (``VSS``, 880 MHz, estimate),
+so 1.07% of the block's 3% was not used at sign-off.
 
 Outside drivers and loads
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every input, clocks included, is assumed to be driven by a
 ``BUFx2_ASAP7_75t_L``, and every output to drive 10 fF. Each interface leaves
-a share of its clock's period to the chip. An input may arrive that share of
-the period after the clock edge at the block's port registers, and an output
-is valid at the port by the rest of the period less that share. Inputs must
-hold until that clock edge.
+a share of its clock's period to the chip, which the block's constraints and
+the Port budgets state (Top-level ports). An input may arrive that share of
+the period after the mean clock arrival at the block's registers, and an
+output is valid at the port by the rest of the period less that share. Inputs
+must hold until that clock edge.
 
 .. list-table::
    :header-rows: 1
@@ -245,4 +420,97 @@ hold until that clock edge.
      - 5 ns, 10 ns
      - 5 ns, 10 ns
 
-The resets and ``scan_en`` have no cycle timing at the ports.
+The resets and ``scan_en`` have no cycle timing at the ports. The block's
+views are timing models without variation of their own, so the chip must
+derate their arcs as the top derates its partitions' arcs, by 10% early and
+late.
+
+Hand-off package
+----------------
+
+``make handoff`` collects the package of each revision in
+``build/handoff/rev850/`` and ``build/handoff/rev880/``, from the layout and
+sign-off outputs as they stand. It fails when an input is missing, and it
+fails when the GDS or DEF of a level, or a partition view that the top read,
+differs from the one that the level's whole sign-off run passed.
+
+.. list-table:: Files of each revision
+   :header-rows: 1
+
+   * - File
+     - Contents and use
+   * - ``manifest.tsv``
+     - The commit that the package was built from (marked ``modified`` when
+       the work tree differed from it), the sign-off run of each level, and
+       the size and sha256 of every other file.
+   * - ``SHA256SUMS``
+     - The same sums, for ``sha256sum -c``.
+   * - ``budgets.tsv``
+     - Port budgets of every level at the revision's periods, in both modes,
+       generated from the Port budgets and the constraints.
+   * - ``eco_rounds.tsv``
+     - ``rev880`` only. For each ECO round and level: setup WNS and TNS and
+       hold WNS and TNS before and after, instances added, resized and
+       removed, their share of the start's instances, the SLVT share and the
+       router's violations.
+
+.. list-table:: Files of each level, in ``sch_top/``, ``sch_channel/`` and ``sch_ingress/``
+   :header-rows: 1
+
+   * - File
+     - Contents and use
+   * - ``<level>.gds``
+     - Layout. The top's contains its partitions. The PDK has no layout for
+       the two SRAM macros, so their cells are empty, and the chip must merge
+       the macros' own layout.
+   * - ``<level>.lef``
+     - Abstract for placement and routing, with its pins and supply straps.
+   * - ``<level>_ss.lib``, ``<level>_tt.lib``, ``<level>_ff.lib``
+     - Timing views at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
+       (0.77 V, 0 C), with the clock insertion of each clock. Arcs that pass
+       an SRAM inside a partition are estimates.
+   * - ``<level>.v``
+     - Netlist without supplies, fill and taps, for simulation and timing.
+       The top's instantiates ``sch_channel`` four times and ``sch_ingress``
+       once, whose netlists are in their own folders.
+   * - ``<level>_supplies.v``
+     - Netlist with ``VDD`` and ``VSS`` and every cell, fill and taps
+       included, for LVS.
+   * - ``<level>.spef``
+     - Parasitics of the level's own nets from the router's extraction, one
+       file for every corner. Flat timing of the chip reads the top's and
+       each partition instance's.
+   * - ``<level>_func_ss.sdc``, ``<level>_func_ff.sdc``, ``<level>_shift_ss.sdc``, ``<level>_shift_ff.sdc``
+     - Self-contained constraints of the level in each mode, one file for
+       each corner.
+
+The chip needs the partitions' files only for flat timing, for simulation of
+the whole netlist, and to check the merged GDS.
+
+Hand-off constraints
+~~~~~~~~~~~~~~~~~~~~
+
+The hand-off constraints are plain SDC files, one for each level,
+revision, mode and corner, made by ``scripts/handoff_sdc.tcl`` from the
+project's constraints on the final netlist and SPEF of that revision. Every
+figure is written as a number, and no file sources another or reads a
+variable. The port delays do not refer to a register inside the block. Each
+is given against a virtual clock named after the block's clock with the
+suffix ``_registers`` (``clk_registers``, ``cfg_clk_registers``), which has
+the same period and waveform. Its early and late source latencies are the
+block's clock arrival at its registers at the stated corner, taken at the
+register nearest the mean arrival, as the project's constraints do. The first
+lines of each file name the database, the corner and that mean.
+
+A file is read with ``read_sdc`` after the block's netlist and SPEF and the
+kit's Liberty of the same corner, and at the top after the partitions'
+Liberty views. It sets the block's own clocks propagated. Where the block is
+used as a macro, the virtual clocks' latencies are set to the arrival of the
+chip's clock at the block's pins plus the block's insertion delay, and the
+chip's registers then see the budgets that the block was built to.
+
+The virtual clocks share no clock tree with the block, so output paths carry
+no clock reconvergence credit. Read on the package's files alone, the files
+give the flow's worst paths in shift mode and inside the block, and output
+paths up to 25 ps worse than the flow's own report, which is on the safe
+side (run record Self-contained constraints for the hand-off).

@@ -29,3 +29,4 @@ final-signoff-880,sch_top,sign-off,0.0,0.0,19.8,,0,55361.1,1138.3,PASS at 4b826a
 flat-timing-880,sch_top,flat timing,0.0,0.0,14.5,,,,,revision at 1136.36 ps: func setup 33.9 (u_channel*) and hold 14.5 (u_ingress); shift 460.4 and 15.3
 clock-tree-880,sch_top,clock tree check,,,,,,,,PASS at SS and FF on the revision at 4b826a9; every figure within 0.1 ps of the frozen design
 revision-clocks,sch_channel,sign-off (slack and goals),,,16.4,,,7192.5,3723.4,func_880 left at 1176.47 ps: slack passes on the locked limit and the period goals fail (1.1765 against 1.1364 ns); committed configuration passes
+handoff-sdc,all levels,hand-off constraints,,,,,,,,24 self-contained SDCs loaded on the package files alone; 35 of 48 worst-path comparisons match the flow within 0.5 ps; 11 output paths 2 to 19 ps worse (no reconvergence credit against a virtual clock) and 2 top holds at 850 MHz off by 0.8 and 1.9 ps (another reference register); listed misses
