@@ -11,11 +11,11 @@ path when its last burst has issued. The block is built in the ASAP7 PDK at
 level with the AXI4-Lite register block and performance counters, with six
 SRAM macros.
 
-![Merged GDS of the 880 MHz top: the ingress above the row of four channels](doc/images/sch_top_880.png)
+![Floorplan of the 880 MHz top: the ingress and top logic above the row of four channels](doc/images/sch_top_880.png)
 
-The picture is drawn by `flow/gds_picture.py` (`make readme-picture`) from the
-merged GDS of the 880 MHz revision's top, with the partitions' own wiring.
-Only M4 to M7 are shown.
+The picture is drawn by `flow/floorplan_picture.py` (`make readme-picture`)
+from the DEFs of the 880 MHz revision. SRAMs are orange, the top's own cells
+grey, and pins red ticks grouped by edge.
 
 Both revisions give SIGNOFF PASS at every level from the machine's `signoff`
 command, which is the project's sign-off: the frozen design at 850 MHz, and
