@@ -82,8 +82,9 @@ Open and weak points:
 - Refresh of all 16 banks of a channel falls due at one interval end, which
   costs about 2% of the streaming workload (run record Streaming throughput).
 - Survivors of the mutant draws that no legal stimulus shows at the ports are
-  listed in the testbench's run records in the commit history; the ingress
-  sits exactly at the bar of 26 of 30.
+  listed with the argument for each in the run record
+  [Mutant survivors](runs/mutants.rst); the ingress sits exactly at the bar
+  of 26 of 30.
 
 No item is pending, so `signoff/pending` is empty and removed. A later miss
 is listed there with its figure.
