@@ -66,12 +66,12 @@
     "seconds": 40,
     "plusargs": [
       "+test=stream_workload",
-      "+test=hit_latency",
-      "+test=registers",
-      "+test=clk_reset",
-      "+test=cfg_reset",
+      "+test=hit_latency +then=registers",
+      "+test=clk_reset +then=cfg_reset",
       "+test=cfg_reset +clock_ns=1.13636",
       "+test=min_resets",
+      "+test=min_resets +then=reset_paths +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=min_resets +verilator+rand+reset+2 +verilator+seed+11",
       "+test=ownership",
       "+test=id_exhaust",
       "+test=ordering",

@@ -5,8 +5,9 @@ Each row is a fault found by working a concrete case through the plan, with
 the fix now in the design and the run that covers it. R1 to R17 were found
 in the plan, and S1 to S6 in the queue and pipeline rules that followed from
 it. A serious finding needs its covering run to pass before the design is
-called done. Testbench runs are named by their ``+test`` argument, and the
-two protocol models run with ``make model``.
+called done. Testbench tests are named by their ``+test`` argument, or by
+``+then`` where a run takes a second test after both resets, and the two
+protocol models run with ``make model``.
 
 Plan
 ----
@@ -39,7 +40,11 @@ Plan
      - Every clock gate's enable includes its domain's synchronized reset. A
        register that cannot take that stays ungated.
      - four-state reset simulation, gate-level runs from random starts,
-       ``clk_reset``, ``cfg_reset``, ``min_resets``
+       ``clk_reset``, ``cfg_reset``, ``min_resets`` (also from two random
+       start states), ``reset_paths`` (each reset at every cycle of a
+       register write into the ``clk`` domain and of a counter read out of
+       it, and an AXI4-Lite write and read in the first cycle that the port
+       takes them after each reset)
    * - R3
      - A write given slot 17 carries 17 on its WR sideband, but nothing told
        the data path to fill slot 17. The completion also freed the slot
@@ -59,7 +64,9 @@ Plan
        zero credits, the first credit comes between edges 3 and 6 of the
        release, and transfers during synchronization are void.
      - link model with the link reset, ``clk_reset`` (a request in the first
-       cycle that a credit allows)
+       cycle that a credit allows), ``reset_paths`` (the same after ``rst_n``
+       alone and after both resets, and a request beside the first register
+       access after ``cfg_rst_n`` alone)
    * - R5
      - Bank 5 is open and bank 3 owes seven refreshes when ``rst_n`` is
        asserted alone. After release the channel takes every bank as closed,

@@ -37,7 +37,9 @@ before it reaches the ingress, the channels and the counters. Counting the
 first rising edge of ``clk`` that samples ``rst_n`` high as edge 0, the
 ``clk`` domain leaves reset at edge 3. The ``cfg_clk`` domain leaves reset at
 the second rising edge of ``cfg_clk`` after the first one that samples
-``cfg_rst_n`` high.
+``cfg_rst_n`` high. ``axi_awready``, ``axi_wready`` and ``axi_arready`` rise
+at that edge, so the register port can take its first transfer at the next
+one.
 
 Minimum reset lengths:
 
@@ -65,6 +67,20 @@ the performance counters, which are ``clk``-domain state, as they are. ``rst_n``
 alone clears the ingress, the channels and the performance counters, and
 leaves the registers and the DRAM untouched (see the specification for the
 channel's startup sequence).
+
+A reset during a register write or a counter read leaves the field and the
+read data whole, never a mix of old and new bits. Under ``rst_n`` alone the
+register port works on, so every write takes effect and is answered, and the
+channels leave reset with the values in force. A counter read returns a value
+that the counter held, or 0 if the reset of the ``clk`` domain has reached the
+counters by the edge that captures the read data.
+
+A write or read that the register port has taken and not yet answered when
+the ``cfg_clk`` domain enters reset ends without a response, so the master
+must be reset with ``cfg_rst_n``. Such a write may or may not have taken
+effect, but every field returns to its default with the reset and the
+channels take the defaults one ``clk`` cycle later. No response is given
+twice, and none is given for a transfer that the port did not take.
 
 Request link
 ------------
@@ -331,7 +347,8 @@ The slave handles one write and one read at a time, in the AXI4-Lite order
 rules. A write needs both its address and its data, in either order or
 together. Address bits 1 and 0 are ignored. A write takes effect at the
 ``cfg_clk`` edge that raises ``axi_bvalid``, one edge after both its address
-and its data have been taken. Each response is OKAY (0). A write to a read-only or unmapped
+and its data have been taken. A read's data are captured at the edge that
+raises ``axi_rvalid``, one edge after its address has been taken. Each response is OKAY (0). A write to a read-only or unmapped
 address is ignored; a read of an unmapped address returns 0. Byte lanes with
 ``axi_wstrb`` low are not written. Bits above a field's width read as 0 and
 ignore writes. A write and a read in the same cycle to the same register: the

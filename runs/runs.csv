@@ -28,3 +28,4 @@ final-signoff-880,sch_ingress,sign-off,0.0,0.0,14.5,,0,6592.5,2719.0,PASS on the
 final-signoff-880,sch_top,sign-off,0.0,0.0,19.8,,0,55361.1,1138.3,PASS at 4b826a9 with both partitions' passing runs; setup 62.7; IR 0.61%; mutants 27 of 30; 12:40 and 8.1 GB
 flat-timing-880,sch_top,flat timing,0.0,0.0,14.5,,,,,revision at 1136.36 ps: func setup 33.9 (u_channel*) and hold 14.5 (u_ingress); shift 460.4 and 15.3
 clock-tree-880,sch_top,clock tree check,,,,,,,,PASS at SS and FF on the revision at 4b826a9; every figure within 0.1 ps of the frozen design
+reset-tests,sch_top,bench and gatesim,,,,,,,,PASS: reset_paths sweep (78 cases and 3 first accesses) and min_resets from random starts of seeds 7 and 11; twelve runs in 14.6 s with two pairs joined by +then
