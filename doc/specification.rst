@@ -1018,52 +1018,59 @@ the Scheduling rules. Every run has a GDDR6 protocol checker on all four DFI
 ports, which checks each timing in cycles against the registers in force and
 in nanoseconds against the device limits, and which no reset of the design
 clears. Every run also has a scoreboard of completions and a model of the
-data path that checks each allocation, sideband and slot release. Each run is
-selected by ``+test=NAME``.
+data path that checks each allocation, sideband and slot release. Each test
+is selected by ``+test=NAME``, and ``+then=NAME`` runs a second test after
+the first, from both resets, because sign-off takes at most twelve runs.
 
 .. list-table::
    :header-rows: 1
 
-   * - Run
+   * - Test
      - Contents
-   * - ``workload``
+   * - ``stream_workload``
      - Streaming traffic on all four channels with refresh enabled. Prints
        ``FIGURE columns_per_32_cycles``, the least channel's column commands
        per 32 cycles, which must be at least 27.0. Its activity gives the
        power.
-   * - ``latency``
-     - Row hits in an idle channel. Prints
-       ``FIGURE max_hit_latency_cycles``.
-   * - ``axi``
+   * - ``hit_latency``
+     - Row hits in an idle channel. Prints ``FIGURE hit_latency_cycles``.
+   * - ``registers``
      - Every register's default, write and read back, read-only and unmapped
        addresses, byte strobes, ``PERF_CLEAR`` and the counters against the
        commands seen.
-   * - ``rst_alone``
+   * - ``clk_reset``
      - ``rst_n`` alone in mid-traffic, and a request in the first cycle that
        a credit allows. PREab must come first.
-   * - ``cfg_rst_alone``
+   * - ``cfg_reset``
      - ``cfg_rst_n`` alone in mid-traffic, an AXI4-Lite access in the first
        cycle after it, and the protocol checker at 850 and 880 MHz.
-   * - ``reset_min``
-     - Both resets at their minimum lengths, alone and together, from a
-       random start state and released in each phase of a ``cfg_clk``
-       period.
+   * - ``min_resets``
+     - Both resets at their minimum lengths, alone and together, released
+       in each phase of a ``cfg_clk`` period, from a start state of zeros and
+       from random start states (seeds 7 and 11).
+   * - ``reset_paths``
+     - Each reset alone and both, at their minimum lengths, in every
+       ``clk`` cycle of a register write into the ``clk`` domain and of a
+       counter read out of it, and an access on every port in the first
+       cycle after each reset.
    * - ``ownership``
      - An older row miss behind a younger hit, a refresh forced mid-request
        and a batch turn mid-request, checking every burst's sideband.
-   * - ``ids``
+   * - ``id_exhaust``
      - ``cpl_ready`` held low until the 512 IDs are used, then released,
        all four channels completing together, and a latency over 5,000
        cycles in ``LATENCY_MAX``.
-   * - ``writes``
-     - A burst of writes only.
-   * - ``order``
+   * - ``ordering``
      - Same-line reads after writes and writes after reads, and an enqueue
        and a first burst on one channel in the same cycle.
    * - ``fairness``
      - ``cpl_ready`` high every second cycle under sustained traffic, against
-       the 1,100-cycle bound, and a steady write stream with one read queued,
-       against the bound of Write batching and refresh.
+       the 1,100-cycle bound, a steady write stream with one read queued,
+       against the bound of Write batching and refresh, and the read turn of
+       a write phase (``read_turn``, which can also run alone).
+   * - ``random_mix``
+     - Random requests with ``cpl_ready`` stalled at random, and counter reads
+       during the traffic.
 
 Every run is repeated on the synthesized and the final netlists from random
 start states. A short four-state simulation checks that no control output is

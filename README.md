@@ -107,14 +107,16 @@ holds the placed channel to the floorplan and scan targets. Other targets:
 | `make -f tools/layout.mk layout` | floorplan to merged GDS for every level |
 | `make signoff` | every level from a clean checkout to GDS, the 880 MHz ECO round, the whole sign-off of each level of both revisions, then the project's own checks |
 | `make eco`, `make equiv-eco-<level>` | the 880 MHz ECO round of every level, and equivalence of its netlists |
-| `make handoff` | GDS, netlist, SPEF, LEF, Liberty and constraints of both revisions in `build/handoff/` |
+| `make handoff` | GDS, LEF, Liberty at three corners, netlists with and without supplies, SPEF, self-contained SDCs, budgets, ECO record and manifest of both revisions in `build/handoff/` |
+| `make check-handoff-sdc` | reads each hand-off SDC on the package's files alone and compares its worst paths with the flow's report |
 | `make -f timing.mk flat-timing clock-tree` | flat timing and the clock-balance check on the sign-off outputs (`-880` for the revision) |
 | `make model` | the reference model and the two protocol models (outside CI) |
 | `make xprop`, `make scan-shift`, `make check-targets` | the project's own checks |
 
 `build/` is made as a plain folder when it is missing. The project needs the
 ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Verilator,
-KLayout, the sign-off command `signoff` (version 1.6d), and the synthesis,
+KLayout, ImageMagick (for the README picture), the sign-off command
+`signoff` (version 1.6d), and the synthesis,
 layout, simulation and equivalence tools that [tools/README.rst](tools/README.rst)
 lists with their versions and the steps that each runs.
 
