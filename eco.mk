@@ -17,7 +17,7 @@ define eco_level
 ECO_BLOCK_VIEWS_$(1) = $(if $(filter sch_top,$(1)),$(foreach block,$(LAYOUT_PARTITIONS),$(ECO_DIR)/$(block)/abstract/$(block).lef $(ECO_DIR)/$(block)/abstract/$(block)_ss.lib $(ECO_DIR)/$(block)/abstract/$(block)_ff.lib))
 ECO_BLOCK_GDS_$(1) = $(if $(filter sch_top,$(1)),$(foreach block,$(LAYOUT_PARTITIONS),$(ECO_DIR)/$(block)/layout/final.gds))
 
-$(ECO_DIR)/$(1)/layout/final.sha256: build/$(1)/layout/final.def layout-force
+$(ECO_DIR)/$(1)/layout/final.sha256: build/$(1)/layout/final.def layout-force $$(ECO_BLOCK_VIEWS_$(1))
 	$$(call layout_stamp,$(ECO_FILES) $$< $$(LAYOUT_LEVEL_FILES_$(1)) $$(ECO_BLOCK_VIEWS_$(1)),$$(ECO_THREADS))
 
 $(ECO_DIR)/$(1)/layout/final.def: $(ECO_DIR)/$(1)/layout/final.sha256 $$(ECO_BLOCK_VIEWS_$(1))
@@ -42,7 +42,7 @@ endef
 
 # the revision's partition views, one session a corner as for the frozen design
 define eco_abstract
-$(ECO_DIR)/$(1)/abstract/$(1).sha256: $(ECO_DIR)/$(1)/layout/final.def flow/abstract.tcl layout-force
+$(ECO_DIR)/$(1)/abstract/$(1).sha256: $(ECO_DIR)/$(1)/layout/final.def flow/abstract.tcl layout-force $$(ECO_BLOCK_VIEWS_$(1))
 	$$(call layout_stamp,flow/abstract.tcl $$< $$(LAYOUT_LEVEL_FILES_$(1)) $$(ECO_BLOCK_VIEWS_$(1)),abstract)
 
 $(ECO_DIR)/$(1)/abstract/$(1).lef $(ECO_DIR)/$(1)/abstract/$(1)_ss.lib $(ECO_DIR)/$(1)/abstract/$(1)_tt.lib $(ECO_DIR)/$(1)/abstract/$(1)_ff.lib &: $(ECO_DIR)/$(1)/abstract/$(1).sha256
