@@ -14,6 +14,10 @@ HANDOFF_SIGNOFF_SUFFIX_rev850 :=
 HANDOFF_SIGNOFF_SUFFIX_rev880 := _880
 HANDOFF_ECO_ROUNDS_rev880 := 1
 
+# the top's own views serve only the chip, so sign-off never makes them; their stamps leave a built view as it is
+HANDOFF_VIEWS_rev850 := $(addprefix abstract-,$(LAYOUT_LEVELS))
+HANDOFF_VIEWS_rev880 := $(addprefix eco-abstract-,$(LAYOUT_LEVELS))
+
 handoff_layout_inputs = $(foreach level,$(LAYOUT_LEVELS),\
   $(addprefix $(HANDOFF_SOURCE_$(1))/$(level)/layout/,final.gds final.def final.v final_supplies.v reports/$(HANDOFF_SPEF_$(1)).spef) \
   $(addprefix $(HANDOFF_SOURCE_$(1))/$(level)/abstract/,$(level).lef $(level)_ss.lib $(level)_tt.lib $(level)_ff.lib) \
@@ -40,7 +44,7 @@ endef
 # passed; the stamp changes with the sha256 of any input, the commit or the state of the work tree, and a
 # missing input fails it
 define handoff_revision
-$(HANDOFF_DIR)/$(1).inputs: handoff-force $(HANDOFF_SDC_TARGET)
+$(HANDOFF_DIR)/$(1).inputs: handoff-force $(HANDOFF_SDC_TARGET) $(HANDOFF_VIEWS_$(1))
 	@mkdir -p $$(@D)
 	python3 $(HANDOFF_SCRIPT) inputs --out $$@ $$(call handoff_layout_inputs,$(1)) doc/budgets.rst handoff.mk $(HANDOFF_SCRIPT)
 
