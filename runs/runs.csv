@@ -29,6 +29,7 @@ final-signoff-880,sch_top,sign-off,0.0,0.0,19.8,,0,55361.1,1138.3,PASS at 4b826a
 flat-timing-880,sch_top,flat timing,0.0,0.0,14.5,,,,,revision at 1136.36 ps: func setup 33.9 (u_channel*) and hold 14.5 (u_ingress); shift 460.4 and 15.3
 clock-tree-880,sch_top,clock tree check,,,,,,,,PASS at SS and FF on the revision at 4b826a9; every figure within 0.1 ps of the frozen design
 revision-clocks,sch_channel,sign-off (slack and goals),,,16.4,,,7192.5,3723.4,func_880 left at 1176.47 ps: slack passes on the locked limit and the period goals fail (1.1765 against 1.1364 ns); committed configuration passes
-handoff-sdc,all levels,hand-off constraints,,,,,,,,24 self-contained SDCs loaded on the package files alone; 35 of 48 worst-path comparisons match the flow within 0.5 ps; 11 output paths 2 to 19 ps worse (no reconvergence credit against a virtual clock) and 2 top holds at 850 MHz off by 0.8 and 1.9 ps (another reference register); listed misses
+handoff-sdc,all levels,hand-off constraints,,,,,,,,24 self-contained SDCs loaded on the package files alone; 35 of 48 worst-path comparisons match the flow within 0.5 ps; 11 output paths up to 12 ps worse than the flow and up to 25 ps worse than the project constraints at FF (no reconvergence credit against a virtual clock) and 2 top holds at 850 MHz off by 0.8 and 1.9 ps (another reference register); listed misses
 mutant-survivors,sch_ingress,mutants,,,,,,,,26 of 30 and 18 of 20 with the read-turn check in the bench; no ingress survivor can be shown at the ports; channel 27 and 18 and top 27 and 17 in their own reruns
 reset-tests,sch_top,bench and gatesim,,,,,,,,PASS: reset_paths sweep (78 cases and 3 first accesses) and min_resets from random starts of seeds 7 and 11; twelve runs in 14.6 s with two pairs joined by +then
+release-1.0,all levels,make signoff from a fresh clone,0.0,0.0,8.6,,0,55361.1,,commit 280300a with an empty build folder: SIGNOFF PASS with --release at all six configurations (setup +29.7/+48.4/+102.9 and +14.3/+42.3/+62.7 ps; hold +8.6/+10.7/+11.0 and +16.4/+14.5/+19.8 ps); own checks pass; 1:44 for make signoff

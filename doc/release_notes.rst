@@ -1,0 +1,158 @@
+Release notes
+=============
+
+Version 1.0
+-----------
+
+Version 1.0 of Rankinite-SCH is the GDDR6 command scheduler hardened in the
+ASAP7 PDK in two revisions: the frozen design at 850 MHz (``clk``) and
+425 MHz (``cfg_clk``), and the 880 MHz revision, which one timing ECO round
+on each level's routed database reaches with ``cfg_clk`` at 440 MHz. The
+RTL is frozen at commit ``7eb73e2`` and the outline at 324.432 x 170.64 um.
+
+The release is built by ``make signoff`` at commit ``280300a`` in a fresh
+clone with an empty build folder, with sign-off run with ``--release`` at
+every level of both revisions, and by ``make handoff`` in the same clone at
+commit ``34797c2``, which changes only the hand-off's make rules (run record
+Release 1.0 build). The release commit, tagged ``v1.0``, adds only the
+records of that build and these notes to it.
+
+Signed off
+----------
+
+Every level of both revisions gives SIGNOFF PASS with ``--release``, which
+leaves nothing open. The figures are those of that run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - IR drop, worst rail
+     - Verdict
+   * - ``sch_channel``
+     - +29.7
+     - +8.6
+     - 1.29%
+     - PASS (--release)
+   * - ``sch_ingress``
+     - +48.4
+     - +10.7
+     - 0.45%
+     - PASS (--release)
+   * - ``sch_top``
+     - +102.9
+     - +11.0
+     - 0.60%
+     - PASS (--release)
+   * - ``sch_channel_880``
+     - +14.3
+     - +16.4
+     - 1.32%
+     - PASS (--release)
+   * - ``sch_ingress_880``
+     - +42.3
+     - +14.5
+     - 0.45%
+     - PASS (--release)
+   * - ``sch_top_880``
+     - +62.7
+     - +19.8
+     - 0.61%
+     - PASS (--release)
+
+The partitions are signed off before the top, whose runs read their views
+and passing reports. Each ECO round's netlist is proved equivalent to the
+frozen RTL (``make equiv-eco-<level>``) and held to 3% of the level's
+instances, with flops, clock gates, macros, partitions, pins and clock nets
+unchanged.
+
+The project's own checks
+------------------------
+
+``make signoff`` runs these after sign-off, on both revisions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - 850 MHz
+     - 880 MHz revision
+   * - Four-state reset simulation (``make xprop``, ``xprop-880``)
+     - passes on the RTL and the synthesized netlists, no unknown sample on
+       59 control outputs over 500 cycles
+     - passes on the routed netlists
+   * - Scan shift through every chain (``make scan-shift``, ``scan-shift-880``)
+     - passes, 24 chains at the top and 4 in each partition
+     - passes on the same chains
+   * - Flat timing, setup at SS and hold at FF
+     - func +73.8 and +8.6 ps, shift +460.4 and +8.6 ps
+     - func +33.9 and +14.5 ps, shift +460.4 and +15.3 ps
+   * - Clock balance, ingress against channel (limit 8 ps)
+     - +7.7 ps at SS, +4.2 ps at FF
+     - +7.6 ps at SS, +4.2 ps at FF
+   * - Clock balance, partitions and ``cfg_clk`` against the top (limit 30 ps)
+     - -6.9 to +15.2 ps over SS and FF
+     - -7.0 to +15.2 ps over SS and FF
+   * - Targets (``check_targets.py``): SLVT share, floorplan, reserved tracks,
+       IR split, and for the revision the ECO share and frozen cells
+     - 34 passed, 0 failed
+     - 43 passed, 0 failed
+
+Hand-off
+--------
+
+``make handoff`` writes ``build/handoff/rev850`` and ``build/handoff/rev880``:
+for every level the GDS, LEF, Liberty at SS, TT and FF, the netlist with and
+without supplies, SPEF and self-contained SDC files for each mode and corner,
+and for each revision the port budgets, the ECO round's record and a
+manifest with every file's sha256 and the commit. The Integration notes
+describe every file and what the chip must provide.
+
+Open weaknesses
+---------------
+
+- Refresh of all 16 banks of a channel falls due at one interval end, which
+  costs about 2% of the streaming workload (28.15 column commands in 32
+  cycles against the target of 27).
+- Hold margins at 850 MHz are 8.6 ps (channel), 10.7 ps (ingress) and
+  11.0 ps (top) at FF, and flat hold across the hierarchy is 8.6 ps. The
+  revision's round widened them to 14.5 to 19.8 ps.
+- The ingress's mean clock arrival is 7.7 ps after the channel's against the
+  integration limit of 8 ps, and ``u_channel1`` is 15.2 ps after the top's
+  own registers against 30 ps.
+- The channel's revision setup (+14.3 ps) is bound by ``cfg_*`` input paths
+  at 65% of the period through hold buffers.
+- Mutant survivors: the ingress catches exactly 26 of 30, the bar. Its six
+  survivors change only free orders or unread reset values, and the argument
+  for each, with those of the channel and the top, is in the run record
+  Mutant survivors. The arguments were read from the RTL and not proved.
+- The hand-off SDCs give the flow's worst paths in shift mode and inside the
+  block, but 13 of 48 functional comparisons miss. Output paths read up to
+  12 ps worse than the flow's own report and up to 25 ps worse than the
+  project's constraints at FF, because a virtual clock earns no clock
+  reconvergence credit, and two hold figures at the 850 MHz top differ by
+  0.8 and 1.9 ps because the timer picks another reference register (run
+  record Self-contained constraints for the hand-off).
+- The revision keeps the 850 MHz bound of 588.2 ps on the wire from
+  ``rst_n`` and ``cfg_rst_n`` to their synchronizers, not half of its own
+  period (568.2 ps). The wire takes 90.3 ps at SS.
+- Timing and power through the six SRAMs rest on typical-only views and are
+  estimates. The PDK has no layout for the SRAM macros, so their cells in the
+  GDS are empty.
+- The reset sweep uses one register field (``T_RCD``) and one counter
+  (``CH0_RD``) at 850 MHz.
+
+Not run
+-------
+
+- No silicon, and no timer other than OpenSTA and the layout flow's has read
+  the hand-off SDCs. The TT corner has no hand-off SDC.
+- The PDK has no LVS deck: sign-off traced the GDS's metal and vias to the
+  cells' pins and extracted no device. Its DRC runs on a share of the die's
+  windows.
+- The bad-input patches of the reset and read-turn tests are kept in
+  ``tests/cases/`` and were run by hand, not by CI.
+- CI runs the flow through global placement of the channel only, not the
+  whole ``make signoff``.

@@ -17,18 +17,19 @@ The picture is drawn by `flow/floorplan_picture.py` (`make readme-picture`)
 from the DEFs of the 880 MHz revision. SRAMs are orange, the top's own cells
 grey, and pins red ticks grouped by edge.
 
-Both revisions give SIGNOFF PASS at every level from the machine's `signoff`
-command, which is the project's sign-off: the frozen design at 850 MHz, and
-the 880 MHz revision, which one timing ECO round on each routed database
-reaches (run record 880 MHz revision, ECO round 1).
+This is version 1.0 ([release notes](doc/release_notes.rst)). Both revisions
+give SIGNOFF PASS at every level from the machine's `signoff` command, which
+is the project's sign-off, run with `--release`: the frozen design at
+850 MHz, and the 880 MHz revision, which one timing ECO round on each routed
+database reaches (run record 880 MHz revision, ECO round 1).
 
 ## Targets and results
 
-Figures of the 850 MHz design are from the whole sign-off runs at commit
-`006a6d8` (the ingress's at `1c8f870`, whose RTL and layout are the same).
-Figures of the 880 MHz revision are from its whole sign-off runs at commit
-`4b826a9`, on the RTL of `006a6d8`. Other rows name their run. Report
-excerpts are in [runs/](runs/) (`signoff-<level>.txt`, `signoff-<level>_880.txt`).
+Sign-off figures of both revisions are from one `make signoff` in a fresh
+clone of commit `280300a` with an empty build folder, sign-off run with
+`--release` at every level (run record Release 1.0 build). Flat timing and
+clock balance are from the same build. Report excerpts are in
+[runs/](runs/) (`signoff-<level>.txt`, `signoff-<level>_880.txt`).
 
 | Target | Limit | 850 MHz | 880 MHz revision | Source | State |
 |---|---|---|---|---|---|
@@ -51,7 +52,7 @@ excerpts are in [runs/](runs/) (`signoff-<level>.txt`, `signoff-<level>_880.txt`
 | Streaming throughput per channel, refresh on | at least 27 of 32 | 28.15 (least channel) | the same RTL | `+test=stream_workload` | met |
 | Size | about 116,000 cells | 109,402 cells over all levels; 128,426 placed with buffers and taps | 130,114 placed (4 x 25,624 channel, 17,905 ingress, 9,713 top) | sign-off size and placement | within the estimate |
 | Testbench coverage | 90% lines and branches | 100% lines, 98.2% branches | the same RTL | sign-off coverage | met |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | channel 27, 17; ingress 26, 18; top 27, 17 | the same draws | sign-off mutants | met |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | channel 27, 18; ingress 26, 18; top 27, 17 | the same draws | sign-off mutants | met |
 | SIGNOFF PASS at every level | every level | sch_channel, sch_ingress, sch_top | sch_channel_880, sch_ingress_880, sch_top_880 | whole sign-off runs | met |
 
 ## What is closed and what is open
@@ -64,9 +65,13 @@ both corners, flat timing across the hierarchy, clock balance, IR drop, the
 project's own checks (four-state reset simulation, scan shift through every
 chain, and the targets above, each seen to fail on a bad input), and the
 880 MHz revision by one ECO round on each level. The RTL is frozen at commit
-`7eb73e2`, and the outline at 324.4 x 170.6 um. `make handoff` collects the
-GDS, netlist, SPEF, LEF, Liberty at three corners and constraints of every
-level for both revisions.
+`7eb73e2`, and the outline at 324.4 x 170.6 um, which the limits of every
+level hold as a ceiling on die area. The revision's clock periods are held by
+goals of its sign-off configurations (run record Clock periods of the 880 MHz
+revision). The resets are tested at their minimum lengths in every cycle of
+the register paths between the clocks and from random start states (run
+record Reset tests across the clock domains). `make handoff` builds the
+hand-off package of both revisions, and the Integration notes describe it.
 
 Open and weak points:
 
@@ -85,9 +90,20 @@ Open and weak points:
   listed with the argument for each in the run record
   [Mutant survivors](runs/mutants.rst); the ingress sits exactly at the bar
   of 26 of 30.
+- The hand-off SDCs miss 13 of 48 functional comparisons with the flow's
+  report: output paths read up to 12 ps worse (25 ps against the project's
+  constraints at FF), since a virtual clock earns no
+  clock reconvergence credit, and two hold figures at the 850 MHz top differ
+  by up to 1.9 ps (run record Self-contained constraints for the hand-off).
+  `make check-handoff-sdc` fails on them and stays a listed miss.
+- The revision keeps the 850 MHz bound of 588.2 ps on the reset wires to
+  their synchronizers, not half of its own period (568.2 ps); the wire takes
+  90.3 ps.
 
-No item is pending, so `signoff/pending` is empty and removed. A later miss
-is listed there with its figure.
+No sign-off item is pending, so `signoff/pending` is empty and removed:
+every sign-off check and the project's sign-off scripts pass. The hand-off
+SDC comparison is a check of the hand-off package, not a sign-off target, and
+its misses are listed above and in the release notes.
 
 ## Building and testing
 
@@ -129,6 +145,7 @@ lists with their versions and the steps that each runs.
 | [doc/scheduling.rst](doc/scheduling.rst) | what a channel may issue, and the channel pipeline |
 | [doc/budgets.rst](doc/budgets.rst) | derivation of the partition port budgets and the revision margin |
 | [doc/integration.rst](doc/integration.rst) | integration notes for the chip |
+| [doc/release_notes.rst](doc/release_notes.rst) | version 1.0: what is signed off, the project's own checks, open weaknesses |
 | [doc/design_review.rst](doc/design_review.rst) | faults found in the plan, their fixes and the runs that cover them |
 | [model/README.rst](model/README.rst) | the reference model and the two protocol models |
 | [runs/](runs/) | the run table and a record of each run that decided something |
