@@ -8,3 +8,17 @@ proc eco_repair_routed {setup_target hold_target} {
     -repair_args {-skip_remap -skip_gate_cloning -skip_last_gasp -skip_pin_swap} \
     -route_args {-droute_time_limit 1800}
 }
+
+# a functional change: the routed level takes on the new netlist, keeping every cell and wire that
+# still serves; the tool pairs registers by name and places the new cells next to their pins
+proc eco_take_netlist {netlist} {
+  global extraction_rules
+  extract_parasitics -ext_model_file $extraction_rules
+  follow_edits -detailed
+  return [update_netlist $netlist]
+}
+
+# legal places for the changed cells and incremental routing of the changed nets only
+proc eco_route_changes {} {
+  return [follow_edits -detailed -route_args {-droute_time_limit 1800}]
+}

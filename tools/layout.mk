@@ -38,7 +38,7 @@ LAYOUT_BLOCK_GDS_$(1) = $(if $(filter sch_top,$(1)),$(foreach block,$(LAYOUT_PAR
 # the ingress tree is built to the channel's insertion delay
 LAYOUT_CLOCK_REFERENCE_$(1) = $(if $(filter sch_ingress,$(1)),build/sch_channel/layout/reports/4_cts.tree.txt)
 
-$$(LAYOUT_DIR_$(1))/1_floorplan.sha256: layout-force $$(LAYOUT_BLOCK_VIEWS_$(1))
+$$(LAYOUT_DIR_$(1))/1_floorplan.sha256: $$(LAYOUT_NETLIST_$(1)) layout-force $$(LAYOUT_BLOCK_VIEWS_$(1))
 	$$(call layout_stamp,flow/1_floorplan.tcl $$(LAYOUT_NETLIST_$(1)) $$(wildcard flow/$(1)/*.tcl) $$(LAYOUT_LEVEL_FILES_$(1)) $$(LAYOUT_BLOCK_VIEWS_$(1)),$$(LAYOUT_THREADS))
 
 $$(LAYOUT_DIR_$(1))/1_floorplan.def: $$(LAYOUT_DIR_$(1))/1_floorplan.sha256

@@ -13,40 +13,43 @@ define content_stamp
 endef
 
 define synth_level
+SYNTH_TOP_$(1) ?= $(1)
+SYNTH_DIR_$(1) ?= build/$(1)/synth
 SYNTH_RTL_$(1) ?= $$(call design_rtl,$(1))
-SYNTH_INPUTS_$(1) = tools/synth.tcl constraints/$(1)/func.sdc $$(wildcard $$(call design_file,$(1))) $$(SYNTH_RTL_$(1))
-SYNTH_COMMAND_$(1) = gatesyn tools/synth.tcl $(1) build/$(1)/synth constraints/$(1)/func.sdc $$(SYNTH_THREADS) $$(SYNTH_RTL_$(1))
+SYNTH_INPUTS_$(1) = tools/synth.tcl constraints/$$(SYNTH_TOP_$(1))/func.sdc $$(wildcard $$(call design_file,$(1))) $$(SYNTH_RTL_$(1))
+SYNTH_COMMAND_$(1) = gatesyn tools/synth.tcl $$(SYNTH_TOP_$(1)) $$(SYNTH_DIR_$(1)) constraints/$$(SYNTH_TOP_$(1))/func.sdc $$(SYNTH_THREADS) $$(SYNTH_RTL_$(1))
+EQCHECK_SYNTH_DIR_$(1) = $$(dir $$(SYNTH_DIR_$(1)))eqcheck
 
-build/$(1)/synth/inputs.sha256: FORCE
+$$(SYNTH_DIR_$(1))/inputs.sha256: FORCE $$(SYNTH_PREREQ_$(1))
 	$$(call content_stamp,$$(SYNTH_INPUTS_$(1)),$$(SYNTH_COMMAND_$(1)) $$(shell gatesyn --version))
 
-build/$(1)/synth/$(1).v: build/$(1)/synth/inputs.sha256
-	rm -rf build/$(1)/synth/stages
-	$$(SYNTH_COMMAND_$(1)) > build/$(1)/synth/synth.log 2>&1 || { tail -20 build/$(1)/synth/synth.log; exit 1; }
-	grep -h 'FLOW-040\|PROOF-001' build/$(1)/synth/synth.log
+$$(SYNTH_DIR_$(1))/$$(SYNTH_TOP_$(1)).v: $$(SYNTH_DIR_$(1))/inputs.sha256
+	rm -rf $$(SYNTH_DIR_$(1))/stages
+	$$(SYNTH_COMMAND_$(1)) > $$(SYNTH_DIR_$(1))/synth.log 2>&1 || { tail -20 $$(SYNTH_DIR_$(1))/synth.log; exit 1; }
+	grep -h 'FLOW-040\|PROOF-001' $$(SYNTH_DIR_$(1))/synth.log
 
 .PHONY: synth-$(1) equiv-$(1)
-synth-$(1): build/$(1)/synth/$(1).v
+synth-$(1): $$(SYNTH_DIR_$(1))/$$(SYNTH_TOP_$(1)).v
 
-build/$(1)/eqcheck/job.yaml: build/$(1)/synth/$(1).v tools/eqcheck.yaml
-	rm -rf build/$(1)/eqcheck
-	mkdir -p build/$(1)/eqcheck/inputs
-	cp -r build/$(1)/synth/$(1).v build/$(1)/synth/reference.v build/$(1)/synth/reference.v.boxes build/$(1)/synth/stages build/$(1)/eqcheck/inputs/
-	golden_x=free; grep -qE '^(x|undriven|full_case|parallel_case) ' build/$(1)/synth/findings.txt && golden_x=dont_care; \
-	sed -e 's|@TOP@|$(1)|g' \
+$$(EQCHECK_SYNTH_DIR_$(1))/job.yaml: $$(SYNTH_DIR_$(1))/$$(SYNTH_TOP_$(1)).v tools/eqcheck.yaml
+	rm -rf $$(EQCHECK_SYNTH_DIR_$(1))
+	mkdir -p $$(EQCHECK_SYNTH_DIR_$(1))/inputs
+	cp -r $$< $$(SYNTH_DIR_$(1))/reference.v $$(SYNTH_DIR_$(1))/reference.v.boxes $$(SYNTH_DIR_$(1))/stages $$(EQCHECK_SYNTH_DIR_$(1))/inputs/
+	golden_x=free; grep -qE '^(x|undriven|full_case|parallel_case) ' $$(SYNTH_DIR_$(1))/findings.txt && golden_x=dont_care; \
+	sed -e 's|@TOP@|$$(SYNTH_TOP_$(1))|g' \
 	    -e "s|@GOLDEN_X@|$$$$golden_x|" \
-	    -e "s|@LIBRARIES@|$$$$(sed "s/.*/'&'/" build/$(1)/synth/libraries.txt | paste -sd, -)|" \
-	    -e 's|@CLOCKS@|$(EQCHECK_CLOCKS_$(1))|' \
+	    -e "s|@LIBRARIES@|$$$$(sed "s/.*/'&'/" $$(SYNTH_DIR_$(1))/libraries.txt | paste -sd, -)|" \
+	    -e 's|@CLOCKS@|$$(EQCHECK_CLOCKS_$$(SYNTH_TOP_$(1)))|' \
 	    -e 's|@THREADS@|$(EQCHECK_THREADS)|' \
 	    -e 's|@WALL@|$(EQCHECK_WALL_S)|' tools/eqcheck.yaml > $$@
 	$(if $(filter sch_top,$(1)),echo 'control_rule: off' >> $$@)
 
-build/$(1)/eqcheck/pass: build/$(1)/eqcheck/job.yaml
+$$(EQCHECK_SYNTH_DIR_$(1))/pass: $$(EQCHECK_SYNTH_DIR_$(1))/job.yaml
 	rm -f $$@
-	cd "$$$$(readlink -f build/$(1)/eqcheck)" && eqcheck --config job.yaml > run.log 2>&1; status=$$$$?; tail -3 run.log; exit $$$$status
+	cd "$$$$(readlink -f $$(EQCHECK_SYNTH_DIR_$(1)))" && eqcheck --config job.yaml > run.log 2>&1; status=$$$$?; tail -3 run.log; exit $$$$status
 	touch $$@
 
-equiv-$(1): build/$(1)/eqcheck/pass
+equiv-$(1): $$(EQCHECK_SYNTH_DIR_$(1))/pass
 endef
 
 EQCHECK_CLOCKS_sch_channel = clk
