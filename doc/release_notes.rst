@@ -14,8 +14,9 @@ The release is built by ``make signoff`` at commit ``280300a`` in a fresh
 clone with an empty build folder, with sign-off run with ``--release`` at
 every level of both revisions, and by ``make handoff`` in the same clone at
 commit ``34797c2``, which changes only the hand-off's make rules (run record
-Release 1.0 build). The release commit, tagged ``v1.0``, adds only the
-records of that build and these notes to it.
+Release 1.0 build). Version 1.0 is commit ``395a291``, which adds only the
+records of that build and these notes to it. The repository carries no tag
+for it.
 
 Signed off
 ----------
