@@ -90,3 +90,5 @@ check-cases-handoff-sdc: $(HANDOFF_SDC_CASE_BASE)/func_ff.sdc
 	$(call handoff_sdc_case,unmatched_port,tests/cases/handoff_sdc/unmatched_port.sed,build/sch_channel/layout/reports/final.hold_ff.rpt,loads with: Warning)
 	$(call handoff_sdc_case,reference_pin,tests/cases/handoff_sdc/reference_pin.sed,build/sch_channel/layout/reports/final.hold_ff.rpt,refers to an internal pin)
 	$(call handoff_sdc_case,truncated_report,,tests/cases/handoff_sdc/truncated_hold.rpt,no hold path in tests/cases/handoff_sdc/truncated_hold.rpt)
+	@mkdir -p $(HANDOFF_SDC_CASES_DIR) && printf '%s\n' 's/^set_clock_latency -source -early 112.358 /set_clock_latency -source -early 115.358 /' > $(HANDOFF_SDC_CASES_DIR)/late_register_clock.sed
+	$(call handoff_sdc_case,late_register_clock,$(HANDOFF_SDC_CASES_DIR)/late_register_clock.sed,build/sch_channel/layout/reports/final.hold_ff.rpt,optimistic by 2.98 ps against the flow)

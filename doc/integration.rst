@@ -511,9 +511,10 @@ chip's registers then see the budgets that the block was built to.
 
 The virtual clocks share no clock tree with the block, so output paths carry
 no clock reconvergence credit. Read on the package's files alone, the files
-give the flow's worst paths in shift mode and inside the block, and output
-paths up to 12 ps worse than the flow's own report and up to 25 ps worse
-than the project's constraints at FF, which is on the safe side. Two hold
-figures at the 850 MHz top differ from the flow's by 0.8 and 1.9 ps, the
-second on the optimistic side, because another reference register is taken
+give the flow's worst paths in shift mode, inside the block and from the
+inputs. An output path is worse than the flow's own report by the credit
+that the flow gives it for the tree that its launching register shares with
+the reference register, to within 0.1 ps. At the worst output paths of each
+level this is 3.7 to 12.8 ps. That credit does not exist at the chip, where the capturing
+register is clocked by another tree, so the files are on the safe side
 (run record Self-contained constraints for the hand-off).

@@ -98,19 +98,28 @@ if {$mode eq "func"} {
   unset_case_analysis [get_ports scan_en]
 }
 
-# {slack start end} of every path in a report, worst first
+# {slack start end credit port} of every path in a report, worst first, with the clock reconvergence
+# credit and whether the path starts or ends at a port
 proc report_paths {file} {
   set source [open $file]
   set paths {}
+  set credit 0.0
+  set port 0
   foreach line [split [read $source] "\n"] {
     if {[regexp {^Startpoint: (\S+)} $line -> start]} {
+      set credit 0.0
+      set port [regexp {\((input|output) port } $line]
       continue
     }
     if {[regexp {^Endpoint: (\S+)} $line -> end]} {
+      set port [expr {$port || [regexp {\((input|output) port } $line]}]
+      continue
+    }
+    if {[regexp {^\s*(-?[0-9.]+)\s+-?[0-9.]+\s+clock reconvergence pessimism} $line -> credit]} {
       continue
     }
     if {[regexp {^\s*(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)} $line -> slack]} {
-      lappend paths [list $slack $start $end]
+      lappend paths [list $slack $start $end [expr {abs($credit)}] $port]
     }
   }
   close $source
@@ -164,16 +173,43 @@ foreach {side check} {max setup min hold} {
 
   # an equal slack elsewhere in the report may name the other endpoint of a tie
   set matched 0
+  set listed {}
   foreach candidate $expected {
     lassign $candidate other_slack other_start other_end
-    if {[endpoint_name $other_end] eq [endpoint_name $end] && abs($other_slack - $slack) <= $tolerance} {
+    if {[endpoint_name $other_end] ne [endpoint_name $end]} {
+      continue
+    }
+    if {abs($other_slack - $slack) <= $tolerance} {
       set matched 1
     }
+    if {![llength $listed]} {
+      set listed $candidate
+    }
   }
+
+  # A virtual clock shares no tree with the block, so a port path can be worse than the flow's by the
+  # flow's reconvergence credit. Any more slack than the flow's less that credit is optimistic.
+  set bound ""
+  if {[llength $listed] == 5} {
+    lassign $listed listed_slack listed_start listed_end credit port
+    if {$port && $credit > 0} {
+      set bound [expr {$listed_slack - $credit}]
+    }
+  }
+
   set line [format "%s\t%s\t%s\t%s\t%s\t%s\t%.2f\t%s\t%s\t%.2f\t%s\t%s" $level $revision $mode $corner $check $source \
     $slack $start $end $worst $worst_start $worst_end]
-  if {abs($worst - $slack) > $tolerance} {
-    set verdict "FAIL $tag $check: slack [format %.2f $slack] ps at $end, $source: [format %.2f $worst] ps at $worst_end"
+  set difference [expr {$slack - $worst}]
+  set direction [format "%s by %.2f ps" [expr {$difference > 0 ? "optimistic" : "pessimistic"}] [expr {abs($difference)}]]
+  if {$bound ne "" && $slack - $bound > $tolerance} {
+    set verdict [format "FAIL %s %s: slack %.2f ps at %s, optimistic by %.2f ps against the flow's %.2f ps less its reconvergence credit of %.2f ps" \
+      $tag $check $slack $end [expr {$slack - $bound}] $listed_slack $credit]
+    incr failed
+  } elseif {abs($difference) > $tolerance} {
+    set verdict "FAIL $tag $check: slack [format %.2f $slack] ps at $end, $source: [format %.2f $worst] ps at $worst_end, $direction"
+    if {$bound ne "" && abs($slack - $bound) <= $tolerance} {
+      append verdict [format ", the flow's reconvergence credit of %.2f ps at that port" $credit]
+    }
     incr failed
   } elseif {!$matched} {
     set verdict "FAIL $tag $check: worst endpoint $end, $source: $worst_end"

@@ -100,6 +100,21 @@ $reader eval {
 # the same register as in the flow's final reports.
 source $helper
 set ::clock_tree_built 1
+
+# The helper finds macros through the layout database, which this timer lacks, so it would count the
+# partitions' clock pins as registers and pick another reference register at the top than the flow.
+# The macros are therefore named from their Liberty views, as the router's own procs do.
+if {[info commands ::ord::get_db] eq ""} {
+  proc ::clock_arrival::macros {} {
+    set names {}
+    foreach inst [get_cells -hierarchical *] {
+      if {[get_property $inst is_macro]} {
+        lappend names [get_property $inst ref_name]
+      }
+    }
+    return [lsort -unique $names]
+  }
+}
 if {[catch {$reader eval [list source $sdc_file]} message]} {
   error "$sdc_file: $message\n[$reader eval {set errorInfo}]"
 }
