@@ -458,7 +458,7 @@ timing and N the parameter.
      - ``T_REFI``
      - 11:0
      - 1615
-     - Refresh interval of each bank.
+     - Refresh interval of each bank, in cycles of ``clk``.
    * - 0x050
      - ``REF_POSTPONE``
      - 3:0
@@ -542,9 +542,11 @@ register write reaches the channels' logic one ``clk`` cycle after the
 ``cfg_clk`` edge that writes it, because each channel registers its
 ``cfg_*`` inputs. A changed timing parameter applies to
 timings that start after the change; a timing already running ends with the
-value that it started with. ``T_REFI`` applies from the next interval.
+value that it started with. ``T_REFI`` applies from the next refresh
+interval, which starts when bank 15's phase ends (Scheduling rules, Refresh).
 Values that break the DRAM's rules, ``WM_LOW`` at or above ``WM_HIGH``, a
-``WM_HIGH`` above the queue depth (29) and a ``REF_POSTPONE`` of 0 are not
+``WM_HIGH`` above the queue depth (29), a ``REF_POSTPONE`` of 0 and a
+``T_REFI`` below 32 times the longer of ``T_RRDL`` and ``T_FAW``/4 are not
 supported.
 
 The arrival stamp of each request is 14 bits wide, so a latency of 16,384

@@ -76,16 +76,59 @@ so it does not count.
 Refresh
 -------
 
-One interval counter serves the channel. Every ``T_REFI`` cycles each bank
-owes one more refresh, up to ``REF_POSTPONE``. A REFpb pays one back. A bank is refreshed early, while it
-has no queued request and no owner. A bank that owes ``REF_POSTPONE`` is
-forced: no ACT or first burst goes to it, its owner's remaining bursts go
-ahead of every other column command, it is precharged when its timings allow,
-and its REFpb goes ahead of every other row command. With the defaults the
-forced refresh has a whole ``T_REFI`` before the bank would owe one more than
-``REF_POSTPONE``, which never happens. When ``CTRL.refresh_enable`` is 0 no
-REFpb issues, the owed counts hold and no bank is forced. The interval counter
-starts a whole ``T_REFI`` when the ``clk`` domain leaves reset.
+Each bank owes refreshes on a phase of its own. The refresh interval of
+``T_REFI`` cycles is divided into 16 phases, one for each bank in the order
+of the bank number (``dfi<c>_row_bank``), and at the end of its phase a bank
+owes one more refresh, up to ``REF_POSTPONE``. The phases are spread by a
+running total that starts at 0 with the interval and grows by 16 every cycle.
+When the total reaches ``T_REFI`` or more, ``T_REFI`` is subtracted and the
+current phase ends. Phase b therefore ends in cycle
+ceil((b + 1) x ``T_REFI`` / 16) of the interval, counted from 1, and phase 15
+ends with the interval. Each phase is floor(``T_REFI``/16) or
+ceil(``T_REFI``/16) cycles long (100 or 101 with the default), so no two
+banks of a channel fall due in the same sixteenth of the interval, and each
+bank falls due exactly once in every interval.
+
+A REFpb pays one refresh back. A bank is refreshed early, while it has no
+queued request and no owner. A bank that owes ``REF_POSTPONE`` is forced: no
+ACT or first burst goes to it, its owner's remaining bursts go ahead of every
+other column command, it is precharged when its timings allow, and its REFpb
+goes ahead of every other row command. With the defaults the forced refresh
+has a whole ``T_REFI`` before the bank would owe one more than
+``REF_POSTPONE``, which never happens.
+
+A written ``T_REFI`` takes effect when the running interval ends, with the
+end of phase 15. The phases of the running interval keep the old value. A
+written ``REF_POSTPONE`` moves no phase. It applies to the owed counts from
+the cycle in which it reaches the channel's logic, so that no count rises
+above the new value, and a bank that then owes as many refreshes as the new
+value or more is forced from the cycle after. ``CTRL.refresh_enable``
+reaches the forced banks one cycle after the owed counts in the same way.
+When it is 0 no REFpb issues, the owed counts hold and no bank is forced,
+but the phases keep running. When it is set again, each bank's count next
+rises at the end of its own phase.
+
+After a reset of the ``clk`` domain every bank owes ``REF_POSTPONE``, and
+the first interval waits for the startup (Reset of the clk domain), so that
+no bank falls due before its startup REFpb. The PREab of the startup comes in
+cycle 128 after the reset ends, a REFpb may first issue ``T_RP`` cycles
+after it, and the first interval's cycle 1 is the cycle after that. Phase b of the first interval therefore ends
+``T_RP`` + ceil((b + 1) x ``T_REFI`` / 16) cycles after the PREab. The
+interval takes the ``T_REFI`` and ``T_RP`` that the channel holds while it
+is in reset. A reset of the ``cfg_clk`` domain alone moves no phase. It
+returns ``T_REFI`` to its default, which then takes effect when the running
+interval ends.
+
+Sixteen REFpbs, one to each bank, must fit in every interval and in the
+first phases after a reset, in whatever order the row slot takes the forced
+banks. ``T_REFI`` is therefore supported from 32 times the longer of
+``T_RRDL`` and ``T_FAW``/4 (192 cycles with the defaults). Below that some
+banks can fall due while they still owe ``REF_POSTPONE``.
+
+In release 1.0 one interval counter, started when the reset ended, raised
+the count of every bank of a channel at the end of each interval, so all 16
+banks fell due together. The
+rest of these rules are the same in both releases.
 
 Reset of the clk domain
 -----------------------

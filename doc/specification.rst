@@ -102,8 +102,9 @@ Queue depth is the size lever, and 24 to 48 entries are allowed
        turnaround counters.
    * - channel
      - refresh
-     - Refresh interval counter, owed count of each bank, early and forced
-       REFpb.
+     - Refresh phase counter, which raises each bank's owed count at its
+       own sixteenth of the interval (one interval counter for all banks in
+       release 1.0), owed count of each bank, early and forced REFpb.
    * - channel
      - write batching
      - Read and write phases, watermarks and the ``BATCH_MAX`` bound.
@@ -373,8 +374,10 @@ After ``rst_n`` each channel follows the startup of the Scheduling rules
 every timing that began before the reset has ended. PREab is therefore each
 channel's first command, ahead of any REFpb or ACT, so no command meets a bank
 that was left open. Every bank then owes ``REF_POSTPONE`` refreshes, so the
-first row commands are 16 forced REFpb. Spaced by ``T_RRDS`` they take 75
-cycles with the defaults.
+first row commands are 16 forced REFpb. Spaced by ``T_RRDS``, ``T_RRDL``
+and ``T_FAW`` they take about 85 cycles with the defaults. In release 1.1 the
+refresh phases start ``T_RP`` after the PREab, so that no bank falls due
+before its startup REFpb.
 
 A register in reset holds its default. Whichever reset ends first, the
 channels therefore run their startup with either the old register values or
@@ -648,9 +651,13 @@ that lead time is at most:
    * - total
      - 64
 
-Even when all 16 banks are forced in the same cycle, their REFpb spaced by
-``T_RRDS`` add 75 cycles, which keeps the last one within about 140 cycles of
-being forced, against a ``T_REFI`` of 1,615.
+In release 1.1 one bank falls due at a time, 100 or 101 cycles apart with the
+defaults, so a forced REFpb waits only for its own lead time. Several banks
+are forced together only after a reset or a lowered ``REF_POSTPONE``. Their
+REFpbs, spaced by ``T_RRDS``, ``T_RRDL`` and ``T_FAW``, then add about 85
+cycles, which keeps the last one within about 150 cycles of being forced,
+against a ``T_REFI`` of 1,615. In release 1.0 all 16 banks were forced
+together at the end of an interval in the same way.
 
 Floorplan
 ---------
