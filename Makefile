@@ -9,6 +9,7 @@ include $(sort $(wildcard tools/*.mk))
 -include ci.mk
 -include timing.mk
 -include eco.mk
+-include refresh.mk
 -include handoff.mk
 -include handoff_sdc.mk
 

@@ -16,7 +16,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 LEVELS = ("sch_channel", "sch_ingress", "sch_top")
 PARTITIONS = ("sch_channel", "sch_ingress")
 CHECKS = ("slvt", "floorplan", "tracks", "ir", "eco")
-REVISIONS = ("850", "880")
+REVISIONS = ("850", "880", "refresh")
 
 SLVT_SHARE_MAX = 35.0
 ECO_CHANGE_MAX_PCT = 3.0
@@ -408,7 +408,8 @@ def main():
     parser.add_argument("--report", action="append", default=[], metavar="LEVEL=FILE",
                         help="a sign-off report other than build/signoff/LEVEL/report.json")
     parser.add_argument("--revision", choices=REVISIONS, default="850",
-                        help="880 reads the revision's layouts and sign-off runs, and holds them to the frozen design")
+                        help="880 reads the revision's layouts and sign-off runs, and holds them to the frozen design; "
+                        "refresh reads those of the refresh change on the 880 MHz revision")
     parser.add_argument("--start", help="the frozen layout that the revision started from")
     arguments = parser.parse_args()
 
@@ -424,11 +425,14 @@ def main():
         print("check_targets: FLOW_HOME is not set, so the kit cannot be found")
         return 1
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
-    # the revision's layouts lie in a folder of their own, and its sign-off runs carry its name
-    revised = arguments.revision == "880"
-    layouts = os.path.join(arguments.build, "rev880") if revised else arguments.build
-    suffix = "_880" if revised else ""
-    reports = {level: os.path.join(arguments.build, "signoff", level + suffix, "report.json") for level in LEVELS}
+    # the revision's layouts lie in a folder of their own, and its sign-off runs carry its name; the
+    # refresh change keeps the revision's ingress and its sign-off
+    layouts = {"850": arguments.build, "880": os.path.join(arguments.build, "rev880"),
+               "refresh": os.path.join(arguments.build, "refresh")}[arguments.revision]
+    suffixes = {"850": {}, "880": {level: "_880" for level in LEVELS},
+                "refresh": {"sch_channel": "_refresh", "sch_ingress": "_880", "sch_top": "_refresh"}}
+    reports = {level: os.path.join(arguments.build, "signoff", level + suffixes[arguments.revision].get(level, ""),
+                                   "report.json") for level in LEVELS}
     for override in arguments.report:
         level, _, path = override.partition("=")
         reports[level] = path
