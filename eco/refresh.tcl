@@ -91,6 +91,22 @@ if {$leaf_faults > 0} {
   error "$name: $leaf_faults new flops are not on a leaf of the clock tree"
 }
 
+# the clock tree keeps its places: its buffers and gates stay locked while the changed cells are placed
+set clock_cells [dict create]
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      dict set clock_cells [$inst getName] [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+}
+puts "$name: [dict size $clock_cells] clock tree cells locked"
+
 set placed [eco_route_changes]
 puts "$name: changed cells placed and changed nets routed: $placed"
 
@@ -143,6 +159,9 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   eco_route_changes
 }
 puts "$name: $padded hold buffers"
+dict for {inst_name status} $clock_cells {
+  [[ord::get_db_block] findInst $inst_name] setPlacementStatus $status
+}
 filler_placement $filler_masters
 connect_supplies
 check_placement -verbose
