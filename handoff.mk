@@ -3,7 +3,7 @@ HANDOFF_SDC_DIR ?= build/handoff_sdc
 HANDOFF_SDC_TARGET ?= handoff-sdc
 HANDOFF_SIGNOFF_DIR ?= build/signoff
 HANDOFF_SCRIPT := scripts/handoff_manifest.py
-HANDOFF_REVISIONS := rev850 rev880
+HANDOFF_REVISIONS := rev850 rev880 rev880_1.1
 
 # where each revision's layout and abstracts lie, its SPEF, and its sign-off runs
 HANDOFF_SOURCE_rev850 ?= build
@@ -12,18 +12,46 @@ HANDOFF_SPEF_rev850 := final
 HANDOFF_SPEF_rev880 := eco_1
 HANDOFF_SIGNOFF_SUFFIX_rev850 :=
 HANDOFF_SIGNOFF_SUFFIX_rev880 := _880
-HANDOFF_ECO_ROUNDS_rev880 := 1
+HANDOFF_ECO_RECORDS_rev880 = $(foreach level,$(LAYOUT_LEVELS),1:$(level):$(HANDOFF_SOURCE_rev880)/$(level)/layout/reports/eco_1.txt)
+
+# Release 1.1 holds the refresh change's channel and the top around it, whose own wires are the
+# revision's. Its ingress is the revision's, which sign-off judged in the revision's folder, so the
+# ingress is taken from there and not through the links in the change's folder.
+HANDOFF_SOURCE_rev880_1.1 ?= $(REFRESH_DIR)
+HANDOFF_SOURCE_rev880_1.1_sch_ingress ?= $(HANDOFF_SOURCE_rev880)
+HANDOFF_SPEF_rev880_1.1 := eco_1
+HANDOFF_SPEF_FILE_rev880_1.1_sch_channel = $(HANDOFF_SOURCE_rev880_1.1)/sch_channel/layout/reports/refresh.spef
+HANDOFF_SPEF_FILE_rev880_1.1_sch_top = $(HANDOFF_SOURCE_rev880)/sch_top/layout/reports/eco_1.spef
+HANDOFF_SIGNOFF_SUFFIX_rev880_1.1 := _refresh
+HANDOFF_SIGNOFF_RUN_rev880_1.1_sch_ingress := sch_ingress_880
+HANDOFF_ECO_RECORDS_rev880_1.1 = $(HANDOFF_ECO_RECORDS_rev880) \
+  refresh:sch_channel:$(HANDOFF_SOURCE_rev880_1.1)/sch_channel/layout/reports/refresh.txt
+
+HANDOFF_AT_880 := rev880 rev880_1.1
 
 # the top's own views serve only the chip, so sign-off never makes them; their stamps leave a built view as it is
 HANDOFF_VIEWS_rev850 := $(addprefix abstract-,$(LAYOUT_LEVELS))
 HANDOFF_VIEWS_rev880 := $(addprefix eco-abstract-,$(LAYOUT_LEVELS))
+HANDOFF_VIEWS_rev880_1.1 := $(REFRESH_DIR)/sch_channel/abstract/sch_channel.lef eco-abstract-sch_ingress \
+  $(REFRESH_DIR)/sch_top/abstract/sch_top.lef
+
+# a level's folder, SPEF, sign-off run and ECO records at a revision: $(1) revision, $(2) level
+handoff_source = $(or $(HANDOFF_SOURCE_$(1)_$(2)),$(HANDOFF_SOURCE_$(1)))
+handoff_spef = $(or $(HANDOFF_SPEF_FILE_$(1)_$(2)),$(call handoff_source,$(1),$(2))/$(2)/layout/reports/$(HANDOFF_SPEF_$(1)).spef)
+handoff_run = $(or $(HANDOFF_SIGNOFF_RUN_$(1)_$(2)),$(2)$(HANDOFF_SIGNOFF_SUFFIX_$(1)))
+handoff_records = $(foreach record,$(HANDOFF_ECO_RECORDS_$(1)),$(if $(filter $(2),$(word 2,$(subst :, ,$(record)))),$(word 3,$(subst :, ,$(record)))))
+
+# the manifest's options for the levels whose folder or run is not the revision's
+handoff_level_options = $(foreach level,$(LAYOUT_LEVELS),\
+  $(if $(HANDOFF_SOURCE_$(1)_$(level)),--level-source $(level)=$(HANDOFF_SOURCE_$(1)_$(level)))\
+  $(if $(HANDOFF_SIGNOFF_RUN_$(1)_$(level)),--level-run $(level)=$(HANDOFF_SIGNOFF_RUN_$(1)_$(level))))
 
 handoff_layout_inputs = $(foreach level,$(LAYOUT_LEVELS),\
-  $(addprefix $(HANDOFF_SOURCE_$(1))/$(level)/layout/,final.gds final.def final.v final_supplies.v reports/$(HANDOFF_SPEF_$(1)).spef) \
-  $(addprefix $(HANDOFF_SOURCE_$(1))/$(level)/abstract/,$(level).lef $(level)_ss.lib $(level)_tt.lib $(level)_ff.lib) \
-  $(foreach round,$(HANDOFF_ECO_ROUNDS_$(1)),$(addprefix $(HANDOFF_SOURCE_$(1))/$(level)/layout/reports/eco_$(round),.txt .changes.tsv)) \
-  $(HANDOFF_SIGNOFF_DIR)/$(level)$(HANDOFF_SIGNOFF_SUFFIX_$(1))/report.json \
-  constraints/$(level)/func.sdc constraints/$(level)/shift.sdc $(if $(filter rev880,$(1)),constraints/$(level)/func_880.sdc) \
+  $(addprefix $(call handoff_source,$(1),$(level))/$(level)/layout/,final.gds final.def final.v final_supplies.v) $(call handoff_spef,$(1),$(level)) \
+  $(addprefix $(call handoff_source,$(1),$(level))/$(level)/abstract/,$(level).lef $(level)_ss.lib $(level)_tt.lib $(level)_ff.lib) \
+  $(foreach record,$(call handoff_records,$(1),$(level)),$(record) $(record:.txt=.changes.tsv)) \
+  $(HANDOFF_SIGNOFF_DIR)/$(call handoff_run,$(1),$(level))/report.json \
+  constraints/$(level)/func.sdc constraints/$(level)/shift.sdc $(if $(filter $(1),$(HANDOFF_AT_880)),constraints/$(level)/func_880.sdc) \
   $(HANDOFF_SDC_DIR)/$(1)/$(level)/*_ss.sdc $(HANDOFF_SDC_DIR)/$(1)/$(level)/*_ff.sdc)
 
 # one level's views, copied as they stand
@@ -33,7 +61,7 @@ $(HANDOFF_DIR)/$(1)/$(2)/$(2).gds: $(HANDOFF_DIR)/$(1).inputs
 	mkdir -p $$(@D)
 	cp $(3)/$(2)/layout/final.v $$(@D)/$(2).v
 	cp $(3)/$(2)/layout/final_supplies.v $$(@D)/$(2)_supplies.v
-	cp $(3)/$(2)/layout/reports/$(HANDOFF_SPEF_$(1)).spef $$(@D)/$(2).spef
+	cp $(4) $$(@D)/$(2).spef
 	cp $(3)/$(2)/abstract/$(2).lef $(3)/$(2)/abstract/$(2)_ss.lib $(3)/$(2)/abstract/$(2)_tt.lib $(3)/$(2)/abstract/$(2)_ff.lib $$(@D)/
 	for file in $(HANDOFF_SDC_DIR)/$(1)/$(2)/*_ss.sdc $(HANDOFF_SDC_DIR)/$(1)/$(2)/*_ff.sdc; do cp $$$$file $$(@D)/$(2)_$$$$(basename $$$$file); done
 	cp $(3)/$(2)/layout/final.gds $$@.new
@@ -48,16 +76,15 @@ $(HANDOFF_DIR)/$(1).inputs: handoff-force $(HANDOFF_SDC_TARGET) $(HANDOFF_VIEWS_
 	@mkdir -p $$(@D)
 	python3 $(HANDOFF_SCRIPT) inputs --out $$@ $$(call handoff_layout_inputs,$(1)) doc/budgets.rst handoff.mk $(HANDOFF_SCRIPT)
 
-$(foreach level,$(LAYOUT_LEVELS),$(eval $(call handoff_level,$(1),$(level),$(HANDOFF_SOURCE_$(1)))))
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call handoff_level,$(1),$(level),$(call handoff_source,$(1),$(level)),$(call handoff_spef,$(1),$(level)))))
 
 $(HANDOFF_DIR)/$(1)/manifest.tsv: $(HANDOFF_DIR)/$(1).inputs $(foreach level,$(LAYOUT_LEVELS),$(HANDOFF_DIR)/$(1)/$(level)/$(level).gds)
 	rm -f $$@
 	python3 $(HANDOFF_SCRIPT) budgets --revision $(1) --levels $(LAYOUT_LEVELS) --out $$(@D)/budgets.tsv
-	$(if $(HANDOFF_ECO_ROUNDS_$(1)),python3 $(HANDOFF_SCRIPT) eco --out $$(@D)/eco_rounds.tsv \
-	  $(foreach round,$(HANDOFF_ECO_ROUNDS_$(1)),$(foreach level,$(LAYOUT_LEVELS),$(round):$(level):$(HANDOFF_SOURCE_$(1))/$(level)/layout/reports/eco_$(round).txt)))
+	$(if $(HANDOFF_ECO_RECORDS_$(1)),python3 $(HANDOFF_SCRIPT) eco --out $$(@D)/eco_rounds.tsv $(HANDOFF_ECO_RECORDS_$(1)))
 	python3 $(HANDOFF_SCRIPT) manifest --revision $(1) --package $$(@D) --source $(HANDOFF_SOURCE_$(1)) \
-	  --levels $(LAYOUT_LEVELS) --tables budgets.tsv $(if $(HANDOFF_ECO_ROUNDS_$(1)),eco_rounds.tsv) --inputs $$< \
-	  --signoff-dir $(HANDOFF_SIGNOFF_DIR) --signoff-suffix "$(HANDOFF_SIGNOFF_SUFFIX_$(1))"
+	  --levels $(LAYOUT_LEVELS) --tables budgets.tsv $(if $(HANDOFF_ECO_RECORDS_$(1)),eco_rounds.tsv) --inputs $$< \
+	  --signoff-dir $(HANDOFF_SIGNOFF_DIR) --signoff-suffix "$(HANDOFF_SIGNOFF_SUFFIX_$(1))" $(call handoff_level_options,$(1))
 
 .PHONY: handoff-$(1)
 handoff-$(1): $(HANDOFF_DIR)/$(1)/manifest.tsv
@@ -65,7 +92,7 @@ endef
 
 $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_revision,$(revision))))
 
-# views, netlists, SPEF, SDCs, budgets, ECO record and manifest of both revisions
+# views, netlists, SPEF, SDCs, budgets, ECO record and manifest of every package
 .PHONY: handoff handoff-force
 handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
 handoff-force:
@@ -98,6 +125,11 @@ handoff-cases: handoff-rev850
 	$(call expect_handoff_failure,handoff_signoff_gds,python3 $(HANDOFF_SCRIPT) manifest --revision rev850 --package $(HANDOFF_DIR)/rev850 \
 	  --source build --levels $(LAYOUT_LEVELS) --tables budgets.tsv --inputs $(HANDOFF_CASE_STAMP) \
 	  --signoff-dir tests/cases/handoff/signoff --out $(HANDOFF_CASES_DIR)/manifest.tsv,FAIL sch_channel: sch_channel/sch_channel.gds differs from build/sch_channel/layout/final.gds as sign-off run sch_channel judged it)
+	@mkdir -p $(HANDOFF_CASES_DIR)/signoff/sch_ingress_880 && printf '%s\n' '{"version": "case", "name": "sch_ingress_880", "verdict": "PASS", "inputs": {"$(HANDOFF_SOURCE_rev880)/sch_ingress/layout/final.gds": "", "$(HANDOFF_SOURCE_rev880)/sch_ingress/layout/final.def": ""}}' \
+	  > $(HANDOFF_CASES_DIR)/signoff/sch_ingress_880/report.json
+	$(call expect_handoff_failure,handoff_level_source,python3 $(HANDOFF_SCRIPT) manifest --revision rev880_1.1 --package $(HANDOFF_DIR)/rev880_1.1 \
+	  --source $(HANDOFF_SOURCE_rev880_1.1) --levels $(LAYOUT_LEVELS) --tables budgets.tsv eco_rounds.tsv --inputs $(HANDOFF_CASE_STAMP) \
+	  --signoff-dir $(HANDOFF_CASES_DIR)/signoff --signoff-suffix _refresh $(call handoff_level_options,rev880_1.1) --level-source sch_ingress=$(REFRESH_DIR),FAIL sch_ingress: sign-off run sch_ingress_880 did not read $(REFRESH_DIR)/sch_ingress/layout/final.gds)
 	@rm -rf $(HANDOFF_CASES_DIR)/partial && mkdir -p $(HANDOFF_CASES_DIR)/partial && cp -rl $(HANDOFF_DIR)/rev850/. $(HANDOFF_CASES_DIR)/partial/ \
 	  && rm $(HANDOFF_CASES_DIR)/partial/sch_ingress/sch_ingress_tt.lib
 	$(call expect_handoff_failure,handoff_missing_corner,python3 $(HANDOFF_SCRIPT) manifest --revision rev850 --package $(HANDOFF_CASES_DIR)/partial \

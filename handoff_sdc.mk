@@ -2,20 +2,37 @@ HANDOFF_SDC_DIR ?= build/handoff_sdc
 HANDOFF_SDC_CHECK_DIR ?= build/handoff_sdc_check
 HANDOFF_SDC_THREADS ?= 2
 HANDOFF_SDC_LEVELS := sch_channel sch_ingress sch_top
-HANDOFF_SDC_REVISIONS := rev850 rev880
+HANDOFF_SDC_REVISIONS := rev850 rev880 rev880_1.1
 HANDOFF_SDC_MODES := func shift
 HANDOFF_SDC_CORNERS := ss ff
 HANDOFF_SDC_TIMER = sta -no_init -no_splash -threads $(HANDOFF_SDC_THREADS) -exit
 
+# partition views and last round of each revision, whose netlist, wires and reports the files come from
+HANDOFF_SDC_BLOCKS_rev850 := build
+HANDOFF_SDC_BLOCKS_rev880 := build/rev880
+HANDOFF_SDC_BLOCKS_rev880_1.1 := build/refresh
+HANDOFF_SDC_ROUND_rev850 := final
+HANDOFF_SDC_ROUND_rev880 := eco_1
+HANDOFF_SDC_ROUND_rev880_1.1 := refresh
+
+# Release 1.1 keeps the revision's ingress, and its top keeps the revision's own wires. The top's
+# round was timed on the revision's channel views, so its reports do not hold for the new ones.
+HANDOFF_SDC_BASE_rev880_1.1_sch_ingress := build/rev880/sch_ingress
+HANDOFF_SDC_ROUND_rev880_1.1_sch_ingress := eco_1
+HANDOFF_SDC_SPEF_rev880_1.1_sch_top := build/rev880/sch_top/layout/reports/eco_1.spef
+HANDOFF_SDC_UNREPORTED := rev880_1.1/sch_top
+
 # database, extracted wires and partition views of a level at a revision: $(1) level, $(2) revision
-handoff_sdc_base = $(if $(filter rev880,$(2)),build/rev880/$(1),build/$(1))
-handoff_sdc_spef = $(call handoff_sdc_base,$(1),$(2))/layout/reports/$(if $(filter rev880,$(2)),eco_1,final).spef
-handoff_sdc_blocks = $(if $(filter rev880,$(2)),build/rev880,build)
-handoff_sdc_source = constraints/$(1)/$(if $(filter shift,$(3)),shift,$(if $(filter rev880,$(2)),func_880,func)).sdc
+handoff_sdc_base = $(or $(HANDOFF_SDC_BASE_$(2)_$(1)),$(HANDOFF_SDC_BLOCKS_$(2))/$(1))
+handoff_sdc_round = $(or $(HANDOFF_SDC_ROUND_$(2)_$(1)),$(HANDOFF_SDC_ROUND_$(2)))
+handoff_sdc_spef = $(or $(HANDOFF_SDC_SPEF_$(2)_$(1)),$(call handoff_sdc_base,$(1),$(2))/layout/reports/$(call handoff_sdc_round,$(1),$(2)).spef)
+handoff_sdc_blocks = $(HANDOFF_SDC_BLOCKS_$(2))
+handoff_sdc_source = constraints/$(1)/$(if $(filter shift,$(3)),shift,$(if $(filter rev850,$(2)),func,func_880)).sdc
 
 # The flow's final reports of the functional mode: $(1) level, $(2) revision, $(3) corner, $(4) setup or hold.
-# The revision's round reports setup at SS and hold at FF only.
-handoff_sdc_flow_report = $(if $(filter rev880,$(2)),$(if $(filter setup_ss hold_ff,$(4)_$(3)),$(call handoff_sdc_base,$(1),$(2))/layout/reports/eco_1.$(4).rpt),$(call handoff_sdc_base,$(1),$(2))/layout/reports/final.$(4)_$(3).rpt)
+# The ECO rounds report setup at SS and hold at FF only.
+handoff_sdc_reports = $(call handoff_sdc_base,$(1),$(2))/layout/reports/$(call handoff_sdc_round,$(1),$(2))
+handoff_sdc_flow_report = $(if $(filter $(2)/$(1),$(HANDOFF_SDC_UNREPORTED)),,$(if $(filter final,$(call handoff_sdc_round,$(1),$(2))),$(call handoff_sdc_reports,$(1),$(2)).$(4)_$(3).rpt,$(if $(filter setup_ss hold_ff,$(4)_$(3)),$(call handoff_sdc_reports,$(1),$(2)).$(4).rpt)))
 
 define handoff_sdc_generate
 $(HANDOFF_SDC_DIR)/$(2)/$(1)/$(3)_ss.sdc $(HANDOFF_SDC_DIR)/$(2)/$(1)/$(3)_ff.sdc $(HANDOFF_SDC_DIR)/$(2)/$(1)/$(3).reference.tsv &: \

@@ -9,7 +9,9 @@ the two PHYs, and holds its timing registers behind an AXI4-Lite port. The
 signals and their cycle timing are defined in the Interface. These notes give
 what the chip must provide around the block, for the frozen design at
 850 MHz (``rev850``) and for the 880 MHz revision (``rev880``), which differ
-only in the cells and wires that the revision's timing ECO changed.
+only in the cells and wires that the revision's timing ECO changed. Release
+1.1 (``rev880_1.1``) is the 880 MHz revision with staggered refresh in its
+channels, and what it changes for the chip is given in Release 1.1.
 
 Figures marked as estimates rest on the SRAM macros ``fakeram7_64x28`` (one
 in each channel) and ``fakeram7_256x34`` (two in the ingress). The platform
@@ -241,7 +243,9 @@ in channel c, and chains 20 to 23 in the top's own logic. Chains 22 and 23
 hold the ``cfg_clk`` registers and must be shifted on ``cfg_clk``, the others
 on ``clk``. ``scan_en`` is 1 in the shift mode, where it also opens every
 clock gate, and must be held at 0 in the functional mode. The chains are the
-same in both revisions, because the ECO round changed no flop.
+same in both revisions, because the ECO round changed no flop. In release 1.1
+the first chain of each channel (chains 4, 8, 12 and 16) holds 1,028 flops,
+because the refresh change added 40 flops to it and removed 12.
 
 .. list-table::
    :header-rows: 1
@@ -257,7 +261,7 @@ same in both revisions, because the ECO round changed no flop.
    * - 4 + 4c to 7 + 4c
      - channel c
      - ``clk``
-     - 1,000
+     - 1,000, and 1,028 in chain 4 + 4c in release 1.1
    * - 20, 21
      - top
      - ``clk``
@@ -267,7 +271,8 @@ same in both revisions, because the ECO round changed no flop.
      - ``cfg_clk``
      - 94, 95
 
-A full load therefore takes 1,000 shift cycles of ``clk``.
+A full load therefore takes 1,000 shift cycles of ``clk``, and 1,028 in
+release 1.1.
 
 Physical
 --------
@@ -425,14 +430,73 @@ views are timing models without variation of their own, so the chip must
 derate their arcs as the top derates its partitions' arcs, by 10% early and
 late.
 
+Release 1.1
+-----------
+
+Release 1.1 replaces the refresh interval counter of each channel with the
+staggered per-bank refresh phases of the Scheduling rules (Refresh). The
+change was made as a functional ECO on the routed channel of the 880 MHz
+revision. The ingress, and the top's own netlist, placement and wires, are
+those of ``rev880``.
+
+Nothing changes at the block's pins. The top's LEF, outline, pin positions,
+supply straps and reserved tracks are those of ``rev880``, and the clocks,
+resets, port budgets and outside drivers and loads above hold unchanged. The
+register map is also unchanged, but a ``T_REFI`` below 32 times the longer of
+``T_RRDL`` and ``T_FAW``/4 is not supported (Interface, Registers).
+
+The chip must take these files of release 1.1 in place of those of
+``rev880``:
+
+- the channel's GDS, netlists with and without supplies, and SPEF, which
+  are new
+- the top's GDS, which contains the new channels
+- the timing views of the channel and of the top
+- the hand-off constraints of the channel, whose virtual clocks follow the
+  new clock arrival
+
+The arcs of the new timing views differ slightly from those of ``rev880``,
+and so does the channel's clock insertion. The largest changes in the top's
+views are at ``scan_in[4]``, ``scan_in[8]``, ``scan_in[12]`` and
+``scan_in[16]``, which feed the longer chains.
+
+The channel's LEF, the top's netlists and SPEF and every view of the ingress
+are those of ``rev880``. The hand-off constraints of the ingress and the top
+differ from those of ``rev880`` only in the lines that name the database.
+
 Hand-off package
 ----------------
 
 ``make handoff`` collects the package of each revision in
-``build/handoff/rev850/`` and ``build/handoff/rev880/``, from the layout and
-sign-off outputs as they stand. It fails when an input is missing, and it
-fails when the GDS or DEF of a level, or a partition view that the top read,
-differs from the one that the level's whole sign-off run passed.
+``build/handoff/rev850/``, ``build/handoff/rev880/`` and
+``build/handoff/rev880_1.1/``, from the layout and sign-off outputs as they
+stand. It fails when an input is missing, and it fails when the GDS or DEF of
+a level, or a partition view that the top read, differs from the one that
+the level's whole sign-off run passed.
+
+Each level of ``rev880_1.1`` is tied to the sign-off run that judged it, and
+its files are compared with those that this run read:
+
+.. list-table:: Levels of ``rev880_1.1``
+   :header-rows: 1
+
+   * - Level
+     - Layout, netlists and views
+     - SPEF
+     - Sign-off run
+   * - ``sch_channel``
+     - the refresh change, in ``build/refresh/sch_channel/``
+     - the change's final extraction
+     - ``sch_channel_refresh``
+   * - ``sch_ingress``
+     - the 880 MHz revision, in ``build/rev880/sch_ingress/``
+     - the revision's ECO round
+     - ``sch_ingress_880``
+   * - ``sch_top``
+     - ``build/refresh/sch_top/``, with the revision's netlist and DEF and
+       its own GDS and views
+     - the revision's ECO round
+     - ``sch_top_refresh``
 
 .. list-table:: Files of each revision
    :header-rows: 1
@@ -449,10 +513,12 @@ differs from the one that the level's whole sign-off run passed.
      - Port budgets of every level at the revision's periods, in both modes,
        generated from the Port budgets and the constraints.
    * - ``eco_rounds.tsv``
-     - ``rev880`` only. For each ECO round and level: setup WNS and TNS and
-       hold WNS and TNS before and after, instances added, resized and
-       removed, their share of the start's instances, the SLVT share and the
-       router's violations.
+     - ``rev880`` and ``rev880_1.1``. For each ECO round and level: setup WNS
+       and TNS and hold WNS and TNS before and after, instances added,
+       resized and removed, their share of the start's instances, the SLVT
+       share and the router's violations. In ``rev880_1.1`` a last row with
+       the round ``refresh`` gives the same figures for the refresh change of
+       the channel.
 
 .. list-table:: Files of each level, in ``sch_top/``, ``sch_channel/`` and ``sch_ingress/``
    :header-rows: 1
