@@ -34,12 +34,14 @@ bench:
 
 # the partitions are signed off before the top, which reads their views, and one run at a time because
 # a whole run of a level can take most of the machine's memory; the 880 MHz revision follows the
-# frozen design, and the project's own checks come last
+# frozen design, release 1.1's refresh change follows the revision (refresh.mk), and the project's own
+# checks come last
 # a release run leaves nothing open, so it is the default; SIGNOFF_FLAGS= runs the working bars
 SIGNOFF_FLAGS ?= --release
 
 signoff: signoff-sch_channel signoff-sch_ingress signoff-sch_top \
-  signoff-sch_channel_880 signoff-sch_ingress_880 signoff-sch_top_880 signoff-checks
+  signoff-sch_channel_880 signoff-sch_ingress_880 signoff-sch_top_880 \
+  signoff-sch_channel_refresh signoff-sch_top_refresh signoff-checks signoff-checks-refresh
 .NOTPARALLEL: signoff
 
 signoff-sch_top: signoff-sch_channel signoff-sch_ingress

@@ -8,11 +8,12 @@ synth = "build/sch_top/synth/sch_top.v"
 def = "build/refresh/sch_top/layout/final.def"
 gds = "build/refresh/sch_top/layout/final.gds"
 
-# the top's own layout is the 880 MHz revision's, and only the channel views in it change
+# the top's own layout is the 880 MHz revision's, which timing changes alone made from the frozen
+# design; only the channel views in it change
 [frozen]
-start = "build/rev880/sch_top/layout/final.def"
-keep = ["logic", "netlist", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-reason = "the refresh change is inside the channel partition, so the top's netlist, placement, clock tree, pins and outline stay exactly as in the 880 MHz revision"
+start = "build/sch_top/layout/final.def"
+keep = ["logic", "clock_tree", "ports", "pins", "pin_order", "outline"]
+reason = "the refresh change is inside the channel partition, so the top keeps the 880 MHz revision's own layout, in which RTL, floorplan, pins, flops and clock trees stay as frozen at 850 MHz and only sizes, threshold swaps and buffers changed"
 
 # the streaming workload runs at the revision's period, which sign-off's power and drop are taken at
 [power]
