@@ -7,7 +7,7 @@ CI_STEP_SECONDS ?= 3600
 # and 3 in each partition, and coverage about a minute a level, which keeps CI near 20 minutes
 CI_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
-CI_STEPS := bench-sch_channel bench-sch_ingress bench-sch_top \
+CI_STEPS := bench-sch_channel bench-sch_ingress bench-sch_top bench-sch_channel_refresh \
   flow-sch_channel equiv-placed-sch_channel \
   early-sch_channel early-sch_ingress early-sch_top \
   floorplan-sch_channel cases-floorplan cases-flow cases-own
@@ -42,6 +42,12 @@ ci-steps:
 .PHONY: $(addprefix ci-bench-,$(LEVELS))
 $(addprefix ci-bench-,$(LEVELS)): ci-bench-%:
 	signoff run signoff/$*.toml --only $(CI_BENCH_CHECKS) -j $(CI_JOBS) --out $(CI_DIR)/$*-bench
+
+# the refresh change's testbench on its patched copy of the RTL; its coverage and mutants run with the
+# whole sign-off, to keep CI near its 20 minutes
+.PHONY: ci-bench-sch_channel_refresh
+ci-bench-sch_channel_refresh: refresh-source
+	signoff run signoff/sch_channel_refresh.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_DIR)/sch_channel_refresh-bench
 
 # channel through global placement, whose stage scripts check the constraints, macros and supplies
 .PHONY: ci-flow-sch_channel

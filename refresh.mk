@@ -156,3 +156,21 @@ clock-tree-refresh: refresh-signoff-links
 
 signoff-checks-refresh: xprop-refresh scan-shift-refresh flat-timing-refresh clock-tree-refresh
 	python3 scripts/check_targets.py --revision refresh
+
+# each wrong refresh rule of tests/cases/refresh_phases goes into a copy of the change's sources, whose
+# bench must fail; outside CI, about a minute and a half a case
+REFRESH_CASES := $(basename $(notdir $(wildcard tests/cases/refresh_phases/*.patch)))
+REFRESH_CASES_DIR := $(REFRESH_DIR)/cases
+
+.PHONY: refresh-cases $(addprefix refresh-case-,$(REFRESH_CASES))
+refresh-cases: $(addprefix refresh-case-,$(REFRESH_CASES))
+
+$(addprefix refresh-case-,$(REFRESH_CASES)): refresh-case-%: $(REFRESH_SOURCE)/applied
+	@rm -rf $(REFRESH_CASES_DIR)/$* && mkdir -p $(REFRESH_CASES_DIR)/$*
+	@cp -r $(addprefix $(REFRESH_SOURCE)/,$(REFRESH_TREES)) signoff designs design.json constraints doc $(REFRESH_CASES_DIR)/$*/
+	@patch -p1 -s -d $(REFRESH_CASES_DIR)/$* < tests/cases/refresh_phases/$*.patch
+	@if (cd $(REFRESH_CASES_DIR)/$* && signoff run signoff/sch_channel.toml --only design,bench --out ../$*.out) \
+	    > $(REFRESH_CASES_DIR)/$*.log 2>&1; then echo "FAIL case $*: the bench passed on a wrong refresh rule"; exit 1; fi
+	@if grep -q 'BENCH FAIL' $(REFRESH_CASES_DIR)/$*.log; then \
+	  echo "PASS case $*: $$(grep -o 'ERROR dfi[0-9] cycle [0-9]*: [^;]*' $(REFRESH_CASES_DIR)/$*.log | head -1)"; \
+	else tail -20 $(REFRESH_CASES_DIR)/$*.log; echo "FAIL case $*: the bench failed for another reason"; exit 1; fi

@@ -26,8 +26,9 @@ Queue and same-line order
 -------------------------
 
 Each channel queues up to 29 requests. A request enters the queue three
-cycles after it was valid on the request link (hit latency in the interface
-document). A request to a line (bank, row and line equal) never issues a
+cycles after it was valid on the request link when the ingress's input buffer
+is empty (hit latency in the interface document), and later when it waits
+there behind older requests. A request to a line (bank, row and line equal) never issues a
 burst before every older request to the same line has issued its last burst.
 Requests to different lines may issue in any order.
 
@@ -79,7 +80,8 @@ Refresh
 Each bank owes refreshes on a phase of its own. The refresh interval of
 ``T_REFI`` cycles is divided into 16 phases, one for each bank in the order
 of the bank number (``dfi<c>_row_bank``), and at the end of its phase a bank
-owes one more refresh, up to ``REF_POSTPONE``. The phases are spread by a
+owes one more refresh, up to ``REF_POSTPONE``. The row and column picks see
+the new count from the cycle after the phase ends. The phases are spread by a
 running total that starts at 0 with the interval and grows by 16 every cycle.
 When the total reaches ``T_REFI`` or more, ``T_REFI`` is subtracted and the
 current phase ends. Phase b therefore ends in cycle
@@ -89,8 +91,9 @@ ceil(``T_REFI``/16) cycles long (100 or 101 with the default), so no two
 banks of a channel fall due in the same sixteenth of the interval, and each
 bank falls due exactly once in every interval.
 
-A REFpb pays one refresh back. A bank is refreshed early, while it has no
-queued request and no owner. A bank that owes ``REF_POSTPONE`` is forced: no
+A REFpb pays one refresh back. A bank is refreshed early while it is closed
+and has no queued request and no owner. An idle open bank is not precharged
+for it. A bank that owes ``REF_POSTPONE`` is forced: no
 ACT or first burst goes to it, its owner's remaining bursts go ahead of every
 other column command, it is precharged when its timings allow, and its REFpb
 goes ahead of every other row command. With the defaults the forced refresh
@@ -102,7 +105,8 @@ end of phase 15. The phases of the running interval keep the old value. A
 written ``REF_POSTPONE`` moves no phase. It applies to the owed counts from
 the cycle in which it reaches the channel's logic, so that no count rises
 above the new value, and a bank that then owes as many refreshes as the new
-value or more is forced from the cycle after. ``CTRL.refresh_enable``
+value or more is forced from the cycle after. A count already above the new
+value stays until REFpbs bring it down. ``CTRL.refresh_enable``
 reaches the forced banks one cycle after the owed counts in the same way.
 When it is 0 no REFpb issues, the owed counts hold and no bank is forced,
 but the phases keep running. When it is set again, each bank's count next
@@ -119,11 +123,14 @@ is in reset. A reset of the ``cfg_clk`` domain alone moves no phase. It
 returns ``T_REFI`` to its default, which then takes effect when the running
 interval ends.
 
-Sixteen REFpbs, one to each bank, must fit in every interval and in the
-first phases after a reset, in whatever order the row slot takes the forced
-banks. ``T_REFI`` is therefore supported from 32 times the longer of
-``T_RRDL`` and ``T_FAW``/4 (192 cycles with the defaults). Below that some
-banks can fall due while they still owe ``REF_POSTPONE``.
+Sixteen REFpbs, one to each bank, must fit in every interval, and after a
+reset each bank's startup REFpb must come before its first phase ends. The
+row slot takes forced banks lowest number first, and a bank that its group's
+spacing holds back is passed by at most one bank of another group, so bank b
+gets its startup REFpb within about 2b of the REFpb spacings, each at most the
+longer of ``T_RRDL`` and ``T_FAW``/4. ``T_REFI`` is therefore supported from
+32 times that spacing (192 cycles with the defaults). Below that some banks
+can fall due while they still owe ``REF_POSTPONE``.
 
 In release 1.0 one interval counter, started when the reset ended, raised
 the count of every bank of a channel at the end of each interval, so all 16

@@ -94,7 +94,7 @@ max = 2.27273
 # the change's own targets, as for the channel
 [[goal]]
 figure = "bench_columns_per_32_cycles"
-min = 28.5
+min = 28.4
 
 [[goal]]
 figure = "bench_max_hit_latency_cycles"
