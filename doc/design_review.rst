@@ -3,8 +3,8 @@ Design review
 
 Each row is a fault found by working a concrete case through the plan, with
 the fix now in the design and the run that covers it. R1 to R17 were found
-in the plan, and S1 to S6 in the queue and pipeline rules that followed from
-it. A serious finding needs its covering run to pass before the design is
+in the plan, S1 to S6 in the queue and pipeline rules that followed from
+it, and T1 to T5 in the staggered refresh of release 1.1. A serious finding needs its covering run to pass before the design is
 called done. Testbench tests are named by their ``+test`` argument, or by
 ``+then`` where a run takes a second test after both resets, and the two
 protocol models run with ``make model``.
@@ -233,3 +233,68 @@ Queue and pipeline rules
      - ``BATCH_MAX`` bounds a phase while the other direction waits, and
        each phase serves at least one request of its own direction.
      - ``fairness``
+
+Staggered refresh (release 1.1)
+-------------------------------
+
+The change of release 1.1 (Scheduling rules, Refresh) was reviewed from the
+requirements, the specification and the change alone, with a unit testbench
+of the refresh logic, a channel testbench and the design's bench. The cases
+worked were a bank forced while its owner is mid-request, ``T_REFI`` writes
+before, in and after the end of phase 15, refresh disabled and enabled again
+around phase ends, and a reset of each domain alone. They showed no fault
+beyond the rows below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - After ``rst_n`` every bank owes ``REF_POSTPONE``. With the first
+       interval started at the reset, phase 0 ends in cycle 101, while the
+       startup waits for its PREab in cycle 128, so bank 0's new refresh is
+       lost, and at a ``T_REFI`` of 400 banks 0 to 5 each lose one.
+     - serious
+     - The first interval starts ``T_RP`` after the startup's PREab, when
+       the startup's REFpbs may begin, so that each bank's startup REFpb
+       comes before its first phase end.
+     - ``clk_reset,then=cfg_reset`` and the three ``min_resets`` runs, with
+       the checker's rule that no bank falls more than ``REF_POSTPONE``
+       behind its phase; model selftest (REFpb as bank 5's phase ends)
+   * - T2
+     - At a ``T_REFI`` of 40 the 16 REFpbs cannot fit in an interval under
+       ``T_RRDS``, and the lowest-first pick never refreshes banks 10 to 15.
+     - moderate
+     - ``T_REFI`` is supported from 32 times the longer of ``T_RRDL`` and
+       ``T_FAW``/4 (192 cycles with the defaults), which the rules derive
+       from the lowest-first pick.
+     - ``ownership``, which runs traffic at a ``T_REFI`` of 300 and of 200
+       cycles, each from a reset of the clk domain; no run below the
+       supported range
+   * - T3
+     - A lowered ``REF_POSTPONE`` and a change of ``CTRL.refresh_enable``
+       reach the forced state one cycle after the owed counts, against the
+       text's "at once".
+     - minor
+     - The rules state the cycle in which each takes effect.
+     - the checker's lowest and highest count while a register change is on
+       its way, in ``ownership``
+   * - T4
+     - The text started the first interval at the first edge after the
+       reset, and the RTL one edge earlier.
+     - minor
+     - The rules give the first interval in cycles from the PREab, and the
+       cycle from which a new count is seen.
+     - model selftest, ``clk_reset,then=cfg_reset``
+   * - T5
+     - The specification still named one interval counter, took 75 cycles
+       for the startup's REFpbs (85 were measured) and argued the lead time
+       from all 16 banks forced together.
+     - minor
+     - The unit table, the startup and the lead-time argument are updated.
+     - no run; the documents were read again

@@ -31,6 +31,22 @@ sch_channel_880,setup_slack_ns,0.014338
 sch_channel_880,synth_cells,22403
 sch_channel_880,timed_endpoints,16370
 sch_channel_880,wire_length_um,154763
+sch_channel_refresh,bench_columns_per_32_cycles,28.4
+sch_channel_refresh,bench_hit_latency_cycles,5
+sch_channel_refresh,bench_workload_end_ns,6948.4
+sch_channel_refresh,bench_workload_start_ns,1066.7
+sch_channel_refresh,cell_area_um2,3757.78
+sch_channel_refresh,core_area_um2,6824.84
+sch_channel_refresh,die_area_um2,7192.49
+sch_channel_refresh,excepted_endpoints,0
+sch_channel_refresh,exceptions,2
+sch_channel_refresh,hold_slack_ns,0.016217
+sch_channel_refresh,period_ns,1.13636
+sch_channel_refresh,power_mw,7.25419
+sch_channel_refresh,setup_slack_ns,0.015627
+sch_channel_refresh,synth_cells,22678
+sch_channel_refresh,timed_endpoints,16482
+sch_channel_refresh,wire_length_um,157657
 sch_ingress,bench_columns_per_32_cycles,28.15
 sch_ingress,bench_hit_latency_cycles,5
 sch_ingress,bench_workload_end_ns,6995.6
@@ -87,13 +103,30 @@ sch_top_880,bench_workload_start_ns,1030.5
 sch_top_880,cell_area_um2,1138.28
 sch_top_880,core_area_um2,54296.4
 sch_top_880,die_area_um2,55361.1
-sch_top_880,excepted_endpoints,8
-sch_top_880,exceptions,6
+sch_top_880,excepted_endpoints,10
+sch_top_880,exceptions,7
 sch_top_880,hold_slack_ns,0.01984
-sch_top_880,max_delays_ns,0.588235
+sch_top_880,max_delays_ns,1.15641
 sch_top_880,period_ns,1.13636
 sch_top_880,power_mw,44.7716
 sch_top_880,setup_slack_ns,0.062733
 sch_top_880,synth_cells,4870
 sch_top_880,timed_endpoints,6204
 sch_top_880,wire_length_um,97278.1
+sch_top_refresh,bench_columns_per_32_cycles,28.4
+sch_top_refresh,bench_hit_latency_cycles,5
+sch_top_refresh,bench_workload_end_ns,6712.5
+sch_top_refresh,bench_workload_start_ns,1030.5
+sch_top_refresh,cell_area_um2,1138.28
+sch_top_refresh,core_area_um2,54296.4
+sch_top_refresh,die_area_um2,55361.1
+sch_top_refresh,excepted_endpoints,10
+sch_top_refresh,exceptions,7
+sch_top_refresh,hold_slack_ns,0.01984
+sch_top_refresh,max_delays_ns,1.15641
+sch_top_refresh,period_ns,1.13636
+sch_top_refresh,power_mw,1.15508
+sch_top_refresh,setup_slack_ns,0.062733
+sch_top_refresh,synth_cells,4870
+sch_top_refresh,timed_endpoints,6204
+sch_top_refresh,wire_length_um,97278.1
