@@ -125,7 +125,7 @@ sch_top_refresh,exceptions,7
 sch_top_refresh,hold_slack_ns,0.01984
 sch_top_refresh,max_delays_ns,1.15641
 sch_top_refresh,period_ns,1.13636
-sch_top_refresh,power_mw,1.15508
+sch_top_refresh,power_mw,44.9829
 sch_top_refresh,setup_slack_ns,0.062733
 sch_top_refresh,synth_cells,4870
 sch_top_refresh,timed_endpoints,6204
