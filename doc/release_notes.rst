@@ -1,6 +1,93 @@
 Release notes
 =============
 
+Version 1.1
+-----------
+
+Version 1.1 is the 880 MHz revision with staggered refresh: each bank of a
+channel owes its refresh at the end of its own sixteenth of ``T_REFI``
+(Scheduling rules, Refresh), so that no two banks fall due together. The
+change was made as a functional ECO on the revision's routed channel
+(``make refresh``, run record Staggered refresh). The RTL, testbench and
+scripts of version 1.0 are unchanged, and the change is ``eco/refresh.patch``,
+which make applies to a copy of the sources. The ingress, the top's own
+logic, the floorplan, pins, macros and clock trees are those of the 880 MHz
+revision, and the 850 MHz databases stay as released.
+
+The release is built by one ``make signoff`` in a fresh clone of commit
+``c6e1a15`` with an empty build folder. It builds version 1.0 as released
+and the change, signs off all eight configurations with ``--release`` and
+runs the project's own checks on every netlist that they cover (run record
+Release 1.1 build). Version 1.1 is the commit that records that build. The
+repository carries no tag for it.
+
+.. list-table:: Release 1.1 against the 880 MHz revision of 1.0
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 (880 MHz)
+     - 1.1
+   * - Streaming workload, least channel, column commands in 32 cycles
+     - 28.15
+     - 28.40
+   * - Channel instances, fill and taps left out
+     - 25,625
+     - 25,957
+   * - Share of the channel's instances that the change touched
+     - 
+     - 2.90%
+   * - Channel setup at SS and hold at FF, sign-off
+     - +14.3 and +16.4 ps
+     - +15.6 and +16.2 ps
+   * - Top setup at SS and hold at FF, sign-off
+     - +62.7 and +19.8 ps
+     - +62.7 and +19.8 ps
+   * - Channel power on the streaming workload, TT
+     - 7.20 mW
+     - 7.25 mW
+   * - Top power, partitions included
+     - 44.77 mW
+     - 44.98 mW
+   * - Worst static drop, channel and top
+     - 1.32% and 0.61%
+     - 1.32% and 0.61%
+
+Nothing changes at the block's pins. A ``T_REFI`` below 32 times the longer
+of ``T_RRDL`` and ``T_FAW``/4 (192 cycles with the defaults) is no longer
+supported, and the first scan chain of each channel holds 1,028 flops. The
+Integration notes (Release 1.1) list the files that the chip takes anew.
+
+Also in 1.1:
+
+- The 880 MHz revision's constraints bound the reset wires to their
+  synchronizers by half of its own period, 568.2 ps, in place of the
+  850 MHz figure. The top's sign-off of the revision passes with it.
+- The hand-off SDCs at the top took another reference register than the
+  flow, which made the top's ``clk`` ports 4.3 ps (SS) and 2.6 ps (FF)
+  optimistic. They now take the flow's register. The misses that remain are
+  all pessimistic output paths, by the flow's clock reconvergence credit
+  (run record Self-contained constraints for the hand-off).
+- ``make handoff`` also writes the package ``rev880_1.1``.
+
+Open in 1.1:
+
+- The channel's setup at 880 MHz stays bound by the ``cfg_*`` input paths
+  through hold buffers, and the ingress's clock arrival stays 7.7 ps after the
+  channel's against 8 ps, as in 1.0.
+- The smallest supported ``T_REFI`` (192 cycles with the defaults) rests on
+  the row slot taking forced banks lowest number first, and no run goes
+  below 200 cycles.
+- The pick-pipeline model of the change covers one interval of four phases,
+  without register writes, and takes about 3.5 to 4 minutes of its 5.
+- The testbench sees the owed counts only through the commands at the DFI
+  port, so it allows a cycle either way at each phase end and a settling
+  time after each register change, and takes a request as waiting only 12
+  cycles after it was sent.
+- The hand-off SDCs miss the flow's worst output paths by its clock
+  reconvergence credit (3.7 to 12.8 ps), on the pessimistic side.
+- The 850 MHz design and the 880 MHz revision of 1.0 keep the interval
+  counter of all 16 banks, about 2.5% of the streaming workload.
+
 Version 1.0
 -----------
 

@@ -1062,7 +1062,11 @@ the first, from both resets, because sign-off takes at most twelve runs.
        cycle after each reset.
    * - ``ownership``
      - An older row miss behind a younger hit, a refresh forced mid-request
-       and a batch turn mid-request, checking every burst's sideband.
+       and a batch turn mid-request, checking every burst's sideband. In
+       release 1.1 it ends with idle channels on which every phase end shows
+       as a REFpb, with refresh off for two intervals, a ``T_REFI`` write
+       mid-interval, ``cfg_rst_n`` alone and a lowered ``REF_POSTPONE``
+       (``refresh_phases`` runs this part alone).
    * - ``id_exhaust``
      - ``cpl_ready`` held low until the 512 IDs are used, then released,
        all four channels completing together, and a latency over 5,000
@@ -1083,7 +1087,11 @@ Every run is repeated on the synthesized and the final netlists from random
 start states. A short four-state simulation checks that no control output is
 unknown once reset has acted, a shift simulation passes a pattern through
 every scan chain, and the flat timing of each level checks the paths across
-partition boundaries. Sign-off is ``signoff run`` on
+partition boundaries. In release 1.1 the testbench's refresh model follows
+each bank's phase (Scheduling rules, Refresh), and the DRAM checker fails a
+REFpb to a bank that owes none, a bank more than ``REF_POSTPONE`` behind its
+phase, and a REFpb to a bank with a waiting request that its phase has not
+forced. Sign-off is ``signoff run`` on
 ``signoff/sch_channel.toml``, ``signoff/sch_ingress.toml`` and
 ``signoff/sch_top.toml``, and the design is signed off when each level passes
 together with those checks.

@@ -252,6 +252,17 @@ The runs after the change were ``signoff run`` with ``--only
 design,bench,mutants``. The 880 MHz configurations were not run again,
 because their draws and verdicts equal those of the 850 MHz runs.
 
+Release 1.1
+-----------
+
+The draws of the refresh change (``sch_channel_refresh``,
+``sch_top_refresh``) caught 27 of 30 and 18 of 20 in the channel and 27 of
+30 and 17 of 20 at the top, in the release 1.1 build. Their survivors are
+the mutations above: channel 15, 20, 22, 102 and 106 are channel survivors
+14, 19, 21, 102 and 105, and top 6, 10, 18, 92, 95 and 104 are top survivors
+5, 10, 18, 92, 95 and 104 of the 880 MHz draw. No survivor lies in the
+changed refresh unit, so the arguments above stand for them.
+
 Open
 ----
 

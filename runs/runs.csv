@@ -33,3 +33,5 @@ handoff-sdc,all levels,hand-off constraints,,,,,,,,24 self-contained SDCs loaded
 mutant-survivors,sch_ingress,mutants,,,,,,,,26 of 30 and 18 of 20 with the read-turn check in the bench; no ingress survivor can be shown at the ports; channel 27 and 18 and top 27 and 17 in their own reruns
 reset-tests,sch_top,bench and gatesim,,,,,,,,PASS: reset_paths sweep (78 cases and 3 first accesses) and min_resets from random starts of seeds 7 and 11; twelve runs in 14.6 s with two pairs joined by +then
 release-1.0,all levels,make signoff from a fresh clone,0.0,0.0,8.6,,0,55361.1,,commit 280300a with an empty build folder: SIGNOFF PASS with --release at all six configurations (setup +29.7/+48.4/+102.9 and +14.3/+42.3/+62.7 ps; hold +8.6/+10.7/+11.0 and +16.4/+14.5/+19.8 ps); own checks pass; 1:44 for make signoff
+refresh-eco,sch_channel,final + GDS (functional ECO),0.0,0.0,15.6,,0,7192.5,3757.8,staggered refresh on the 880 MHz routed channel: 40 flops added and 12 removed; 483 added 151 removed 109 resized (2.90%); 1178 nets rerouted; flow setup +12.2 and hold +15.6 ps; sign-off setup +15.6 and hold +16.2 ps; proved equal to the patched RTL; 28.40 columns in 32 cycles
+release-1.1,all levels,make signoff from a fresh clone,0.0,0.0,8.6,,0,55361.1,,commit c6e1a15 with an empty build folder: SIGNOFF PASS with --release at all eight configurations (refresh change: channel +15.6/+16.2 ps and top +62.7/+19.8 ps); CI 13 of 13 in 1396 s beside it

@@ -17,43 +17,48 @@ The picture is drawn by `flow/floorplan_picture.py` (`make readme-picture`)
 from the DEFs of the 880 MHz revision. SRAMs are orange, the top's own cells
 grey, and pins red ticks grouped by edge.
 
-This is version 1.0 ([release notes](doc/release_notes.rst)). Both revisions
-give SIGNOFF PASS at every level from the machine's `signoff` command, which
+This is version 1.1 ([release notes](doc/release_notes.rst)). Every
+configuration gives SIGNOFF PASS from the machine's `signoff` command, which
 is the project's sign-off, run with `--release`: the frozen design at
-850 MHz, and the 880 MHz revision, which one timing ECO round on each routed
-database reaches (run record 880 MHz revision, ECO round 1).
+850 MHz, the 880 MHz revision, which one timing ECO round on each routed
+database reaches (run record 880 MHz revision, ECO round 1), and release
+1.1, which gives each bank of a channel its own refresh phase by a
+functional ECO on the revision's routed channel (run record Staggered
+refresh). Version 1.0, the two revisions before the refresh change, is
+commit `395a291`, and `make signoff` still builds it as released.
 
 ## Targets and results
 
-Sign-off figures of both revisions are from one `make signoff` in a fresh
-clone of commit `280300a` with an empty build folder, sign-off run with
-`--release` at every level (run record Release 1.0 build). Flat timing and
-clock balance are from the same build. Report excerpts are in
-[runs/](runs/) (`signoff-<level>.txt`, `signoff-<level>_880.txt`).
+Sign-off figures are from one `make signoff` in a fresh clone of commit
+`c6e1a15` with an empty build folder, sign-off run with `--release` at every
+configuration (run record Release 1.1 build). Flat timing and clock balance
+are from the same build. Report excerpts are in [runs/](runs/)
+(`signoff-<configuration>.txt`). The ingress of release 1.1 is the
+revision's, so its column repeats the 880 MHz ingress.
 
-| Target | Limit | 850 MHz | 880 MHz revision | Source | State |
-|---|---|---|---|---|---|
-| Setup at SS with 5% OCV and 35 ps uncertainty | slack at least 0 | channel +29.7 ps, ingress +48.4 ps, top +102.9 ps | channel +14.3 ps, ingress +42.3 ps, top +62.7 ps | whole sign-off of each level | met |
-| Hold at FF, 8 ps uncertainty | slack at least 0 | channel +8.6 ps, ingress +10.7 ps, top +11.0 ps | channel +16.4 ps, ingress +14.5 ps, top +19.8 ps | whole sign-off of each level | met |
-| Shift mode, clk 100 MHz and cfg_clk 50 MHz | slack at least 0 | setup +4.36 ns (channel), hold as above | the same | whole sign-off of each level | met |
-| Flat timing across the hierarchy, setup at SS and hold at FF | slack at least 0 | func +73.8 and +8.6 ps; shift +460.4 and +8.6 ps | func +33.9 and +14.5 ps; shift +460.4 and +15.3 ps | `make flat-timing`, `make -f timing.mk flat-timing-880` (run record Flat timing) | met |
-| Clock balance: ingress against channel alone; partitions and cfg_clk against the top's clk registers; SRAMs | 8 ps; 30 ps; SRAM no more than 8 ps early | +7.7 ps; -4.4 to +15.2 ps; SRAMs 18 ps or more after | unchanged (clock nets are frozen) | `make -f timing.mk clock-tree` (run record Clock tree insertion and skew) | met, (a) by 0.3 ps |
-| Port budgets (request 50%, DFI 40%, completion 45%, AXI 40% of cfg_clk) | as stated | held by the constraints | the same shares of the shorter periods | sign-off sdc and slack checks | met |
-| ECO changes per level | at most 3% of instances, flops, floorplan and pins frozen | | channel 1.41%, ingress 1.83%, top 2.58% | `eco_1.txt` of each round, `check_targets.py --revision 880`, sign-off frozen check | met |
-| Equivalence of each ECO netlist with the frozen RTL | proved | | all three equivalent | `make equiv-eco-<level>`, sign-off equiv and rtl | met |
-| SLVT share of cells | at most 35% | 2.4% channel, 1.1% ingress, 14.3% top | 2.4%, 1.1%, 13.4% | `make check-targets` | met |
-| Outline | about 2:1 | 324.4 x 170.6 um (1.90:1), 55,361 um2 | the same | top layout | met |
-| Partition utilization at the start | 52% | 51.2% channel, 52.3% ingress (56.0% and 56.2% placed) | the same floorplan (56.3% and 56.6% placed) | floorplan check | met |
-| Plain channels between partitions | at most 12 um | at most 12 um | the same | `make check-targets` | met |
-| Routing layers, every third M7 track reserved | M1-M6 partitions, M1-M7 top | as stated, no wire on a reserved track | the same | sign-off routing, `make check-targets` | met |
-| Static IR drop (1.5% partition plus 1.5% top) | 3% per rail | channel 1.29%, ingress 0.45%, top 0.60% | channel 1.32%, ingress 0.45%, top 0.61% | whole sign-off of each level | met |
-| DRC and LVS | clean | clean at every level | clean at every level | whole sign-off of each level | met |
-| Hit latency, request port to first DFI command | at most 7 cycles | 5 cycles | 5 cycles | `+test=hit_latency` | met |
-| Streaming throughput per channel, refresh on | at least 27 of 32 | 28.15 (least channel) | the same RTL | `+test=stream_workload` | met |
-| Size | about 116,000 cells | 109,402 cells over all levels; 128,426 placed with buffers and taps | 130,114 placed (4 x 25,624 channel, 17,905 ingress, 9,713 top) | sign-off size and placement | within the estimate |
-| Testbench coverage | 90% lines and branches | 100% lines, 98.2% branches | the same RTL | sign-off coverage | met |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | channel 27, 18; ingress 26, 18; top 27, 17 | the same draws | sign-off mutants | met |
-| SIGNOFF PASS at every level | every level | sch_channel, sch_ingress, sch_top | sch_channel_880, sch_ingress_880, sch_top_880 | whole sign-off runs | met |
+| Target | Limit | 850 MHz | 880 MHz revision | Release 1.1 (refresh change) | Source | State |
+|---|---|---|---|---|---|---|
+| Setup at SS with 5% OCV and 35 ps uncertainty | slack at least 0 | channel +29.7 ps, ingress +48.4 ps, top +102.9 ps | channel +14.3 ps, ingress +42.3 ps, top +62.7 ps | channel +15.6 ps, top +62.7 ps | whole sign-off of each level | met |
+| Hold at FF, 8 ps uncertainty | slack at least 0 | channel +8.6 ps, ingress +10.7 ps, top +11.0 ps | channel +16.4 ps, ingress +14.5 ps, top +19.8 ps | channel +16.2 ps, top +19.8 ps | whole sign-off of each level | met |
+| Shift mode, clk 100 MHz and cfg_clk 50 MHz | slack at least 0 | setup +4.36 ns (channel), hold as above | the same | as the revision | whole sign-off of each level | met |
+| Flat timing across the hierarchy, setup at SS and hold at FF | slack at least 0 | func +73.8 and +8.6 ps; shift +460.4 and +8.6 ps | func +33.9 and +14.5 ps; shift +460.4 and +15.3 ps | func +29.8 and +14.5 ps; shift +460.4 and +15.3 ps | `make flat-timing`, `make -f timing.mk flat-timing-880`, `make flat-timing-refresh` (run record Flat timing) | met |
+| Clock balance: ingress against channel alone; partitions and cfg_clk against the top's clk registers; SRAMs | 8 ps; 30 ps; SRAM no more than 8 ps early | +7.7 ps; -4.4 to +15.2 ps; SRAMs 18 ps or more after | unchanged (clock nets are frozen) | +7.5 ps; -7.0 to +15.3 ps; SRAMs 16 ps or more after | `make -f timing.mk clock-tree` (run record Clock tree insertion and skew) | met, (a) by 0.3 ps |
+| Port budgets (request 50%, DFI 40%, completion 45%, AXI 40% of cfg_clk) | as stated | held by the constraints | the same shares of the shorter periods | the revision's | sign-off sdc and slack checks | met |
+| ECO changes per level | at most 3% of instances, flops, floorplan and pins frozen | | channel 1.41%, ingress 1.83%, top 2.58% | `eco_1.txt` of each round, `check_targets.py --revision 880`, sign-off frozen check | refresh change: channel 2.90% (483 added, 151 removed, 109 resized) | met |
+| Equivalence of each ECO netlist with the frozen RTL | proved | | all three equivalent | `make equiv-eco-<level>`, sign-off equiv and rtl | channel proved equal to the patched RTL; ingress and top unchanged | met |
+| SLVT share of cells | at most 35% | 2.4% channel, 1.1% ingress, 14.3% top | 2.4%, 1.1%, 13.4% | 2.5%, 1.1%, 13.4% | `make check-targets` | met |
+| Outline | about 2:1 | 324.4 x 170.6 um (1.90:1), 55,361 um2 | the same | the same | top layout | met |
+| Partition utilization at the start | 52% | 51.2% channel, 52.3% ingress (56.0% and 56.2% placed) | the same floorplan (56.3% and 56.6% placed) | the same floorplan | floorplan check | met |
+| Plain channels between partitions | at most 12 um | at most 12 um | the same | the same | `make check-targets` | met |
+| Routing layers, every third M7 track reserved | M1-M6 partitions, M1-M7 top | as stated, no wire on a reserved track | the same | the same | sign-off routing, `make check-targets` | met |
+| Static IR drop (1.5% partition plus 1.5% top) | 3% per rail | channel 1.29%, ingress 0.45%, top 0.60% | channel 1.32%, ingress 0.45%, top 0.61% | channel 1.32%, top 0.61% | whole sign-off of each level | met |
+| DRC and LVS | clean | clean at every level | clean at every level | clean | whole sign-off of each level | met |
+| Hit latency, request port to first DFI command | at most 7 cycles | 5 cycles | 5 cycles | 5 cycles (goal 5) | `+test=hit_latency` | met |
+| Streaming throughput per channel, refresh on | at least 27 of 32 | 28.15 (least channel) | the same RTL | 28.40 (goal 28.4) | `+test=stream_workload` | met |
+| Size | about 116,000 cells | 109,402 cells over all levels; 128,426 placed with buffers and taps | 130,114 placed (4 x 25,624 channel, 17,905 ingress, 9,713 top) | 131,446 placed (4 x 25,957 channel) | sign-off size and placement | within the estimate |
+| Testbench coverage | 90% lines and branches | 100% lines, 98.2% branches | the same RTL | channel 100% lines and branches, top 100% and 98.2% | sign-off coverage | met |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | channel 27, 18; ingress 26, 18; top 27, 17 | the same draws | channel 27, 18; top 27, 17 | sign-off mutants | met |
+| SIGNOFF PASS at every level | every level | sch_channel, sch_ingress, sch_top | sch_channel_880, sch_ingress_880, sch_top_880 | sch_channel_refresh, sch_top_refresh (ingress: sch_ingress_880) | whole sign-off runs | met |
 
 ## What is closed and what is open
 
@@ -71,7 +76,13 @@ goals of its sign-off configurations (run record Clock periods of the 880 MHz
 revision). The resets are tested at their minimum lengths in every cycle of
 the register paths between the clocks and from random start states (run
 record Reset tests across the clock domains). `make handoff` builds the
-hand-off package of both revisions, and the Integration notes describe it.
+hand-off package of both revisions and of release 1.1, and the Integration
+notes describe it. Release 1.1 replaces the channel's refresh interval
+counter by per-bank phases as a functional ECO on the revision's routed
+channel: the rule was specified first and reviewed, the testbench's
+refresh checks were rewritten from it and each was seen to fail on a wrong
+rule, and the routed netlist is proved equal to the patched RTL (run record
+Staggered refresh).
 
 Open and weak points:
 
@@ -81,24 +92,26 @@ Open and weak points:
   own registers.
 - Hold at 850 MHz is 8.6 to 11 ps at sign-off. The revision's round widened
   it to 14.5 to 19.8 ps, mostly on scan-chain inputs.
-- In the channel, the revision's setup (+14.3 ps at sign-off) is bound by
-  `cfg_*` input paths at 65% of the period through hold buffers, which the
-  round could not shorten without breaking hold.
-- Refresh of all 16 banks of a channel falls due at one interval end, which
-  costs about 2% of the streaming workload (run record Streaming throughput).
+- In the channel, the revision's setup is bound by `cfg_*` input paths at
+  65% of the period through hold buffers, which neither the round nor the
+  refresh change could shorten without breaking hold.
+- Versions 1.0 and the 850 MHz design keep one refresh interval for all 16
+  banks of a channel, which costs about 2.5% of the streaming workload
+  against 1.6% in version 1.1 (run record Staggered refresh). The 850 MHz
+  databases stay as released.
 - Survivors of the mutant draws that no legal stimulus shows at the ports are
   listed with the argument for each in the run record
   [Mutant survivors](runs/mutants.rst); the ingress sits exactly at the bar
-  of 26 of 30.
-- The hand-off SDCs miss 13 of 48 functional comparisons with the flow's
-  report: output paths read up to 12 ps worse (25 ps against the project's
-  constraints at FF), since a virtual clock earns no
-  clock reconvergence credit, and two hold figures at the 850 MHz top differ
-  by up to 1.9 ps (run record Self-contained constraints for the hand-off).
-  `make check-handoff-sdc` fails on them and stays a listed miss.
-- The revision keeps the 850 MHz bound of 588.2 ps on the reset wires to
-  their synchronizers, not half of its own period (568.2 ps); the wire takes
-  90.3 ps.
+  of 26 of 30. The arguments were read from the RTL and not proved.
+- The hand-off SDCs miss the flow's worst output paths by the flow's clock
+  reconvergence credit, 3.7 to 12.8 ps, which a virtual clock cannot earn.
+  All the misses are pessimistic, and `make check-handoff-sdc` fails on them
+  and lists them (run record Self-contained constraints for the hand-off).
+- The pick-pipeline model of the refresh change takes about 3.5 to 4 minutes
+  of its 5, and covers one interval of four phases without register writes.
+- The smallest supported `T_REFI` (192 cycles) rests on the row slot taking
+  forced banks lowest number first, and no run goes below 200 cycles.
+- SRAM timing and power rest on typical-only views and are estimates.
 
 No sign-off item is pending, so `signoff/pending` is empty and removed:
 every sign-off check and the project's sign-off scripts pass. The hand-off
@@ -112,7 +125,8 @@ The test command, which CI runs, is:
     make ci
 
 It runs the testbench on each level through the sign-off command's bench,
-with coverage and mutants, synthesizes and places the channel and proves the
+with coverage and mutants, and the refresh change's bench on its patched
+copy of the sources (its coverage and mutants run in `make signoff`), synthesizes and places the channel and proves the
 placed netlist equal to the RTL, runs the early sign-off on every level, and
 holds the placed channel to the floorplan and scan targets. Other targets:
 
@@ -121,9 +135,11 @@ holds the placed channel to the floorplan and scan targets. Other targets:
 | `make synth` | synthesis of every level into `build/<level>/synth/` |
 | `make equiv` | equivalence of each synthesized netlist with its RTL |
 | `make -f tools/layout.mk layout` | floorplan to merged GDS for every level |
-| `make signoff` | every level from a clean checkout to GDS, the 880 MHz ECO round, the whole sign-off of each level of both revisions, then the project's own checks |
+| `make signoff` | every level from a clean checkout to GDS, the 880 MHz ECO round and the refresh change, the whole sign-off of all eight configurations, then the project's own checks on the netlists of 1.0 and 1.1 |
+| `make refresh`, `make equiv-refresh-sch_channel` | the refresh change: the patch on a copy of the sources, its synthesis, the edit of the revision's routed channel, and its proof against the patched RTL |
+| `make refresh-cases`, `make model-refresh` | the seven wrong refresh rules that the change's bench must fail, and the models with the change (outside CI) |
 | `make eco`, `make equiv-eco-<level>` | the 880 MHz ECO round of every level, and equivalence of its netlists |
-| `make handoff` | GDS, LEF, Liberty at three corners, netlists with and without supplies, SPEF, self-contained SDCs, budgets, ECO record and manifest of both revisions in `build/handoff/` |
+| `make handoff` | GDS, LEF, Liberty at three corners, netlists with and without supplies, SPEF, self-contained SDCs, budgets, ECO record and manifest of `rev850`, `rev880` and `rev880_1.1` in `build/handoff/` |
 | `make check-handoff-sdc` | reads each hand-off SDC on the package's files alone and compares its worst paths with the flow's report |
 | `make -f timing.mk flat-timing clock-tree` | flat timing and the clock-balance check on the sign-off outputs (`-880` for the revision) |
 | `make model` | the reference model and the two protocol models (outside CI) |
@@ -145,7 +161,7 @@ lists with their versions and the steps that each runs.
 | [doc/scheduling.rst](doc/scheduling.rst) | what a channel may issue, and the channel pipeline |
 | [doc/budgets.rst](doc/budgets.rst) | derivation of the partition port budgets and the revision margin |
 | [doc/integration.rst](doc/integration.rst) | integration notes for the chip |
-| [doc/release_notes.rst](doc/release_notes.rst) | version 1.0: what is signed off, the project's own checks, open weaknesses |
+| [doc/release_notes.rst](doc/release_notes.rst) | versions 1.1 and 1.0: what is signed off, the project's own checks, open weaknesses |
 | [doc/design_review.rst](doc/design_review.rst) | faults found in the plan, their fixes and the runs that cover them |
 | [model/README.rst](model/README.rst) | the reference model and the two protocol models |
 | [runs/](runs/) | the run table and a record of each run that decided something |
