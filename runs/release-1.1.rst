@@ -137,7 +137,9 @@ netlists, and then those of the refresh change (``signoff-checks-refresh``)
 on the change's channel with the revision's ingress and top. The change's
 checks were also run beside ``make signoff`` in the same clone, from 04:39
 to 05:05, so that their figures were in hand before the whole build ended;
-the figures below are from that run.
+the figures below are from that run. ``make signoff`` then ran them itself
+and gave the same figures, and it ended with status 0 at 05:26 UTC, 2 h
+36 min after it started. ``make handoff`` ran again after it and passed.
 
 .. list-table::
    :header-rows: 1
@@ -175,8 +177,8 @@ manifest of ``rev880_1.1`` ties each level to the run that judged it::
   # signoff	sch_ingress	sch_ingress_880	SIGNOFF PASS	signoff 1.6d	its GDS and DEF as judged
   # signoff	sch_top	sch_top_refresh	SIGNOFF PASS	signoff 1.6d	its GDS, its DEF and 10 partition views as judged
 
-``make check-handoff-sdc`` failed 16 of 72 comparisons, as it is expected
-to: six of ``rev850``, five of ``rev880`` and five of ``rev880_1.1``, every
+``make check-handoff-sdc``, run beside ``make signoff`` once the packages
+were made, failed 16 of 72 comparisons, as it is expected to: six of ``rev850``, five of ``rev880`` and five of ``rev880_1.1``, every
 one a pessimistic output path, by the flow's clock reconvergence credit or
 against the project's constraints at FF. ``make refresh-cases`` passed all
 seven cases.
