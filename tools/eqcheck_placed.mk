@@ -19,7 +19,7 @@ export EQCHECK_SCAN_OUTPUTS_OFF
 # and only while scan_en is held at 0; arguments are the level, its layout, the job's folder, the
 # target, the folder of partition views, an edit of the layout before the netlist is written, and
 # for changed RTL the folder of its synthesis and the name that its RTL list goes by
-define eqcheck_placed_level
+define equiv_placed_level
 EQCHECK_DIR_$(4) := $(3)
 EQCHECK_SYNTH_$(4) := $(or $(7),build/$(1)/synth)
 
@@ -55,6 +55,6 @@ $$(EQCHECK_DIR_$(4))/pass: $$(EQCHECK_DIR_$(4))/job.yaml
 $(4): $$(EQCHECK_DIR_$(4))/pass
 endef
 
-$(foreach level,$(LEVELS),$(eval $(call eqcheck_placed_level,$(level),build/$(level)/layout/$(EQCHECK_PLACED_STAGE).def,build/$(level)/eqcheck_placed,equiv-placed-$(level),build)))
+$(foreach level,$(LEVELS),$(eval $(call equiv_placed_level,$(level),build/$(level)/layout/$(EQCHECK_PLACED_STAGE).def,build/$(level)/eqcheck_placed,equiv-placed-$(level),build)))
 # the 880 MHz revision's routed netlists
-$(foreach level,$(LEVELS),$(eval $(call eqcheck_placed_level,$(level),build/rev880/$(level)/layout/final.def,build/rev880/$(level)/eqcheck,equiv-eco-$(level),build/rev880,eco/netlist_edit.tcl)))
+$(foreach level,$(LEVELS),$(eval $(call equiv_placed_level,$(level),build/rev880/$(level)/layout/final.def,build/rev880/$(level)/eqcheck,equiv-eco-$(level),build/rev880,eco/netlist_edit.tcl)))
