@@ -100,7 +100,7 @@ $(eval $(call refresh_abstract,sch_channel,))
 $(eval $(call refresh_abstract,sch_top,$(REFRESH_DIR)/sch_channel/abstract/sch_channel_ss.lib $(REFRESH_DIR)/sch_channel/abstract/sch_channel_ff.lib $(REFRESH_DIR)/sch_ingress/layout/final.def))
 
 # the new channel netlist against the changed RTL
-$(eval $(call eqcheck_placed_level,sch_channel,$(REFRESH_CHANNEL)/final.def,$(REFRESH_DIR)/sch_channel/eqcheck_final,equiv-refresh-sch_channel,$(REFRESH_DIR),eco/netlist_edit.tcl,$(SYNTH_DIR_sch_channel_refresh),sch_channel_refresh))
+$(eval $(call equiv_placed_level,sch_channel,$(REFRESH_CHANNEL)/final.def,$(REFRESH_DIR)/sch_channel/equiv_final,equiv-refresh-sch_channel,$(REFRESH_DIR),eco/netlist_edit.tcl,$(SYNTH_DIR_sch_channel_refresh),sch_channel_refresh))
 
 .PHONY: refresh refresh-channel refresh-top
 refresh-channel: $(REFRESH_CHANNEL)/final.gds $(REFRESH_DIR)/sch_channel/abstract/sch_channel.lef
