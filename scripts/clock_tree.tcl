@@ -117,8 +117,14 @@ proc measure {} {
   # arrival of the rising edge at every register and SRAM clock pin, midway between early and late
   set groups {}
   set pin_lines [list "pin\tgroup\tarrival_ps"]
+  # spare flops of the ECO reserve have their clock pin tied low until a fix takes them into use
+  set spare_flops 0
   foreach pin [all_registers -clock_pins] {
     set name [get_full_name $pin]
+    if {[regexp {(^|/)spare_c\d+_} $name]} {
+      incr spare_flops
+      continue
+    }
     set clocks [get_property $pin clocks]
     if {[llength $clocks] != 1} {
       fail "$tag: $name is reached by [llength $clocks] clocks"
@@ -141,6 +147,10 @@ proc measure {} {
     }
     dict lappend groups $group $arrival
     lappend pin_lines [format "%s\t%s\t%.2f" $name $group $arrival]
+  }
+
+  if {$spare_flops > 0} {
+    puts "$tag: $spare_flops spare flops with their clock pin tied off are left out"
   }
 
   set out [open $::env(OUT_DIR)/${scope}_$corner.pins.tsv w]

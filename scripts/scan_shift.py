@@ -84,7 +84,8 @@ def module_ports(netlist, module):
     for direction, width, names in re.findall(r"^\s*(input|output|inout)\s+(\[\d+:\d+\]\s*)?([^;]+);",
                                               match.group(1), re.M):
         ports += [(direction, name.strip()) for name in names.split(",")]
-    flops = len(re.findall(r"^\s*SDF[HL]\w+\s", match.group(1), re.M))
+    # the spare flops of the ECO reserve are on no chain
+    flops = len(re.findall(r"^\s*SDF[HL]\w+\s+(?!spare_c\d+_)\S", match.group(1), re.M))
     return ports, flops
 
 
