@@ -3,7 +3,7 @@ HANDOFF_SDC_DIR ?= build/handoff_sdc
 HANDOFF_SDC_TARGET ?= handoff-sdc
 HANDOFF_SIGNOFF_DIR ?= build/signoff
 HANDOFF_SCRIPT := scripts/handoff_manifest.py
-HANDOFF_REVISIONS := rev850 rev880 rev880_1.1
+HANDOFF_REVISIONS := rev850 rev880 rev880_1.1 rev880_1.2
 
 # where each revision's layout and abstracts lie, its SPEF, and its sign-off runs
 HANDOFF_SOURCE_rev850 ?= build
@@ -27,19 +27,34 @@ HANDOFF_SIGNOFF_RUN_rev880_1.1_sch_ingress := sch_ingress_880
 HANDOFF_ECO_RECORDS_rev880_1.1 = $(HANDOFF_ECO_RECORDS_rev880) \
   refresh:sch_channel:$(HANDOFF_SOURCE_rev880_1.1)/sch_channel/layout/reports/refresh.txt
 
-HANDOFF_AT_880 := rev880 rev880_1.1
+# release 1.2 adds the ECO reserve and decap to every level of release 1.1, each judged by its own run
+HANDOFF_SOURCE_rev880_1.2 ?= $(SPARES_DIR)
+HANDOFF_SPEF_rev880_1.2 := spares
+HANDOFF_SIGNOFF_SUFFIX_rev880_1.2 := _spares
+HANDOFF_ECO_RECORDS_rev880_1.2 = $(HANDOFF_ECO_RECORDS_rev880_1.1) \
+  $(foreach level,$(LAYOUT_LEVELS),spares:$(level):$(HANDOFF_SOURCE_rev880_1.2)/$(level)/layout/reports/spares.txt)
+
+HANDOFF_AT_880 := rev880 rev880_1.1 rev880_1.2
 
 # the top's own views serve only the chip, so sign-off never makes them; their stamps leave a built view as it is
 HANDOFF_VIEWS_rev850 := $(addprefix abstract-,$(LAYOUT_LEVELS))
 HANDOFF_VIEWS_rev880 := $(addprefix eco-abstract-,$(LAYOUT_LEVELS))
 HANDOFF_VIEWS_rev880_1.1 := $(REFRESH_DIR)/sch_channel/abstract/sch_channel.lef eco-abstract-sch_ingress \
   $(REFRESH_DIR)/sch_top/abstract/sch_top.lef
+# The reserve's stage makes every level's views, the top's as well, before sign-off reads them. None is
+# named here, so a missing view fails the package instead of starting the stage again.
+HANDOFF_VIEWS_rev880_1.2 :=
 
 # a level's folder, SPEF, sign-off run and ECO records at a revision: $(1) revision, $(2) level
 handoff_source = $(or $(HANDOFF_SOURCE_$(1)_$(2)),$(HANDOFF_SOURCE_$(1)))
 handoff_spef = $(or $(HANDOFF_SPEF_FILE_$(1)_$(2)),$(call handoff_source,$(1),$(2))/$(2)/layout/reports/$(HANDOFF_SPEF_$(1)).spef)
 handoff_run = $(or $(HANDOFF_SIGNOFF_RUN_$(1)_$(2)),$(2)$(HANDOFF_SIGNOFF_SUFFIX_$(1)))
-handoff_records = $(foreach record,$(HANDOFF_ECO_RECORDS_$(1)),$(if $(filter $(2),$(word 2,$(subst :, ,$(record)))),$(word 3,$(subst :, ,$(record)))))
+handoff_records = $(foreach record,$(HANDOFF_ECO_RECORDS_$(1)),$(call handoff_record_files,$(subst :, ,$(record)),$(2)))
+
+# a record and the cell list beside it, which is the reserve's cells for the spares stage and the
+# changed cells for the others: $(1) round, level and record, $(2) level
+handoff_record_files = $(if $(filter $(2),$(word 2,$(1))),$(word 3,$(1)) \
+  $(patsubst %.txt,%.$(if $(filter spares,$(word 1,$(1))),cells,changes).tsv,$(word 3,$(1))))
 
 # the manifest's options for the levels whose folder or run is not the revision's
 handoff_level_options = $(foreach level,$(LAYOUT_LEVELS),\
@@ -49,7 +64,7 @@ handoff_level_options = $(foreach level,$(LAYOUT_LEVELS),\
 handoff_layout_inputs = $(foreach level,$(LAYOUT_LEVELS),\
   $(addprefix $(call handoff_source,$(1),$(level))/$(level)/layout/,final.gds final.def final.v final_supplies.v) $(call handoff_spef,$(1),$(level)) \
   $(addprefix $(call handoff_source,$(1),$(level))/$(level)/abstract/,$(level).lef $(level)_ss.lib $(level)_tt.lib $(level)_ff.lib) \
-  $(foreach record,$(call handoff_records,$(1),$(level)),$(record) $(record:.txt=.changes.tsv)) \
+  $(call handoff_records,$(1),$(level)) \
   $(HANDOFF_SIGNOFF_DIR)/$(call handoff_run,$(1),$(level))/report.json \
   constraints/$(level)/func.sdc constraints/$(level)/shift.sdc $(if $(filter $(1),$(HANDOFF_AT_880)),constraints/$(level)/func_880.sdc) \
   $(HANDOFF_SDC_DIR)/$(1)/$(level)/*_ss.sdc $(HANDOFF_SDC_DIR)/$(1)/$(level)/*_ff.sdc)
@@ -120,6 +135,12 @@ handoff-cases: handoff-rev850
 	  1:sch_channel:tests/cases/handoff/eco_garbled/eco_1.txt,FAIL cannot parse 11.340698ps in tests/cases/handoff/eco_garbled/eco_1.txt)
 	$(call expect_handoff_failure,handoff_eco_count,python3 $(HANDOFF_SCRIPT) eco --out $(HANDOFF_CASES_DIR)/eco_rounds.tsv \
 	  1:sch_channel:tests/cases/handoff/eco_count/eco_1.txt,FAIL sch_channel: tests/cases/handoff/eco_count/eco_1.changes.tsv lists 2 resized)
+	$(call expect_handoff_failure,handoff_spares_garbled,python3 $(HANDOFF_SCRIPT) eco --out $(HANDOFF_CASES_DIR)/eco_rounds.tsv \
+	  spares:sch_channel:tests/cases/handoff/spares_garbled/spares.txt,FAIL cannot parse 13915 cells in tests/cases/handoff/spares_garbled/spares.txt)
+	$(call expect_handoff_failure,handoff_spares_instances,python3 $(HANDOFF_SCRIPT) eco --out $(HANDOFF_CASES_DIR)/eco_rounds.tsv \
+	  spares:sch_channel:tests/cases/handoff/spares_instances/spares.txt,216 spares and tie cells and 0 removed are not the 26172 in tests/cases/handoff/spares_instances/spares.txt)
+	$(call expect_handoff_failure,handoff_spares_count,python3 $(HANDOFF_SCRIPT) eco --out $(HANDOFF_CASES_DIR)/eco_rounds.tsv \
+	  spares:sch_channel:tests/cases/handoff/spares_count/spares.txt,FAIL sch_channel: tests/cases/handoff/spares_count/spares.cells.tsv lists 215 spares and tie cells)
 	$(call expect_handoff_failure,handoff_budget_share,python3 $(HANDOFF_SCRIPT) budgets --revision rev850 --levels $(LAYOUT_LEVELS) \
 	  --doc tests/cases/handoff/budgets_wrong_share.rst --out $(HANDOFF_CASES_DIR)/budgets.tsv,FAIL sch_channel: share 55% of every input but rst_n is not in its functional constraints)
 	$(call expect_handoff_failure,handoff_signoff_gds,python3 $(HANDOFF_SCRIPT) manifest --revision rev850 --package $(HANDOFF_DIR)/rev850 \
