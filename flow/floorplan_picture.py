@@ -1,4 +1,4 @@
-"""Draw the floorplan of a top level with its partitions, SRAMs and pin groups as a PNG."""
+"""Draw the floorplan of a top level with its partitions, SRAMs, spare clusters and pin groups as a PNG."""
 
 import argparse
 import glob
@@ -12,6 +12,7 @@ import klayout.db as db
 PHYSICAL_ONLY = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 SEQUENTIAL = re.compile(r"^(SDF|DFF|DHL|DLL|ICG)")
 SRAM = re.compile(r"^fakeram")
+SPARE = re.compile(r"^spare_c\d+_")
 
 # pin groups by port name, one label each
 PIN_GROUPS = [
@@ -36,6 +37,7 @@ STYLES = {
     "partition 1": "fill '#d9efd2' stroke '#3a7531' stroke-width 2",
     "partition 2": "fill '#e6dcf0' stroke '#5d3f85' stroke-width 2",
     "sram": "fill '#e8811a' stroke '#86420a' stroke-width 1",
+    "spares": "fill '#c2187a' stroke '#c2187a' stroke-width 1",
     "pins": "fill '#b0202a' stroke none",
     "backing": "fill '#f5ebc4' fill-opacity 0.85 stroke none",
     "names": "fill '#161616' stroke none font 'DejaVu-Sans-Bold'",
@@ -289,8 +291,9 @@ def main():
     tick = tick_pixels / picture.scale
     picture.outline("die", die, "the die")
 
-    # top cells
+    # top cells; spares of the ECO reserve are drawn apart, over the partitions
     flops = []
+    spares = []
     for name, master, x, y, orientation in components:
         if name in partition_names or PHYSICAL_ONLY.match(master):
             continue
@@ -298,6 +301,9 @@ def main():
             raise SystemExit("picture: no LEF size for %s (%s)" % (master, name))
         width, height = kit_sizes[master]
         box = placement(x, y, orientation, width, height) * db.DBox(0, 0, width, height)
+        if SPARE.match(name):
+            spares.append(box)
+            continue
         picture.box("cells", box)
         if SEQUENTIAL.match(master):
             flops.append(box)
@@ -312,6 +318,10 @@ def main():
             block_components[master] = def_components(block_def, block_units)
         picture.outline("partition %d" % (list(block_components).index(master) % 3), outline, name)
         for macro, macro_master, x, y, orientation in block_components[master]:
+            if SPARE.match(macro) and macro_master in kit_sizes:
+                width, height = kit_sizes[macro_master]
+                spares.append(transformation * (placement(x, y, orientation, width, height) * db.DBox(0, 0, width, height)))
+                continue
             if not SRAM.match(macro_master):
                 continue
             width, height = kit_sizes[macro_master]
@@ -320,6 +330,8 @@ def main():
             srams += 1
     if srams == 0:
         raise SystemExit("picture: no SRAM found in the partitions")
+    for box in spares:
+        picture.box("spares", box)
 
     # the top logic area is the extent of the top's own registers
     logic = db.DBox()

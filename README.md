@@ -11,11 +11,12 @@ path when its last burst has issued. The block is built in the ASAP7 PDK at
 level with the AXI4-Lite register block and performance counters, with six
 SRAM macros.
 
-![Floorplan of the 880 MHz top: the ingress and top logic above the row of four channels](doc/images/sch_top_880.png)
+![Floorplan of the release 1.2 top: the ingress and top logic above the row of four channels, with the spare clusters](doc/images/sch_top_1.2.png)
 
 The picture is drawn by `flow/floorplan_picture.py` (`make readme-picture`)
-from the DEFs of the 880 MHz revision. SRAMs are orange, the top's own cells
-grey, and pins red ticks grouped by edge.
+from the DEFs of release 1.2. SRAMs are orange, the top's own cells grey,
+the spare clusters of the ECO reserve magenta, and pins red ticks grouped by
+edge.
 
 This is version 1.1 ([release notes](doc/release_notes.rst)). Every
 configuration gives SIGNOFF PASS from the machine's `signoff` command, which
