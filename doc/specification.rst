@@ -824,6 +824,23 @@ spacing and fits on each free track. The next width that the M7 rules allow
 is 160 nm, which needs 72 nm of spacing on each side and does not fit. The
 top's M7 straps are therefore single-track wires of 32 nm.
 
+Spare clusters
+~~~~~~~~~~~~~~
+
+The clusters of the ECO reserve stand at these centres, which the planner
+chose on release 1.1's routed levels and wrote beside each level's layout of
+release 1.2 (``plan.tcl``, with its reasons in ``spare_plan.log``). Dense
+clusters stand at the middle of the logic that their pattern names, and
+standard clusters where the reach rule needs them (ECO reserve, Placement).
+The channel's centres are in its own coordinates and hold for all four
+copies. The top's clusters all stand in the strip, west and east of the
+ingress. The tables are generated from those files by
+``scripts/spare_map.py``.
+
+.. include:: spare_map.rst
+   :start-after: .. part: clusters
+   :end-before: .. part: decap
+
 Power
 -----
 
@@ -1001,6 +1018,282 @@ loses against a block alone. The partitions go first. The top's round then
 reads the partition views written from the revised partitions. The 3% limit
 counts instances added, removed or given another master against the
 round's start, with fill and taps left out, and applies to the top as well.
+
+ECO reserve
+-----------
+
+Release 1.2 adds a reserve of spare cells, and decap, to the routed levels of
+release 1.1, so that a later functional change can be made in the layers from
+V1 up. The reserve is added as an ECO on the base layers, in free sites only.
+No cell of release 1.1 is moved, removed or resized. The router adds the
+spares' tie nets and also reroutes a few nets of release 1.1. The spares
+stand in clusters, each a fixed set of gates and flops with its own tie
+cells. The planner (``eco/spare_plan.py``, with the
+figures in ``eco/reserve.toml``) places the clusters of a level by the rules
+below, and the stage ``eco/spares.tcl`` (``make spares``) adds them.
+
+Size and mix
+~~~~~~~~~~~~
+
+The reserve is sized from a real fix, release 1.1's refresh change in the
+channel. Of the 483 cells that the change added, 481 came with the layout
+tool's netlist update and 2 are buffers of the repair that followed, which
+also resized 109 cells (run record Staggered refresh, Layout). By master, the netlist
+update brought 40 flops, 41 tie cells and 400 gates. A standard cluster
+keeps the shares of those gates in 20 gates, with one flop in ten gates as in
+the change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Refresh change
+     - Standard cluster
+     - Masters of the cluster
+   * - inverters, and buffers for the repair of a detour
+     - 141 (35%)
+     - 7 (35%)
+     - ``INVx1_ASAP7_75t_L`` × 5, ``BUFx2_ASAP7_75t_L`` × 2
+   * - AND, OR, NAND2 and NOR2
+     - 85 + 18 (26%)
+     - 6 (30%)
+     - ``NAND2x1_ASAP7_75t_L`` × 3, ``NOR2x1_ASAP7_75t_L`` × 3
+   * - AO, OA, AOI and OAI
+     - 137 + 10 (37%)
+     - 6 (30%)
+     - ``AOI22x1_ASAP7_75t_R`` × 2, ``OAI22x1_ASAP7_75t_R`` × 2,
+       ``AO22x1_ASAP7_75t_R`` × 2
+   * - XOR, XNOR, adders and majority
+     - 9 (2%)
+     - 1 (5%)
+     - ``XOR2x1_ASAP7_75t_R``
+   * - flops
+     - 40
+     - 2
+     - ``SDFHx1_ASAP7_75t_R`` × 2
+   * - tie cells
+     - 41
+     - 2
+     - ``TIELOx1_ASAP7_75t_R``, one for each 32 tied input pins
+
+The PDK has no MUX2 cell, so an AO22 with an inverter serves as a 2:1
+multiplexer. INV, BUF, NAND2 and NOR2 are LVT, because they are the cells
+that a fix puts on a path. The other gates and the flops are RVT, and no
+spare is SLVT, so the reserve adds nothing to the SLVT share that the
+revision limits. A standard cluster has 53 tied input pins and so 2 tie
+cells. A dense cluster holds the same contents twice, 40 gates, 4 flops and
+4 tie cells.
+
+One standard cluster covers a fix of about a twentieth of the refresh change,
+20 gates and 2 flops, such as a two-bit state with its decode. The channel's
+whole reserve, 7 clusters of which 2 are dense, is 9 cluster equivalents,
+180 gates and 18 flops, about 45% of the change's 400 gates and 40 flops. A
+fix can only use the clusters within reach of its cells (Placement).
+
+The plan gives the channel 8 cluster equivalents, which hold two fifths of
+the change's gates and flops, and sizes the ingress and the top by their
+cells of release 1.1, tie cells left out. Where the reach rule asks for more
+clusters, it wins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells of release 1.1
+     - Planned equivalents
+   * - channel
+     - 25,914
+     - 8
+   * - ingress
+     - 17,905
+     - 8 × 17,905 / 25,914 = 5.5, so 6
+   * - top's own logic
+     - 9,712
+     - 8 × 9,712 / 25,914 = 3.0, so 3
+
+The reserve that the final layouts of release 1.2 hold is given below, from
+the same generated file as the spare map (Integration notes, Release 1.2).
+The shares count the spares and tie cells against the level's instances
+after the stage and against its standard-cell area. The last column is
+explained under Placement.
+
+.. include:: spare_map.rst
+   :start-after: .. part: summary
+   :end-before: .. part: map
+
+Placement
+~~~~~~~~~
+
+A metal-only fix that routes a net out to a spare and back adds two wire legs
+and one gate to the path. The reach of a cluster is the leg length at which
+that detour costs a tenth of the revision's period at SS, 113.6 ps of
+1,136.36 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - gate delay
+     - 20 ps
+     - ``INVx1_ASAP7_75t_R`` at SS with 40 ps input slew, from the PDK's SS
+       table at its smallest load
+   * - spare's drive
+     - 6.4 kOhm
+     - slope of the same table from 11.5 to 46 fF
+   * - source's drive
+     - 3.2 kOhm
+     - a driver of x2 strength
+   * - wire
+     - 46.2 Ohm/um and 0.185 fF/um
+     - M2 in the platform's RC setting, which has the largest r × c of M2
+       to M4
+
+With L the length of each leg in um, each driver charging its own leg and the
+two legs' own RC give::
+
+   delay = 20 + (3.2 + 6.4) × 0.185 × L + 0.0462 × 0.185 × L² ps
+         = 20 + 1.776 L + 0.00855 L²
+
+This reaches 113.6 ps at L = 43.6 um. The reach is therefore 43 um of
+Manhattan distance from a cell's centre to every spare of a cluster. The
+spares of a cluster spread around its centre once they are legal, so the
+clusters are planned 5 um tighter, with every cell within 38 um of a
+cluster's centre.
+
+The planner places a level's clusters in this order:
+
+#. Dense clusters at the middle of the logic where late changes are
+   likeliest. In the channel these are the pick loop (queue, age matrix and
+   ready bits, ``u_queue.*``) and the refresh sequencer (``u_refresh.*``), and
+   in the ingress the outstanding-request table's control (``u_table.*``).
+   The top has none.
+#. Standard clusters, the fewest that bring every cell that a cluster can
+   reach within 38 um of a centre.
+#. Standard clusters for the rest of the level's planned equivalents, where
+   they shorten the distances most. The reach rule alone met the plan at
+   every level, and passed it in the channel and at the top, so none was
+   added this way.
+
+Spares stay out of the keep-outs below. The planner writes them into each
+level's plan, and the stage covers them with placement blockages while the
+spares find their legal sites and removes the blockages afterwards. A
+cluster's centre also keeps 3 um inside the places that the keep-outs leave,
+so that the spares spreading around it stay out of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Keep-out
+     - Distance
+     - Reason
+   * - die edge
+     - 3 um
+     - the core margin and the rows of the port cells, through which the
+       pins are reached
+   * - SRAM
+     - 2 um, and 6.5 um on its pin side (west)
+     - the halo, and the hold-buffer strip along the pins
+   * - partition, at the top
+     - 6 um
+     - the plain channels between partitions
+
+At the top the plain channel between the channel row and the ingress is
+10.8 um wide, and the bands along the south edge and above the ingress lie
+inside the keep-outs, so none of them takes a cluster. A centre can only
+stand in the strip, west and east of the ingress, and many of the top's
+cells lie more than 38 um from every place that it may take.
+
+The reserve check measures from each cell's centre to the farthest spare of
+its nearest cluster, with the spares where they stand in the final layout.
+At the top it exempts a cell when no centre that the plan allows (the places
+that the keep-outs leave, less the 3 um centre margin) lies within 38 um of
+it, because no choice of clusters could serve such a cell. Every other cell
+must lie within 43 um. The check's run on the final layouts of release 1.2
+(``python3 scripts/check_targets.py --revision spares --only reserve``) gave
+these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells held to 43 um
+     - Cells exempt
+     - Worst distance
+   * - channel
+     - 25,956
+     - 0
+     - 35.15 um (``input49`` to cluster 2)
+   * - ingress
+     - 17,905
+     - 0
+     - 39.07 um (``_22937_`` to cluster 2)
+   * - top's own logic
+     - 7,992
+     - 1,721
+     - 41.66 um (``load_slew1730`` to cluster 4)
+
+The exempt cells at the top are nearly all buffers: the DFI outputs' port and
+hold buffers along the south edge, the request link's input and hold buffers
+above the ingress, and the repeaters in the middle of the plain channel
+under it. A fix at one of them takes its spares from the nearest cluster and
+is timed with the longer detour.
+
+Two other counts of the top's distant cells are generated with the spare
+map, and they measure other things than the check does. The planner's count
+(Floorplan, Spare clusters) is of the cells beyond 38 um of every centre that
+it chose. It is larger than the check's exempt count, because the planner
+only tries centres on a grid (of 2.5 um at the top) and so misses the few
+cells that only an allowed place off the grid brings within 38 um. The last
+column of the reserve table (Size and mix) counts the cells beyond 43 um of
+the farthest spare of every cluster. It is smaller than the exempt count,
+because the spares reach some exempt cells all the same.
+
+How far each cluster's spares spread is given in the spare map (Integration
+notes, Release 1.2). Only the ingress's cluster 2 spread further than the
+5 um allowed for, and the check above, which measures to the spares, still
+finds every cell of the ingress within 43 um.
+
+Connection
+~~~~~~~~~~
+
+Every input of a spare is tied low through the tie cells of its cluster, and
+every output is left unloaded. The stage sets spares and tie cells
+``dont_touch`` once they are wired, and a later session that edits the
+level must set them again, so that no repair sizes or removes them.
+A spare flop has D, SE, SI and CLK tied low, so it is on no leaf of the clock
+tree and on no scan chain, and the chains are those of release 1.1.
+
+A fix that takes a flop into use cuts its CLK from the tie net and joins it to
+the nearest leaf net of the clock tree (a clock buffer's output) within
+reach, and joins its SE to ``scan_en``. It puts the flop into a chain by
+cutting one chain link near it. The chain flops are ``SDFHx1`` with QN alone,
+so every flop inverts what it passes on, and a new flop inverts every bit
+that passes it. The fix keeps the chain's count of inversions as it was,
+with a spare inverter in the new link. The chain then holds one flop more,
+which the chain tables of the Interface (Scan and test) and the Integration
+notes (Scan) must give.
+
+A fix may change V1 and the layers above it, M2 to M6 in a partition and M2
+to M7 at the top, where the reserved M7 tracks stay free. The base layers
+(diffusion, poly, implants, and the M1 shapes inside the cells) stay. The tie
+nets reach each spare's pins with V1 vias on the cell's own M1 pins, so a pin
+is freed by removing its via and M2 stub.
+
+Decap
+~~~~~
+
+The gaps left after the spares are filled with the PDK's ``DECAPx1`` to
+``DECAPx10``. A rule check against the routed wires is then run with the
+decap in place, every decap under a marker is taken out, and plain filler
+closes the gaps that no decap fits and those where a decap was taken out.
+Decap is a spacer cell and is not counted among the instances. The figures
+below come from each level's report of the stage (``make spares``) and are
+checked against its final layout by ``scripts/spare_map.py``.
+
+.. include:: spare_map.rst
+   :start-after: .. part: decap
 
 Verification
 ------------

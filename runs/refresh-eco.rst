@@ -84,8 +84,11 @@ workload's 4,903 cycles each channel issues about 48 REFpbs, so release 1.0
 lost 110 column slots, 2.3 a REFpb, when all banks fell due together and
 their forced REFpbs held the row slot, and release 1.1 loses 72, 1.5 a
 REFpb, mostly the ACT and ``T_RCD`` that a refreshed bank's next request
-waits for. The change's goal holds this figure, 28.87 less 1.5 slots for
-each of 48 REFpbs over the window, which is 28.40.
+waits for. The change's goal of 28.4 is this run's own figure, 28.87 less
+the 1.5 slots a REFpb measured here for each of 48 REFpbs over the window.
+It is a regression bound at the measured figure of this run, which a later
+change that costs throughput will fail, and not a prediction of what
+staggered refresh must give.
 
 Layout
 ------
