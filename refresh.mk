@@ -116,7 +116,8 @@ signoff-sch_channel_refresh: refresh-channel equiv-refresh-sch_channel
 	signoff run signoff/sch_channel_refresh.toml $(SIGNOFF_FLAGS)
 	@date -u '+%F %T $@ ends'
 
-signoff-sch_top_refresh: refresh-top signoff-sch_channel_refresh
+# the top's run reads its partitions' verdicts when it starts, the revision's ingress among them
+signoff-sch_top_refresh: refresh-top signoff-sch_channel_refresh signoff-sch_ingress_880
 	@date -u '+%F %T $@ starts'
 	signoff run signoff/sch_top_refresh.toml $(SIGNOFF_FLAGS)
 	@date -u '+%F %T $@ ends'
