@@ -129,13 +129,25 @@ signoff-checks-spares: xprop-spares scan-shift-spares flat-timing-spares clock-t
 # each edit of tests/cases/spares makes a bad copy of the channel's final layout, which must fail the
 # reserve check on the item that the edit's name begins with. The copies are made from the layout as
 # it stands, and no layout is rebuilt for them
-SPARES_CASES := $(basename $(notdir $(wildcard tests/cases/spares/*.sed tests/cases/spares/*.py)))
+SPARES_CASES := $(basename $(notdir $(filter-out %.toml.sed,$(wildcard tests/cases/spares/*.sed)) $(wildcard tests/cases/spares/*.py)))
 SPARES_CASES_DIR := $(SPARES_DIR)/cases
-SPARES_CASE_LAYOUT := $(SPARES_DIR)/sch_channel/layout/final.def
-SPARES_CASE_FAILURE = ^FAIL sch_channel: reserve $(firstword $(subst _, ,$*))
+# a case whose name holds _top_ edits the top's layout
+spares_case_level = $(if $(findstring _top_,$(1)),sch_top,sch_channel)
+SPARES_CASE_LAYOUT = $(SPARES_DIR)/$(call spares_case_level,$*)/layout/final.def
+SPARES_CASE_FAILURE = ^FAIL $(call spares_case_level,$*): reserve $(firstword $(subst _, ,$*))
 
-.PHONY: spares-cases $(addprefix spares-case-,$(SPARES_CASES))
-spares-cases: $(addprefix spares-case-,$(SPARES_CASES))
+.PHONY: spares-cases spares-case-reach-derivation $(addprefix spares-case-,$(SPARES_CASES))
+spares-cases: $(addprefix spares-case-,$(SPARES_CASES)) spares-case-reach-derivation
+
+# the plan's reach of release 1.2's first plan, which the kit's tables do not give
+spares-case-reach-derivation:
+	@mkdir -p $(SPARES_CASES_DIR)
+	@sed -f tests/cases/spares/reach_too_long.toml.sed eco/reserve.toml > $(SPARES_CASES_DIR)/reach_too_long.toml
+	@if python3 eco/spare_reach.py --check --plan $(SPARES_CASES_DIR)/reach_too_long.toml > $(SPARES_CASES_DIR)/reach_too_long.log 2>&1; \
+	  then echo "FAIL case reach_too_long: the derivation passed a reach of 43 um"; exit 1; fi
+	@if grep -q 'FAIL the plan' $(SPARES_CASES_DIR)/reach_too_long.log; then \
+	  echo "PASS case reach_too_long: $$(grep -m1 'FAIL the plan' $(SPARES_CASES_DIR)/reach_too_long.log)"; \
+	else tail -20 $(SPARES_CASES_DIR)/reach_too_long.log; echo "FAIL case reach_too_long: the derivation failed for another reason"; exit 1; fi
 
 $(addprefix spares-case-,$(SPARES_CASES)): spares-case-%:
 	@test -f $(SPARES_CASE_LAYOUT) || { echo "FAIL case $*: no layout $(SPARES_CASE_LAYOUT)"; exit 1; }
@@ -145,7 +157,7 @@ $(addprefix spares-case-,$(SPARES_CASES)): spares-case-%:
 	else python3 tests/cases/spares/$*.py $(SPARES_CASE_LAYOUT) $(SPARES_CASES_DIR)/$*.def; fi
 	@if cmp -s $(SPARES_CASE_LAYOUT) $(SPARES_CASES_DIR)/$*.def; then \
 	  echo "FAIL case $*: the edit changed nothing"; exit 1; fi
-	@if python3 scripts/check_targets.py --revision spares --only reserve --def $(SPARES_CASES_DIR)/$*.def sch_channel \
+	@if python3 scripts/check_targets.py --revision spares --only reserve --def $(SPARES_CASES_DIR)/$*.def $(call spares_case_level,$*) \
 	    > $(SPARES_CASES_DIR)/$*.log 2>&1; then echo "FAIL case $*: the check passed on a bad layout"; exit 1; fi
 	@if grep -q '$(SPARES_CASE_FAILURE)' $(SPARES_CASES_DIR)/$*.log; then \
 	  echo "PASS case $*: $$(grep -m1 '$(SPARES_CASE_FAILURE)' $(SPARES_CASES_DIR)/$*.log)"; \

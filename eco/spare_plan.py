@@ -10,6 +10,7 @@ import tomllib
 import numpy
 
 PHYSICAL_ONLY = ("TAPCELL", "FILLER", "DECAP")
+REGISTERS = ("SDF", "DFF")
 # candidate centres lie on a grid of this pitch, or a coarser one on a large die
 GRID_UM = 1.0
 CANDIDATES_MAX = 8000
@@ -151,8 +152,9 @@ def main():
     if missing:
         sys.exit("spare_plan: no size for %s" % ", ".join(missing[:5]))
 
-    # standard cells by centre, and keep-outs around macros and partitions
+    # standard cells by centre, registers apart, and keep-outs around macros and partitions
     cells = []
+    registers = []
     keepouts = []
     for name, master, x, y in components:
         width, height = sizes[master]
@@ -166,6 +168,8 @@ def main():
                 keepouts.append((x - plan["macro_pin_side_um"], y - halo, x + width + halo, y + height + halo))
         elif not master.startswith(PHYSICAL_ONLY):
             cells.append((name, x + width / 2, y + height / 2))
+            if master.startswith(REGISTERS):
+                registers.append((x + width / 2, y + height / 2))
     # the edge bands join the keep-outs, which the stage blocks while it places the spares
     edge = plan["edge_keepout_um"]
     keepouts += [(die[0], die[1], die[2], die[1] + edge), (die[0], die[3] - edge, die[2], die[3]),
@@ -235,6 +239,11 @@ def main():
     while sum(2 if cluster["dense"] else 1 for cluster in clusters) < level_plan["equivalents"]:
         add(int(numpy.maximum(numpy.minimum(nearest, 4 * reach)[None, :] - distance, 0).sum(axis=1).argmax()), False, "share")
 
+    # spare flops only where a register of the level, and so a leaf of its clock tree and a chain, lies
+    # within reach of every spare
+    for cluster in clusters:
+        cluster["flops"] = any(manhattan((cluster["x"], cluster["y"]), point) <= radius for point in registers)
+
     beyond = [cells[index][0] for index in numpy.flatnonzero(nearest > radius)]
     equivalents = sum(2 if cluster["dense"] else 1 for cluster in clusters)
     with open(args.out, "w") as out:
@@ -248,11 +257,12 @@ def main():
         out.write("}\n")
         out.write("set spare_clusters {\n")
         for index, cluster in enumerate(clusters):
-            out.write("  {%d %.3f %.3f %d}\n" % (index, cluster["x"], cluster["y"], cluster["dense"]))
+            out.write("  {%d %.3f %.3f %d %d}\n" % (index, cluster["x"], cluster["y"], cluster["dense"], cluster["flops"]))
         out.write("}\n")
     for index, cluster in enumerate(clusters):
-        print("spare_plan: %s cluster %d at (%.1f, %.1f), %s, for %s" % (
-            args.level, index, cluster["x"], cluster["y"], "dense" if cluster["dense"] else "standard", cluster["reason"]))
+        print("spare_plan: %s cluster %d at (%.1f, %.1f), %s%s, for %s" % (
+            args.level, index, cluster["x"], cluster["y"], "dense" if cluster["dense"] else "standard",
+            "" if cluster["flops"] else " without flops", cluster["reason"]))
     print("spare_plan: %s %d clusters, %d equivalents of %d planned; %d of %d cells beyond %.1f um of a cluster's centre" % (
         args.level, len(clusters), equivalents, level_plan["equivalents"], len(beyond), len(points), radius))
 

@@ -109,10 +109,13 @@ set tie_pins_max 32
 set spares {}
 set ties {}
 foreach cluster $spare_clusters {
-  lassign $cluster index x y dense
+  lassign $cluster index x y dense flops
   set members {}
   foreach entry $spare_cluster_cells {
     lassign $entry master count
+    if {!$flops && [string match SDF* $master]} {
+      continue
+    }
     set kind [lindex [split $master _] 0]
     for {set copy 0} {$copy < $count * ($dense ? 2 : 1)} {incr copy} {
       set inst_name spare_c${index}_${kind}_$copy

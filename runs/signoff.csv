@@ -51,18 +51,18 @@ sch_channel_spares,bench_columns_per_32_cycles,28.4
 sch_channel_spares,bench_hit_latency_cycles,5
 sch_channel_spares,bench_workload_end_ns,6948.4
 sch_channel_spares,bench_workload_start_ns,1066.7
-sch_channel_spares,cell_area_um2,3782.31
+sch_channel_spares,cell_area_um2,3801.15
 sch_channel_spares,core_area_um2,6824.84
 sch_channel_spares,die_area_um2,7192.49
 sch_channel_spares,excepted_endpoints,0
 sch_channel_spares,exceptions,2
-sch_channel_spares,hold_slack_ns,0.016302
+sch_channel_spares,hold_slack_ns,0.01629
 sch_channel_spares,period_ns,1.13636
-sch_channel_spares,power_mw,7.25449
-sch_channel_spares,setup_slack_ns,0.015829
+sch_channel_spares,power_mw,7.25484
+sch_channel_spares,setup_slack_ns,0.015122
 sch_channel_spares,synth_cells,22678
 sch_channel_spares,timed_endpoints,16482
-sch_channel_spares,wire_length_um,157844
+sch_channel_spares,wire_length_um,157996
 sch_ingress,bench_columns_per_32_cycles,28.15
 sch_ingress,bench_hit_latency_cycles,5
 sch_ingress,bench_workload_end_ns,6995.6
@@ -99,18 +99,18 @@ sch_ingress_spares,bench_columns_per_32_cycles,28.4
 sch_ingress_spares,bench_hit_latency_cycles,5
 sch_ingress_spares,bench_workload_end_ns,6948.4
 sch_ingress_spares,bench_workload_start_ns,1066.7
-sch_ingress_spares,cell_area_um2,2735.4
+sch_ingress_spares,cell_area_um2,2762.46
 sch_ingress_spares,core_area_um2,6199.18
 sch_ingress_spares,die_area_um2,6592.49
 sch_ingress_spares,excepted_endpoints,0
 sch_ingress_spares,exceptions,2
-sch_ingress_spares,hold_slack_ns,0.014508
+sch_ingress_spares,hold_slack_ns,0.014506
 sch_ingress_spares,period_ns,1.13636
-sch_ingress_spares,power_mw,14.8299
-sch_ingress_spares,setup_slack_ns,0.042361
+sch_ingress_spares,power_mw,14.8302
+sch_ingress_spares,setup_slack_ns,0.042338
 sch_ingress_spares,synth_cells,14953
 sch_ingress_spares,timed_endpoints,15168
-sch_ingress_spares,wire_length_um,104554
+sch_ingress_spares,wire_length_um,104749
 sch_top,bench_columns_per_32_cycles,28.15
 sch_top,bench_hit_latency_cycles,5
 sch_top,bench_workload_end_ns,6995.6
@@ -166,7 +166,7 @@ sch_top_spares,bench_columns_per_32_cycles,28.4
 sch_top_spares,bench_hit_latency_cycles,5
 sch_top_spares,bench_workload_end_ns,6712.5
 sch_top_spares,bench_workload_start_ns,1030.5
-sch_top_spares,cell_area_um2,1160.09
+sch_top_spares,cell_area_um2,1172.32
 sch_top_spares,core_area_um2,54296.4
 sch_top_spares,die_area_um2,55361.1
 sch_top_spares,excepted_endpoints,10
@@ -174,8 +174,8 @@ sch_top_spares,exceptions,7
 sch_top_spares,hold_slack_ns,0.01984
 sch_top_spares,max_delays_ns,1.15641
 sch_top_spares,period_ns,1.13636
-sch_top_spares,power_mw,1.15517
-sch_top_spares,setup_slack_ns,0.062733
+sch_top_spares,power_mw,1.15542
+sch_top_spares,setup_slack_ns,0.062712
 sch_top_spares,synth_cells,4870
 sch_top_spares,timed_endpoints,6204
-sch_top_spares,wire_length_um,97370.1
+sch_top_spares,wire_length_um,97457.4

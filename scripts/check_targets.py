@@ -8,6 +8,7 @@ import json
 import math
 import os
 import re
+import subprocess
 import sys
 import tomllib
 
@@ -640,8 +641,11 @@ def check_reserve(check, level, path, lefs):
     wrong_mix = []
     for index, cluster in sorted(clusters.items()):
         held = collections.Counter(components[name][0] for name in cluster["spares"])
+        # a cluster with no register of its level within reach holds the plan's cells less the flops
+        flops_held = any(REGISTER.match(master) for master in held)
+        kept = {master: count for master, count in content.items() if flops_held or not REGISTER.match(master)}
         copies = next((copies for copies in (1, 2) if held == collections.Counter(
-            {master: count * copies for master, count in content.items()})), 0)
+            {master: count * copies for master, count in kept.items()})), 0)
         equivalents += copies
         dense_count += copies == 2
         tie_masters = {components[name][0] for name in cluster["ties"]}
@@ -660,8 +664,20 @@ def check_reserve(check, level, path, lefs):
                  "%s count, %d clusters (%d dense) make %d equivalents, at least %d with %d dense"
                  % (label, len(clusters), dense_count, equivalents, wanted, dense_wanted))
     wrong_mix += ["%s is no spare or tie of a cluster" % name for name in strangers]
-    check.expect(not wrong_mix, "%s mix, every cluster holds the plan's cells once or twice and %s tie cells"
-                 % (label, plan["tie"]), "%s mix, %s" % (label, listed(wrong_mix)))
+    without_flops = sorted(index for index, cluster in clusters.items()
+                           if not any(REGISTER.match(components[name][0]) for name in cluster["spares"]))
+    check.expect(not wrong_mix, "%s mix, every cluster holds the plan's cells once or twice and %s tie cells, "
+                 "%d of them without flops" % (label, plan["tie"], len(without_flops)),
+                 "%s mix, %s" % (label, listed(wrong_mix)))
+
+    # the plan's reach against the one that the kit's tables give its gate spares
+    derivation = subprocess.run([sys.executable, os.path.join(ROOT, "eco", "spare_reach.py"), "--check",
+                                 "--plan", os.path.join(ROOT, "eco", "reserve.toml")],
+                                capture_output=True, text=True)
+    summary = [line for line in derivation.stdout.splitlines() if "shortest reach" in line or "FAIL" in line]
+    check.expect(derivation.returncode == 0 and summary, "%s reach derivation, %s" % (
+        label, summary[0].replace("spare_reach: ", "") if summary else "no summary"),
+        "%s reach derivation, %s" % (label, "; ".join(summary) or derivation.stderr.strip()[-300:]))
 
     # threshold
     reserve = [name for cluster in clusters.values() for name in cluster["spares"] + cluster["ties"]]
@@ -804,6 +820,28 @@ def check_reserve(check, level, path, lefs):
         check.expect(beyond == 0, "%s reach, worst %.2f um (%s, to cluster %d), at most %.1f um, over %d cells, %d "
                      "exempt%s" % (label, nearest[worst], cells[worst], cluster, reach, len(judged), int(exempt.sum()),
                                    ", %d beyond" % beyond if beyond else ""))
+
+    # a spare flop must reach a register of its level, whose clock leaf and chain a fix joins it to
+    spare_flops = sorted(name for name in spares if REGISTER.match(components[name][0]))
+    registers = [name for name, (master, _) in components.items()
+                 if REGISTER.match(master) and not name.startswith("spare_") and STANDARD_CELL.search(master)]
+    if spare_flops and registers:
+        flop_points = centres(spare_flops)
+        register_points = centres(registers)
+        distance = numpy.full(len(spare_flops), numpy.inf)
+        step = 4096
+        for start in range(0, len(register_points), step):
+            chunk = register_points[start:start + step]
+            distance = numpy.minimum(distance, (numpy.abs(flop_points[:, None, 0] - chunk[None, :, 0])
+                                                + numpy.abs(flop_points[:, None, 1] - chunk[None, :, 1])).min(axis=1))
+        far = [name for name, value in zip(spare_flops, distance) if value > reach + 1e-6]
+        check.expect(not far, "%s flops, each of %d spare flops within %.1f um of a register of the level, "
+                     "worst %.2f um" % (label, len(spare_flops), reach, float(distance.max())),
+                     "%s flops, %d of %d spare flops beyond %.1f um of every register, such as %s"
+                     % (label, len(far), len(spare_flops), reach, ", ".join(far[:3])))
+    else:
+        check.expect(bool(registers), "%s flops, no spare flop" % label,
+                     "%s flops, the level has no register to judge %d spare flops by" % (label, len(spare_flops)))
 
     outside = []
     for name, (x, y) in zip(sorted(reserve), centres(sorted(reserve))):

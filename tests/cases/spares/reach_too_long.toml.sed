@@ -1,0 +1,1 @@
+s/^reach_um = .*/reach_um = 43.0/
