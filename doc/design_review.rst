@@ -2,11 +2,12 @@ Design review
 =============
 
 Each row is a fault found by working a concrete case through the plan, with
-the fix now in the design and the run that covers it. R1 to R17 were found
-in the plan, S1 to S6 in the queue and pipeline rules that followed from
-it, and T1 to T5 in the staggered refresh of release 1.1. A serious finding needs its covering run to pass before the design is
-called done. Testbench tests are named by their ``+test`` argument, or by
-``+then`` where a run takes a second test after both resets, and the two
+the fix now in the design and the run that covers it. R1 to R17 were found in
+the plan, S1 to S6 in the queue and pipeline rules that followed from it, T1
+to T5 in the staggered refresh of release 1.1, and E1 to E7 in the ECO reserve
+of release 1.2. A serious finding needs its covering run to pass before the
+design is called done. Testbench tests are named by their ``+test`` argument,
+or by ``+then`` where a run takes a second test after both resets, and the two
 protocol models run with ``make model``.
 
 Plan
@@ -298,3 +299,94 @@ beyond the rows below.
      - minor
      - The unit table, the startup and the lead-time argument are updated.
      - no run; the documents were read again
+
+ECO reserve (release 1.2)
+-------------------------
+
+A review of the reserve's plan by a reader who had no part in it worked the
+first plan (Specification, ECO reserve) through from the documents, the plan,
+the stage's layouts and reports, and the kit's LEF, Liberty and RC setting.
+The second plan makes the fixes in the rows below. E3 is serious and stays
+open, because the reserve is only stated to serve fixes off the critical paths
+and no run covers a fix on them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Every register of the top's own logic lies west of the ingress, yet
+       the four clusters east of it held two spare flops each. Their nearest
+       clock leaf was 160 to 235 um away, and within reach lay only the
+       trunk and the delay chain of ``u_channel3``, which a new load would
+       unbalance.
+     - serious
+     - A cluster holds flops only where a register of its level lies within
+       28 um of its centre. At the top 5 of 10 clusters hold none.
+     - the reserve check's flops item (every spare flop within 33 um of a
+       register of its level), and its case
+       ``flops_top_flop_without_register``
+   * - E2
+     - A new flop went to the nearest clock leaf. Many leaves in the
+       partitions lie behind a clock gate, such as one under
+       ``u_queue.u_age_gate`` next to a channel cluster, and a flop there is
+       clocked only when an unrelated bank is enabled. The spare flop also
+       has no reset.
+     - moderate
+     - A spare flop joins a leaf of the clock domain that the fix needs,
+       ungated or behind a gate whose enable the new logic wants and which
+       includes the synchronized reset. A fix adds the flop's reset in logic.
+     - none: no script checks a fix against the rule, listed as open
+   * - E3
+     - Closing the refresh change took 109 resizes and 2 new buffers, which
+       a metal-only fix cannot make, and the channel's setup slack in the
+       flow is +12.3 ps at 880 MHz. A fix on its worst paths, made of x1
+       spares behind a detour, could not be closed.
+     - serious
+     - The reserve is stated to serve fixes off the critical paths. The
+       BUFx4 and the x2 gates give a detour some drive.
+     - none: listed as open
+   * - E4
+     - The reach of 43 um came from a hand formula with a 20 ps gate and no
+       slew or pin load. From the SS tables, with slews, pin loads and the
+       5% late derate, a detour of 43 um through an AO22 or an XOR2 costs
+       about 170 ps against a budget of 113.6 ps.
+     - moderate
+     - ``eco/spare_reach.py`` derives each gate spare's reach from the
+       tables, and the plan takes the shortest, 33 um (``NAND2x1`` at
+       33.3 um).
+     - the reserve check's reach derivation and reach items, and the case
+       ``reach_too_long`` (43 um)
+   * - E5
+     - A cluster matched the change's count of cells, not its logic. By the
+       sum over the gates of fan-in less one, 840 for the change's 400 gates
+       and 42 for a twentieth, the cluster of 20 gates gave 25, with no
+       TIEHI, no OA cell and no gate of a three-input term.
+     - moderate
+     - 28 gates with more inverters, a BUFx4, AOI21, OAI21, OA21, two AO32
+       and a TIEHI, 39 by that sum, and 3 flops. The cluster still gives
+       about nine tenths of a twentieth.
+     - the reserve check's mix item, and its case ``mix_spare_deleted``
+   * - E6
+     - A pin was freed by removing its V1 via and M2 stub. The spare flop's
+       D, SE and SI have M2 shapes and V1 cuts of the cell's own, and SE's
+       two M1 pieces are joined only by them, so the rule would cut into the
+       cell.
+     - minor
+     - Cut the router's own wire at the pin, its M2 segment or the via that
+       it placed, never a shape of the cell's own layout.
+     - no run; the documents were read again
+   * - E7
+     - The 3 um edge keep-out was said to cover the port cells' rows. Port
+       cells stand up to 8.2 um deep in the channel, 11.6 um in the ingress
+       and 24.5 um at the top, and a channel cluster's box came within about
+       2 um of a port buffer.
+     - minor
+     - The stated reason is corrected to the core margin and the first rows.
+       The layout is unchanged, so clusters may stand among the port cells.
+     - none: listed as open

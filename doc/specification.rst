@@ -834,8 +834,8 @@ clusters stand at the middle of the logic that their pattern names, and
 standard clusters where the reach rule needs them (ECO reserve, Placement).
 The channel's centres are in its own coordinates and hold for all four
 copies. The top's clusters all stand in the strip, west and east of the
-ingress. The tables are generated from those files by
-``scripts/spare_map.py``.
+ingress, and those east of it hold no spare flops. The tables are generated
+from those files by ``scripts/spare_map.py``.
 
 .. include:: spare_map.rst
    :start-after: .. part: clusters
@@ -1027,8 +1027,8 @@ release 1.1, so that a later functional change can be made in the layers from
 V1 up. The reserve is added as an ECO on the base layers, in free sites only.
 No cell of release 1.1 is moved, removed or resized. The router adds the
 spares' tie nets and also reroutes a few nets of release 1.1. The spares
-stand in clusters, each a fixed set of gates and flops with its own tie
-cells. The planner (``eco/spare_plan.py``, with the
+stand in clusters, each a fixed set of gates, and of flops where a register
+is near, with its own tie cells. The planner (``eco/spare_plan.py``, with the
 figures in ``eco/reserve.toml``) places the clusters of a level by the rules
 below, and the stage ``eco/spares.tcl`` (``make spares``) adds them.
 
@@ -1038,10 +1038,16 @@ Size and mix
 The reserve is sized from a real fix, release 1.1's refresh change in the
 channel. Of the 483 cells that the change added, 481 came with the layout
 tool's netlist update and 2 are buffers of the repair that followed, which
-also resized 109 cells (run record Staggered refresh, Layout). By master, the netlist
-update brought 40 flops, 41 tie cells and 400 gates. A standard cluster
-keeps the shares of those gates in 20 gates, with one flop in ten gates as in
-the change:
+also resized 109 cells (run record Staggered refresh, Layout). By master, the
+netlist update brought 40 flops, 41 tie cells (17 of them TIEHI) and 400
+gates.
+
+A count of cells understates what a fix needs, because the change's gates
+have more inputs than a cluster's. The cluster is therefore also measured by
+the sum over its gates of fan-in less one. A network that computes a function
+of n inputs needs at least n − 1 of it, since every input must be joined to
+the output. The change's 400 gates sum to 840, or 42 for a twentieth of the
+change.
 
 .. list-table::
    :header-rows: 1
@@ -1050,50 +1056,58 @@ the change:
      - Refresh change
      - Standard cluster
      - Masters of the cluster
-   * - inverters, and buffers for the repair of a detour
+   * - inverters and buffers
      - 141 (35%)
-     - 7 (35%)
-     - ``INVx1_ASAP7_75t_L`` × 5, ``BUFx2_ASAP7_75t_L`` × 2
+     - 10 (36%)
+     - ``INVx1_ASAP7_75t_L`` × 8, ``BUFx2_ASAP7_75t_L``,
+       ``BUFx4_ASAP7_75t_L``
    * - AND, OR, NAND2 and NOR2
      - 85 + 18 (26%)
-     - 6 (30%)
+     - 6 (21%)
      - ``NAND2x1_ASAP7_75t_L`` × 3, ``NOR2x1_ASAP7_75t_L`` × 3
    * - AO, OA, AOI and OAI
      - 137 + 10 (37%)
-     - 6 (30%)
-     - ``AOI22x1_ASAP7_75t_R`` × 2, ``OAI22x1_ASAP7_75t_R`` × 2,
-       ``AO22x1_ASAP7_75t_R`` × 2
+     - 11 (39%)
+     - ``AOI21x1_ASAP7_75t_L``, ``OAI21x1_ASAP7_75t_L``,
+       ``AOI22x1_ASAP7_75t_L`` × 2, ``OAI22x1_ASAP7_75t_L`` × 2,
+       ``AO22x2_ASAP7_75t_L`` × 2, ``OA21x2_ASAP7_75t_L``,
+       ``AO32x2_ASAP7_75t_L`` × 2
    * - XOR, XNOR, adders and majority
      - 9 (2%)
-     - 1 (5%)
-     - ``XOR2x1_ASAP7_75t_R``
+     - 1 (4%)
+     - ``XOR2x2_ASAP7_75t_L``
+   * - gates, and their fan-in less one
+     - 400, 840
+     - 28, 39
+     - the masters above
    * - flops
      - 40
-     - 2
-     - ``SDFHx1_ASAP7_75t_R`` × 2
+     - 3
+     - ``SDFHx1_ASAP7_75t_R`` × 3
    * - tie cells
-     - 41
-     - 2
-     - ``TIELOx1_ASAP7_75t_R``, one for each 32 tied input pins
+     - 41, of which 17 TIEHI
+     - 1 TIEHI as a spare, and 3 tie cells
+     - ``TIEHIx1_ASAP7_75t_L``, and ``TIELOx1_ASAP7_75t_R`` × 3, one for
+       each 32 tied input pins
 
-The PDK has no MUX2 cell, so an AO22 with an inverter serves as a 2:1
-multiplexer. INV, BUF, NAND2 and NOR2 are LVT, because they are the cells
-that a fix puts on a path. The other gates and the flops are RVT, and no
-spare is SLVT, so the reserve adds nothing to the SLVT share that the
-revision limits. A standard cluster has 53 tied input pins and so 2 tie
-cells. A dense cluster holds the same contents twice, 40 gates, 4 flops and
-4 tie cells.
+The cluster's sum of 39 is about nine tenths of the 42 of a twentieth of the
+change, and its 3 flops give one flop to about nine gates, against one to ten
+in the change. The PDK has no MUX2 cell, so an AO22 with an inverter serves as
+a 2:1 multiplexer. The TIEHI is a spare, whose open output gives a fix a
+constant 1. Every gate spare is LVT, the threshold at which the reach is
+derived (Placement), and the BUFx4 and the x2 gates give a detour some drive.
+The flops are RVT, and no spare is SLVT, so the reserve adds nothing to the
+SLVT share that the revision limits. A standard cluster has 79 tied input pins
+and so 3 tie cells, and 67 pins and 3 tie cells where it holds no flops
+(Placement). A dense cluster holds the same contents twice, with 5 tie cells.
 
-One standard cluster covers a fix of about a twentieth of the refresh change,
-20 gates and 2 flops, such as a two-bit state with its decode. The channel's
-whole reserve, 7 clusters of which 2 are dense, is 9 cluster equivalents,
-180 gates and 18 flops, about 45% of the change's 400 gates and 40 flops. A
-fix can only use the clusters within reach of its cells (Placement).
-
-The plan gives the channel 8 cluster equivalents, which hold two fifths of
-the change's gates and flops, and sizes the ingress and the top by their
-cells of release 1.1, tie cells left out. Where the reach rule asks for more
-clusters, it wins.
+The plan gives the channel 8 cluster equivalents, whose 312 of fan-in less
+one are about two fifths of the change's 840, and sizes the ingress and the
+top by their cells of release 1.1, tie cells left out. Where the reach rule
+asks for more clusters, it wins, and at every level it asked for more. The
+channel's 11 equivalents hold 429 of fan-in less one, about half of the
+change, and 33 flops. A fix can only use the clusters within reach of its
+cells (Placement).
 
 .. list-table::
    :header-rows: 1
@@ -1111,6 +1125,12 @@ clusters, it wins.
      - 9,712
      - 8 × 9,712 / 25,914 = 3.0, so 3
 
+The reserve serves fixes off the critical paths. A metal-only fix can
+neither resize a cell nor change its threshold, and the refresh change
+needed 109 resizes and 2 buffers to close. The channel's setup slack in the
+flow is +12.3 ps at 880 MHz, so a fix on its worst paths cannot be closed
+metal-only.
+
 The reserve that the final layouts of release 1.2 hold is given below, from
 the same generated file as the spare map (Integration notes, Release 1.2).
 The shares count the spares and tie cells against the level's instances
@@ -1125,42 +1145,49 @@ Placement
 ~~~~~~~~~
 
 A metal-only fix that routes a net out to a spare and back adds two wire legs
-and one gate to the path. The reach of a cluster is the leg length at which
+and one gate to the path. The reach of a spare is the leg length at which
 that detour costs a tenth of the revision's period at SS, 113.6 ps of
-1,136.36 ps.
+1,136.36 ps, after a late derate of 5%. ``eco/spare_reach.py`` derives it for
+each gate spare from the PDK's SS NLDM tables, read by bilinear lookup, with
+this model:
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure
-     - Value
-     - Source
-   * - gate delay
-     - 20 ps
-     - ``INVx1_ASAP7_75t_R`` at SS with 40 ps input slew, from the PDK's SS
-       table at its smallest load
-   * - spare's drive
-     - 6.4 kOhm
-     - slope of the same table from 11.5 to 46 fF
-   * - source's drive
-     - 3.2 kOhm
-     - a driver of x2 strength
-   * - wire
-     - 46.2 Ohm/um and 0.185 fF/um
-     - M2 in the platform's RC setting, which has the largest r × c of M2
-       to M4
+   * - Part
+     - Model
+   * - source
+     - ``BUFx2_ASAP7_75t_R`` at 40 ps input slew, loaded by the first leg and
+       the spare's input
+   * - legs
+     - M2 at 46.2 Ohm/um and 0.185 fF/um, the largest r × c of M2 to M4 in
+       the platform's RC setting. Each leg's delay is its Elmore delay into
+       the pin at its end, and it adds 2.2 times that delay to the slew
+       (root sum of squares with the driver's slew).
+   * - spare
+     - its slowest input, the worse of rise and fall, loaded by the second
+       leg and the load's input
+   * - load
+     - ``INVx1_ASAP7_75t_R``, whose own delay is taken at the slew that it
+       receives
+   * - reference
+     - the source driving the load directly
 
-With L the length of each leg in um, each driver charging its own leg and the
-two legs' own RC give::
+The detour's cost is the delay from the source's input to the load's output
+less that of the direct connection. The script finds the longest leg whose
+cost fits the budget. Its run (``python3 eco/spare_reach.py``) gave these
+reaches:
 
-   delay = 20 + (3.2 + 6.4) × 0.185 × L + 0.0462 × 0.185 × L² ps
-         = 20 + 1.776 L + 0.00855 L²
+.. include:: spare_map.rst
+   :start-after: .. part: reach
+   :end-before: .. part: stage
 
-This reaches 113.6 ps at L = 43.6 um. The reach is therefore 43 um of
-Manhattan distance from a cell's centre to every spare of a cluster. The
-spares of a cluster spread around its centre once they are legal, so the
-clusters are planned 5 um tighter, with every cell within 38 um of a
-cluster's centre.
+The shortest is that of ``NAND2x1_ASAP7_75t_L``, 33.3 um, so the reach is
+33 um of Manhattan distance from a cell's centre to every spare of a cluster.
+The reserve check runs the script and fails when the plan's reach is longer
+than the shortest. The spares of a cluster spread around its centre once they
+are legal, so the clusters are planned 5 um tighter, with every cell within
+28 um of a cluster's centre.
 
 The planner places a level's clusters in this order:
 
@@ -1170,11 +1197,16 @@ The planner places a level's clusters in this order:
    in the ingress the outstanding-request table's control (``u_table.*``).
    The top has none.
 #. Standard clusters, the fewest that bring every cell that a cluster can
-   reach within 38 um of a centre.
+   reach within 28 um of a centre.
 #. Standard clusters for the rest of the level's planned equivalents, where
-   they shorten the distances most. The reach rule alone met the plan at
-   every level, and passed it in the channel and at the top, so none was
-   added this way.
+   they shorten the distances most. Release 1.2 needed none.
+
+A cluster holds flops only where a register of its level lies within 28 um
+of its centre, because a spare flop must join a clock leaf and a chain near
+it (Connection). The reserve check holds every spare flop within 33 um of a
+register of its level. At the top all 979 registers of the top's own logic
+lie west of the ingress, so the four clusters east of it hold no flops, and
+neither does cluster 6 in the west strip.
 
 Spares stay out of the keep-outs below. The planner writes them into each
 level's plan, and the stage covers them with placement blockages while the
@@ -1190,8 +1222,7 @@ so that the spares spreading around it stay out of them.
      - Reason
    * - die edge
      - 3 um
-     - the core margin and the rows of the port cells, through which the
-       pins are reached
+     - the core margin and the first rows
    * - SRAM
      - 2 um, and 6.5 um on its pin side (west)
      - the halo, and the hold-buffer strip along the pins
@@ -1199,18 +1230,23 @@ so that the spares spreading around it stay out of them.
      - 6 um
      - the plain channels between partitions
 
+The edge keep-out does not cover the port cells. They stand up to 8.2 um
+deep in the channel, 11.6 um in the ingress and 24.5 um at the top, and a
+cluster may stand among them, with its tie nets on the tracks that reach the
+pins.
+
 At the top the plain channel between the channel row and the ingress is
 10.8 um wide, and the bands along the south edge and above the ingress lie
 inside the keep-outs, so none of them takes a cluster. A centre can only
 stand in the strip, west and east of the ingress, and many of the top's
-cells lie more than 38 um from every place that it may take.
+cells lie more than 28 um from every place that it may take.
 
 The reserve check measures from each cell's centre to the farthest spare of
 its nearest cluster, with the spares where they stand in the final layout.
 At the top it exempts a cell when no centre that the plan allows (the places
-that the keep-outs leave, less the 3 um centre margin) lies within 38 um of
+that the keep-outs leave, less the 3 um centre margin) lies within 28 um of
 it, because no choice of clusters could serve such a cell. Every other cell
-must lie within 43 um. The check's run on the final layouts of release 1.2
+must lie within 33 um. The check's run on the final layouts of release 1.2
 (``python3 scripts/check_targets.py --revision spares --only reserve``) gave
 these figures:
 
@@ -1218,21 +1254,25 @@ these figures:
    :header-rows: 1
 
    * - Level
-     - Cells held to 43 um
+     - Cells held to 33 um
      - Cells exempt
      - Worst distance
+     - Spare flops, worst distance to a register
    * - channel
      - 25,956
      - 0
-     - 35.15 um (``input49`` to cluster 2)
+     - 31.08 um (``_24049_`` to cluster 1)
+     - 33, 2.75 um
    * - ingress
      - 17,905
      - 0
-     - 39.07 um (``_22937_`` to cluster 2)
+     - 30.35 um (``u_table.g_id[123].u_gate.u_icg`` to cluster 0)
+     - 33, 3.08 um
    * - top's own logic
-     - 7,992
-     - 1,721
-     - 41.66 um (``load_slew1730`` to cluster 4)
+     - 7,794
+     - 1,919
+     - 32.16 um (``rebuffer811`` to cluster 8)
+     - 15, 19.44 um
 
 The exempt cells at the top are nearly all buffers: the DFI outputs' port and
 hold buffers along the south edge, the request link's input and hold buffers
@@ -1242,18 +1282,18 @@ is timed with the longer detour.
 
 Two other counts of the top's distant cells are generated with the spare
 map, and they measure other things than the check does. The planner's count
-(Floorplan, Spare clusters) is of the cells beyond 38 um of every centre that
+(Floorplan, Spare clusters) is of the cells beyond 28 um of every centre that
 it chose. It is larger than the check's exempt count, because the planner
 only tries centres on a grid (of 2.5 um at the top) and so misses the few
-cells that only an allowed place off the grid brings within 38 um. The last
-column of the reserve table (Size and mix) counts the cells beyond 43 um of
+cells that only an allowed place off the grid brings within 28 um. The last
+column of the reserve table (Size and mix) counts the cells beyond 33 um of
 the farthest spare of every cluster. It is smaller than the exempt count,
 because the spares reach some exempt cells all the same.
 
 How far each cluster's spares spread is given in the spare map (Integration
-notes, Release 1.2). Only the ingress's cluster 2 spread further than the
-5 um allowed for, and the check above, which measures to the spares, still
-finds every cell of the ingress within 43 um.
+notes, Release 1.2). Only the channel's dense cluster 0 spread further than
+the 5 um allowed for, to 6.36 um, and the check above, which measures to the
+spares, still finds every cell of the channel within 33 um.
 
 Connection
 ~~~~~~~~~~
@@ -1265,21 +1305,33 @@ level must set them again, so that no repair sizes or removes them.
 A spare flop has D, SE, SI and CLK tied low, so it is on no leaf of the clock
 tree and on no scan chain, and the chains are those of release 1.1.
 
-A fix that takes a flop into use cuts its CLK from the tie net and joins it to
-the nearest leaf net of the clock tree (a clock buffer's output) within
-reach, and joins its SE to ``scan_en``. It puts the flop into a chain by
-cutting one chain link near it. The chain flops are ``SDFHx1`` with QN alone,
-so every flop inverts what it passes on, and a new flop inverts every bit
-that passes it. The fix keeps the chain's count of inversions as it was,
-with a spare inverter in the new link. The chain then holds one flop more,
-which the chain tables of the Interface (Scan and test) and the Integration
-notes (Scan) must give.
+A fix that takes a flop into use cuts its CLK from the tie net and joins it
+to a leaf net of the clock tree (a clock buffer's output) within reach, in
+the clock domain that the new logic needs. The leaf must be ungated, or
+behind a clock gate whose enable the new logic wants and includes the
+domain's synchronized reset, as every gate's enable does (Scan and clock
+gating). Many leaves in the partitions lie behind a clock gate, and a flop on
+the leaf of an unrelated gate is clocked only when that gate is enabled, so
+the nearest leaf is often the wrong one. The spare flop has no reset, so a
+fix whose new state needs one adds it in logic from the synchronized reset,
+which acts only on a clock edge. No script checks a fix against these
+rules.
+
+The fix joins the flop's SE to ``scan_en`` and puts the flop into a chain of
+its own clock by cutting one chain link near it. The chain flops are
+``SDFHx1`` with QN alone, so every flop inverts what it passes on, and a new
+flop inverts every bit that passes it. The fix keeps the chain's count of
+inversions as it was, with a spare inverter in the new link. The chain then
+holds one flop more, which the chain tables of the Interface (Scan and test)
+and the Integration notes (Scan) must give.
 
 A fix may change V1 and the layers above it, M2 to M6 in a partition and M2
 to M7 at the top, where the reserved M7 tracks stay free. The base layers
-(diffusion, poly, implants, and the M1 shapes inside the cells) stay. The tie
-nets reach each spare's pins with V1 vias on the cell's own M1 pins, so a pin
-is freed by removing its via and M2 stub.
+(diffusion, poly, implants, and the shapes inside the cells) stay. A pin is
+freed by cutting the router's own wire at the pin, its M2 segment or the via
+that it placed, and never a shape of the cell's own layout. This matters at
+the spare flop, whose D, SE and SI have M2 shapes and V1 cuts inside the
+cell, and whose SE is joined only by them.
 
 Decap
 ~~~~~

@@ -7,18 +7,24 @@ import glob
 import os
 import re
 import shlex
+import subprocess
 import sys
 import tomllib
 
 import numpy
 
 PHYSICAL_ONLY = ("TAPCELL", "FILLER", "DECAP")
+REGISTER = re.compile(r"(SDF|DFF)")
 ROTATED = {"E", "W", "FE", "FW"}
 SPARE = re.compile(r"spare_c(\d+)_(\w+?)_(\d+)$")
 TIE_NET = re.compile(r"^\s*- (spare_c\d+_tie_\d+_low) ", re.M)
-PLAN_LINE = re.compile(r"spare_plan: (\S+) cluster (\d+) at \((-?[\d.]+), (-?[\d.]+)\), (dense|standard), for (\S+)")
+PLAN_LINE = re.compile(r"spare_plan: (\S+) cluster (\d+) at \((-?[\d.]+), (-?[\d.]+)\), (dense|standard)( without flops)?, "
+                       r"for (\S+)")
 PLAN_SUMMARY = re.compile(r"spare_plan: (\S+) (\d+) clusters, (\d+) equivalents of (\d+) planned; "
                           r"(\d+) of (\d+) cells beyond ([\d.]+) um of a cluster's centre")
+REACH_LINE = re.compile(r"spare_reach: (\S+) through (\w+) reaches ([\d.]+) um within ([\d.]+) ps")
+REACH_SUMMARY = re.compile(r"spare_reach: the shortest reach is ([\d.]+) um \((\S+)\); the plan holds ([\d.]+) um")
+REACH_FAIL = re.compile(r"spare_reach: FAIL (.*)")
 LEVEL_NAMES = {"sch_channel": "Channel", "sch_ingress": "Ingress", "sch_top": "Top"}
 
 
@@ -81,10 +87,11 @@ def read_plan(path):
         fail("%s has no spare_clusters" % path)
     clusters = {}
     for line in block.group(1).strip().splitlines():
-        match = re.fullmatch(r"\s*\{(\d+) (-?[\d.]+) (-?[\d.]+) ([01])\}\s*", line)
+        match = re.fullmatch(r"\s*\{(\d+) (-?[\d.]+) (-?[\d.]+) ([01]) ([01])\}\s*", line)
         if not match:
             fail("%s: cannot read cluster line '%s'" % (path, line.strip()))
-        clusters[int(match.group(1))] = (float(match.group(2)), float(match.group(3)), match.group(4) == "1")
+        clusters[int(match.group(1))] = (float(match.group(2)), float(match.group(3)), match.group(4) == "1",
+                                         match.group(5) == "1")
     return clusters
 
 
@@ -100,14 +107,16 @@ def read_plan_log(path, level, plan, radius):
             cluster = PLAN_LINE.fullmatch(line)
             total = PLAN_SUMMARY.fullmatch(line)
             if cluster:
-                name, index, x, y, kind, reason = cluster.groups()
+                name, index, x, y, kind, bare, reason = cluster.groups()
                 index = int(index)
                 if name != level or index not in plan:
                     fail("%s: planner log line '%s' names no cluster of plan.tcl" % (level, line))
-                centre_x, centre_y, dense = plan[index]
-                if abs(float(x) - centre_x) > 0.051 or abs(float(y) - centre_y) > 0.051 or (kind == "dense") != dense:
-                    fail("%s: planner log puts cluster %d at (%s, %s), %s, and plan.tcl at (%.3f, %.3f), %s"
-                         % (level, index, x, y, kind, centre_x, centre_y, "dense" if dense else "standard"))
+                centre_x, centre_y, dense, flops = plan[index]
+                if abs(float(x) - centre_x) > 0.051 or abs(float(y) - centre_y) > 0.051 or (kind == "dense") != dense \
+                        or bool(bare) == flops:
+                    fail("%s: planner log puts cluster %d at (%s, %s), %s%s, and plan.tcl at (%.3f, %.3f), %s%s"
+                         % (level, index, x, y, kind, bare or "", centre_x, centre_y,
+                            "dense" if dense else "standard", "" if flops else " without flops"))
                 reasons[index] = reason
             elif total:
                 summary = total.groups()
@@ -156,7 +165,7 @@ def read_def_design(directory):
     fail("no DESIGN in %s" % directory)
 
 
-def level_map(directory, sizes, reach, radius):
+def level_map(directory, sizes, reserve, reach, radius):
     layout = read_def(os.path.join(directory, "final.def"))
     plan = read_plan(os.path.join(directory, "plan.tcl"))
     report = read_report(os.path.join(directory, "reports", "spares.txt"))
@@ -167,6 +176,7 @@ def level_map(directory, sizes, reach, radius):
     # components by role
     clusters = {index: {"spares": [], "ties": []} for index in plan}
     cells = []
+    registers = []
     blocks = []
     instances = 0
     cell_area = 0.0
@@ -199,15 +209,35 @@ def level_map(directory, sizes, reach, radius):
             reserve_masters[master] += 1
         else:
             cells.append(((box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
+            if REGISTER.match(master):
+                registers.append(cells[-1])
 
     # every cluster's spares and ties, and the farthest spare from its centre
+    content = collections.Counter({entry["master"]: entry["count"] for entry in reserve["cluster"]})
+    register_points = numpy.array(registers).reshape(-1, 2)
     rows = []
     extremes = []
-    for index, (centre_x, centre_y, dense) in sorted(plan.items()):
+    for index, (centre_x, centre_y, dense, flops) in sorted(plan.items()):
         spares = clusters[index]["spares"]
         ties = clusters[index]["ties"]
         if not spares or not ties:
             fail("%s: cluster %d has %d spares and %d tie cells" % (level, index, len(spares), len(ties)))
+
+        # the plan's cells once or twice, less the flops where no register is near the centre
+        held = collections.Counter(master for master, _ in spares)
+        wanted = collections.Counter({master: count * (2 if dense else 1) for master, count in content.items()
+                                      if flops or not REGISTER.match(master)})
+        if held != wanted:
+            fail("%s: cluster %d holds %s against the plan" % (level, index, ", ".join(
+                "%+d %s" % (held[master] - wanted[master], master)
+                for master in sorted(set(held) | set(wanted)) if held[master] != wanted[master])))
+        if any(master != reserve["tie"] for master, _ in ties):
+            fail("%s: cluster %d has a tie cell other than %s" % (level, index, reserve["tie"]))
+        nearest = float((numpy.abs(register_points[:, 0] - centre_x) + numpy.abs(register_points[:, 1] - centre_y)).min()) \
+            if len(register_points) else numpy.inf
+        if nearest > radius + 0.01 if flops else nearest < radius - 0.01:
+            fail("%s: cluster %d %s flops, and its nearest register of the level is %.2f um from its centre"
+                 % (level, index, "holds" if flops else "holds no", nearest))
         boxes = [box for _, box in spares + ties]
         centres = numpy.array([((box[0] + box[2]) / 2, (box[1] + box[3]) / 2) for _, box in spares])
         farthest = float((numpy.abs(centres[:, 0] - centre_x) + numpy.abs(centres[:, 1] - centre_y)).max())
@@ -218,6 +248,7 @@ def level_map(directory, sizes, reach, radius):
             "index": index, "x": centre_x, "y": centre_y, "dense": dense, "reason": reasons[index],
             "box": (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes)),
             "farthest": farthest, "spares": len(spares), "ties": len(ties),
+            "flops": sum(count for master, count in held.items() if REGISTER.match(master)),
             "area": sum(sizes[master][0] * sizes[master][1] for master, _ in spares + ties),
         })
 
@@ -275,6 +306,31 @@ def level_map(directory, sizes, reach, radius):
     return summary
 
 
+def spare_reach(plan, period):
+    """Each gate spare's reach from eco/spare_reach.py, which must find the plan's reach within all of them."""
+    script = os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, "eco", "spare_reach.py")
+    run = subprocess.run([sys.executable, script, "--check", "--plan", plan, "--period-ps", period],
+                         capture_output=True, text=True)
+    spares = []
+    summary = None
+    for line in run.stdout.splitlines():
+        spare = REACH_LINE.fullmatch(line)
+        total = REACH_SUMMARY.fullmatch(line)
+        failed = REACH_FAIL.fullmatch(line)
+        if spare:
+            spares.append(spare.groups())
+        elif total:
+            summary = total.groups()
+        elif failed:
+            fail("the reach derivation says %s" % failed.group(1))
+        elif line.strip():
+            fail("cannot read reach line '%s'" % line)
+    if run.returncode != 0 or not spares or summary is None:
+        fail("the reach derivation gave exit code %d and %d spares%s" % (
+            run.returncode, len(spares), ", " + run.stderr.strip()[-300:] if run.stderr.strip() else ""))
+    return spares, summary
+
+
 def number(value, digits=0):
     return "{:,.{}f}".format(value, digits)
 
@@ -325,19 +381,26 @@ def main():
         if not os.path.isfile(os.path.join(directory, "final.def")):
             fail("no final.def in %s" % directory)
     for directory in sorted(args.layouts, key=lambda path: read_def_design(path) == "sch_top"):
-        summary = level_map(directory, sizes, reach, radius)
+        summary = level_map(directory, sizes, reserve, reach, radius)
         sizes[summary["level"]] = (summary["die"][2] - summary["die"][0], summary["die"][3] - summary["die"][1])
         levels.append(summary)
     periods = {level["report"]["period_ps"] for level in levels}
     if len(periods) != 1:
         fail("the levels were timed at different periods, %s ps" % ", ".join(sorted(periods)))
 
+    spares, shortest = spare_reach(args.plan, periods.pop())
+
     command = "python3 scripts/spare_map.py " + " ".join(shlex.quote(word) for word in sys.argv[1:])
     lines = [
-        ".. Generated by scripts/spare_map.py from the final layouts of release 1.2, do not edit.",
+        ".. Generated by scripts/spare_map.py from the final layouts of release 1.2 and eco/spare_reach.py, do not edit.",
         ".. Command: " + command,
         "",
     ]
+
+    part(lines, "reach")
+    table(lines, "Reach of each gate spare for a detour of %s ps at SS, from ``eco/spare_reach.py``" % spares[0][3], [
+        "Spare", "Slowest input", "Reach (um)",
+    ], [["``%s``" % master, pin, length] for master, pin, length, _ in spares])
 
     part(lines, "stage")
     report_rows = [
@@ -386,7 +449,8 @@ def main():
             "%.3f, %.3f" % (row["x"], row["y"]),
             "%.3f, %.3f to %.3f, %.3f" % row["box"],
             "%.2f" % row["farthest"],
-            "%d spares, %d tie cells" % (row["spares"], row["ties"]),
+            "%d spares with %s, %d tie cells" % (
+                row["spares"], "%d flops" % row["flops"] if row["flops"] else "no flops", row["ties"]),
         ] for row in level["rows"]])
 
     for level in levels:
@@ -400,10 +464,11 @@ def main():
     part(lines, "clusters")
     for level in levels:
         table(lines, LEVEL_NAMES.get(level["level"], "``%s``" % level["level"]), [
-            "Cluster", "x (um)", "y (um)", "Kind", "Placed for",
+            "Cluster", "x (um)", "y (um)", "Kind", "Spare flops", "Placed for",
         ], [[
             "%d" % row["index"], "%.3f" % row["x"], "%.3f" % row["y"],
             "dense" if row["dense"] else "standard",
+            "%d" % row["flops"] if row["flops"] else "none",
             "reach" if row["reason"] == "reach" else "the level's share" if row["reason"] == "share"
             else "``%s``" % row["reason"],
         ] for row in level["rows"]])
@@ -426,6 +491,7 @@ def main():
 
     with open(args.out, "w") as out:
         out.write("\n".join(lines).rstrip("\n") + "\n")
+    print("spare_map: shortest reach %s um (%s), the plan holds %s um" % shortest)
     for level in levels:
         print("spare_map: %s %d clusters, %d spares, %d tie cells, %d of %d cells beyond %.1f um" % (
             level["level"], len(level["rows"]), level["spares"], level["ties"], level["beyond"], level["cells"], reach))
