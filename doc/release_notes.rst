@@ -1,6 +1,69 @@
 Release notes
 =============
 
+Version 1.2
+-----------
+
+Version 1.2 is release 1.1 with an ECO reserve and decap on every level
+(Specification, ECO reserve). Spare clusters of 28 gates and 3 flops, or
+twice that over the pick loop, the refresh sequencer and the request table's
+control, stand within 33 um of every cell that a cluster can reach, with
+their inputs tied and their outputs open, so that a later logic fix can be
+made in the layers from V1 up. The reach is the shortest that the kit's SS
+tables give a gate spare for a detour of a tenth of the period. A cluster
+with no register of its level within reach holds no flops. Decap fills the
+gaps where it breaks no rule. The reserve was added as an ECO on the base
+layers of release 1.1's routed databases (``make spares``, run record ECO
+reserve and decap). No cell of release 1.1 moved, and the function, RTL,
+testbench and bench runs are those of release 1.1. Releases 1.0 and 1.1 are
+built and signed off as released.
+
+The release was built by one ``make -j3 signoff`` in a fresh clone of commit
+``c8532ef`` with an empty build folder, where sign-off's lock check compared
+the locked files in every ``--release`` run (run record Release 1.2 build).
+Ten of the eleven configurations gave SIGNOFF PASS. ``sch_top_spares``
+failed only its record check, on a recorded power that had been written
+before its partitions' runs had passed, so 1.2 is not signed off at the top
+until its run is repeated on the corrected record. The repository carries no
+tag for it. The run record gives the before-and-after table from 1.1.
+
+Nothing changes at the block's pins, in its function, its chains or its
+LEF views. The chip takes the new GDS, netlists, SPEF and timing views of
+all three levels, and the Integration notes (Release 1.2) give the spare map
+and the steps of a metal-only fix. ``make handoff`` also writes the package
+``rev880_1.2``.
+
+Also in 1.2:
+
+- The sign-off configuration of the ingress runs the bench with the refresh
+  change's channels, testbench and model around the frozen ingress
+  (``designs/sch_ingress_refresh.json``), so that its throughput goal is
+  release 1.1's. No locked design description covers it.
+- The make files outside ``tools/`` no longer name the equivalence checker.
+- The Staggered refresh record now says that 1.1's throughput goal of 28.4
+  is a regression bound at the figure that its run measured, not a
+  prediction.
+- ``make signoff`` runs independent configurations side by side under
+  ``make -j`` at a pinned core count, and the project's own checks one
+  revision at a time.
+
+Open in 1.2:
+
+- At the top, 1,919 cells lie where no cluster may stand within reach: port
+  and hold buffers along the south edge and above the ingress, and repeaters
+  in the plain channel under it. A fix there is timed with a longer detour.
+- The reserve serves fixes off the critical paths. A metal-only fix can
+  neither resize a cell nor change its threshold, so a fix on the channel's
+  worst paths, at +12.3 ps in the flow at 880 MHz, cannot close that way.
+- A spare flop must join a leaf of its clock domain that is ungated, or whose
+  gate's enable includes the reset, and it has no reset of its own. The
+  Integration notes say so, and no script checks a fix for it.
+- The edge keep-out of 3 um keeps clusters off the core margin and the first
+  rows only. Port cells stand deeper, up to 24.5 um at the top, and clusters
+  may stand among them.
+- A metal-only fix has not been tried on these databases.
+- The open points of 1.1 stay.
+
 Version 1.1
 -----------
 
