@@ -174,7 +174,7 @@ sch_top_spares,exceptions,7
 sch_top_spares,hold_slack_ns,0.01984
 sch_top_spares,max_delays_ns,1.15641
 sch_top_spares,period_ns,1.13636
-sch_top_spares,power_mw,1.15542
+sch_top_spares,power_mw,45.005
 sch_top_spares,setup_slack_ns,0.062712
 sch_top_spares,synth_cells,4870
 sch_top_spares,timed_endpoints,6204
