@@ -18,14 +18,15 @@ reserve and decap). No cell of release 1.1 moved, and the function, RTL,
 testbench and bench runs are those of release 1.1. Releases 1.0 and 1.1 are
 built and signed off as released.
 
-The release was built by one ``make -j3 signoff`` in a fresh clone of commit
-``c8532ef`` with an empty build folder, where sign-off's lock check compared
-the locked files in every ``--release`` run (run record Release 1.2 build).
-Ten of the eleven configurations gave SIGNOFF PASS. ``sch_top_spares``
-failed only its record check, on a recorded power that had been written
-before its partitions' runs had passed, so 1.2 is not signed off at the top
-until its run is repeated on the corrected record. The repository carries no
-tag for it. The run record gives the before-and-after table from 1.1.
+The release is commit ``c977daf``. One ``make -j3 signoff`` in a fresh clone
+of it with an empty build folder, where sign-off's lock check compared the
+locked files in every ``--release`` run, gave SIGNOFF PASS at all eleven
+configurations of 1.0, 1.1 and 1.2, and the project's own checks passed on
+the netlists of every release (run record Release 1.2 build). An earlier
+build of commit ``c8532ef`` had failed only the top's record check, on a
+recorded power written before its partitions' runs had passed. The
+repository carries no tag for the release. The run record gives the
+before-and-after table from 1.1.
 
 Nothing changes at the block's pins, in its function, its chains or its
 LEF views. The chip takes the new GDS, netlists, SPEF and timing views of

@@ -35,10 +35,12 @@ reset-tests,sch_top,bench and gatesim,,,,,,,,PASS: reset_paths sweep (78 cases a
 release-1.0,all levels,make signoff from a fresh clone,0.0,0.0,8.6,,0,55361.1,,commit 280300a with an empty build folder: SIGNOFF PASS with --release at all six configurations (setup +29.7/+48.4/+102.9 and +14.3/+42.3/+62.7 ps; hold +8.6/+10.7/+11.0 and +16.4/+14.5/+19.8 ps); own checks pass; 1:44 for make signoff
 refresh-eco,sch_channel,final + GDS (functional ECO),0.0,0.0,15.6,,0,7192.5,3757.8,staggered refresh on the 880 MHz routed channel: 40 flops added and 12 removed; 483 added 151 removed 109 resized (2.90%); 1178 nets rerouted; flow setup +12.2 and hold +15.6 ps; sign-off setup +15.6 and hold +16.2 ps; proved equal to the patched RTL; 28.40 columns in 32 cycles
 release-1.1,all levels,make signoff from a fresh clone,0.0,0.0,8.6,,0,55361.1,,commit c6e1a15 with an empty build folder: SIGNOFF PASS with --release at all eight configurations (refresh change: channel +15.6/+16.2 ps and top +62.7/+19.8 ps); CI 13 of 13 in 1396 s beside it
-eco-reserve-first-plan,all levels,final + GDS (base-layer ECO),,,,,0,,,centres 5 um from the edge on a 2 um grid and no blockage: no cell moved and no rule broken but spares in the keep-outs (1 channel, 8 ingress, 19 top); a centre margin of a whole spread then left the ingress's east strip with no centre (1662 cells beyond 38 um)
+eco-reserve-first-plan,all levels,final + GDS (base-layer ECO),,,,,0,,,centres 5 um from the edge on a 2 um grid and no blockage: no cell moved and no rule broken but spares in the keep-outs (1 channel; 8 ingress; 19 top); a centre margin of a whole spread then left the ingress's east strip with no centre (1662 cells beyond 38 um)
 eco-reserve-43um,sch_channel,final + GDS (base-layer ECO),12.3,0.0,15.6,,0,7192.5,3782.3,7 clusters (2 dense): 198 spares and 18 tie cells; 13915 decap cells (2619.2 um2); 0 cells moved removed or resized; 40 nets rerouted; worst reach 35.15 um; sign-off setup +15.8 and hold +16.3 ps (record run of the 43 um plan)
 eco-reserve-43um,sch_ingress,final + GDS (base-layer ECO),18.6,0.0,15.5,,0,6592.5,2735.4,5 clusters (1 dense): 132 spares and 12 tie cells; 9864 decap cells (1913.9 um2); 0 cells moved removed or resized; 23 nets rerouted; worst reach 39.07 um; sign-off setup +42.4 and hold +14.5 ps (record run of the 43 um plan)
 eco-reserve-43um,sch_top,final + GDS (base-layer ECO),58.4,0.0,20.1,,0,55361.1,1160.1,8 clusters: 176 spares and 16 tie cells; 52146 decap cells (15559.4 um2); 0 cells moved removed or resized; 26 nets rerouted; worst reach 41.66 um with 1721 cells exempt; sign-off setup +62.7 and hold +19.8 ps (record run of the 43 um plan; levels failed because the partitions' runs had not ended when it started)
 eco-reserve,sch_channel,final + GDS (base-layer ECO),12.3,0.0,15.6,,0,7192.5,3801.2,plan after the review of the reserve: reach 33 um from the kit's tables; 9 clusters (2 dense): 352 spares and 31 tie cells; 13836 decap cells (2601.0 um2); 0 cells moved removed or resized; 58 nets rerouted; worst reach 31.08 um; sign-off setup +15.1 and hold +16.3 ps (record run)
 eco-reserve,sch_ingress,final + GDS (base-layer ECO),18.6,0.0,15.5,,0,6592.5,2762.5,plan after the review: 10 clusters (1 dense): 352 spares and 32 tie cells; 9734 decap cells (1887.2 um2); 0 cells moved removed or resized; 49 nets rerouted; worst reach 30.35 um; sign-off setup +42.3 and hold +14.5 ps (record run)
 eco-reserve,sch_top,final + GDS (base-layer ECO),58.4,0.0,20.1,,0,55361.1,1172.3,plan after the review: 10 clusters (5 without flops): 305 spares and 30 tie cells; 52110 decap cells (15547.4 um2); 0 cells moved removed or resized; 34 nets rerouted; worst reach 32.16 um with 1919 cells exempt; sign-off setup +62.7 and hold +19.8 ps (record run; levels failed because the partitions' runs had not ended when it started)
+release-1.2-first,all levels,make signoff from a fresh clone,0.0,0.0,8.6,,0,55361.1,,commit c8532ef with an empty build folder beside the lock: SIGNOFF PASS with --release at ten of eleven configurations; sch_top_spares failed record only (power 45.005 mW against 1.155 mW recorded before its partitions had passed)
+release-1.2,all levels,make signoff from a fresh clone,0.0,0.0,8.6,,0,55361.1,,commit c977daf with an empty build folder beside the lock: SIGNOFF PASS with --release at all eleven configurations (1.2: channel +15.1/+16.3 ps; ingress +42.3/+14.5 ps; top +62.7/+19.8 ps); own checks of 1.0 and 1.1 and 1.2 passed; 2 h 17 min

@@ -32,12 +32,10 @@ and `make signoff` still builds both as released.
 
 ## Targets and results
 
-Sign-off figures of 1.0, 1.1 and 1.2 are from one `make -j3 signoff` in a
-fresh clone of commit `c8532ef` with an empty build folder, sign-off run with
-`--release` at every configuration (run record Release 1.2 build); flat
-timing and clock balance of 1.0 and 1.1 are from the release 1.1 build of
-commit `c6e1a15`. Flat timing and clock balance
-are from the same build. Report excerpts are in [runs/](runs/)
+Every figure below is from one `make -j3 signoff` in a fresh clone of
+commit `c977daf` with an empty build folder, with sign-off run with
+`--release` at all eleven configurations and the project's own checks after
+them (run record Release 1.2 build). Report excerpts are in [runs/](runs/)
 (`signoff-<configuration>.txt`). The ingress of release 1.1 is the
 revision's, so its column repeats the 880 MHz ingress.
 
@@ -46,8 +44,8 @@ revision's, so its column repeats the 880 MHz ingress.
 | Setup at SS with 5% OCV and 35 ps uncertainty | slack at least 0 | channel +29.7 ps, ingress +48.4 ps, top +102.9 ps | channel +14.3 ps, ingress +42.3 ps, top +62.7 ps | channel +15.6 ps, top +62.7 ps | channel +15.1 ps, ingress +42.3 ps, top +62.7 ps | whole sign-off of each level | met |
 | Hold at FF, 8 ps uncertainty | slack at least 0 | channel +8.6 ps, ingress +10.7 ps, top +11.0 ps | channel +16.4 ps, ingress +14.5 ps, top +19.8 ps | channel +16.2 ps, top +19.8 ps | channel +16.3 ps, ingress +14.5 ps, top +19.8 ps | whole sign-off of each level | met |
 | Shift mode, clk 100 MHz and cfg_clk 50 MHz | slack at least 0 | setup +4.36 ns (channel), hold as above | the same | as the revision | as the revision | whole sign-off of each level | met |
-| Flat timing across the hierarchy, setup at SS and hold at FF | slack at least 0 | func +73.8 and +8.6 ps; shift +460.4 and +8.6 ps | func +33.9 and +14.5 ps; shift +460.4 and +15.3 ps | func +29.8 and +14.5 ps; shift +460.4 and +15.3 ps | not yet run in the release build | `make flat-timing`, `make -f timing.mk flat-timing-880`, `make flat-timing-refresh` (run record Flat timing) | met |
-| Clock balance: ingress against channel alone; partitions and cfg_clk against the top's clk registers; SRAMs | 8 ps; 30 ps; SRAM no more than 8 ps early | +7.7 ps; -4.4 to +15.2 ps; SRAMs 18 ps or more after | unchanged (clock nets are frozen) | +7.5 ps; -7.0 to +15.3 ps; SRAMs 16 ps or more after | not yet run in the release build | `make -f timing.mk clock-tree` (run record Clock tree insertion and skew) | met, (a) by 0.3 ps |
+| Flat timing across the hierarchy, setup at SS and hold at FF | slack at least 0 | func +73.8 and +8.6 ps; shift +460.4 and +8.6 ps | func +33.9 and +14.5 ps; shift +460.4 and +15.3 ps | func +29.8 and +14.5 ps; shift +460.4 and +15.3 ps | func +29.3 and +14.5 ps; shift +460.4 and +15.3 ps | `make flat-timing`, `make -f timing.mk flat-timing-880`, `make flat-timing-refresh`, `make flat-timing-spares` (run record Flat timing) | met |
+| Clock balance: ingress against channel alone; partitions and cfg_clk against the top's clk registers; SRAMs | 8 ps; 30 ps; SRAM no more than 8 ps early | +7.7 ps; -6.9 to +15.2 ps; SRAMs 16.1 ps or more after | +7.6 ps; -7.0 to +15.2 ps; SRAMs 16.1 ps or more after | +7.5 ps; -7.0 to +15.3 ps; SRAMs 16.1 ps or more after | +7.5 ps; -7.0 to +15.3 ps; SRAMs 16.1 ps or more after | `make -f timing.mk clock-tree` (run record Clock tree insertion and skew), at SS and FF | met, (a) by 0.3 ps |
 | Port budgets (request 50%, DFI 40%, completion 45%, AXI 40% of cfg_clk) | as stated | held by the constraints | the same shares of the shorter periods | the revision's | the revision's | sign-off sdc and slack checks | met |
 | ECO changes per level | at most 3% of instances, flops, floorplan and pins frozen | | channel 1.41%, ingress 1.83%, top 2.58% | `eco_1.txt` of each round, `check_targets.py --revision 880`, sign-off frozen check | no cell of 1.1 moved, removed or resized; spares and decap only | refresh change: channel 2.90% (483 added, 151 removed, 109 resized) | met |
 | Equivalence of each ECO netlist with the frozen RTL | proved | | all three equivalent | `make equiv-eco-<level>`, sign-off equiv and rtl | all three levels proved equal to their RTL | channel proved equal to the patched RTL; ingress and top unchanged | met |
@@ -63,7 +61,7 @@ revision's, so its column repeats the 880 MHz ingress.
 | Size | about 116,000 cells | 109,402 cells over all levels; 128,426 placed with buffers and taps | 130,114 placed (4 x 25,624 channel, 17,905 ingress, 9,713 top) | 131,446 placed (4 x 25,957 channel) | 4 x 26,339 channel, 18,289 ingress, 10,048 top placed | sign-off size and placement | within the estimate |
 | Testbench coverage | 90% lines and branches | 100% lines, 98.2% branches | the same RTL | channel 100% lines and branches, top 100% and 98.2% | as 1.1 | sign-off coverage | met |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | channel 27, 18; ingress 26, 18; top 27, 17 | the same draws | channel 27, 18; top 27, 17 | channel 27, 18; ingress 26, 18; top 27, 17 | sign-off mutants | met |
-| SIGNOFF PASS at every level | every level | sch_channel, sch_ingress, sch_top | sch_channel_880, sch_ingress_880, sch_top_880 | sch_channel_refresh, sch_top_refresh (ingress: sch_ingress_880) | sch_channel_spares, sch_ingress_spares PASS; sch_top_spares failed record only (see below) | whole sign-off runs | open for sch_top_spares |
+| SIGNOFF PASS at every level | every level | sch_channel, sch_ingress, sch_top | sch_channel_880, sch_ingress_880, sch_top_880 | sch_channel_refresh, sch_top_refresh (ingress: sch_ingress_880) | sch_channel_spares, sch_ingress_spares, sch_top_spares | whole sign-off runs | met |
 
 ## What is closed and what is open
 
@@ -99,16 +97,16 @@ check holds each level to the plan and fails on six bad inputs.
 
 Open and weak points:
 
-- Release 1.2 is not yet signed off at the top. In its release build
-  `sch_top_spares` failed only the record check, because the top's recorded
-  power had been written by a run that started before its partitions'
-  runs had passed (1.155 mW against 45.005 mW). The record is written again,
-  and the top's run and the project's own checks on the 1.2 netlists are
-  repeated in the same clone (run record Release 1.2 build). The hand-off
-  package `rev880_1.2` is refused until that run passes.
 - At the top 1,919 cells lie where no spare cluster may stand within reach,
   the reserve serves only fixes off the critical paths, and a spare flop's
   clock leaf and reset are the fix's own care (Design review, E1 to E7).
+  Port cells stand deeper than the 3 um edge keep-out, up to 24.5 um at the
+  top, so clusters may stand among them. No metal-only fix has been tried on
+  the 1.2 databases.
+- The 1.2 ingress is signed off with the refresh change's channels and
+  testbench around it, from a design description of its own
+  (`designs/sch_ingress_refresh.json`) that no locked copy covers, because
+  no locked description gives the ingress release 1.1's function.
 
 - The ingress's mean clock arrival is 7.7 ps after the channel's, against a
   limit of 8 ps (run record Clock tree insertion and skew). The top's
@@ -127,18 +125,21 @@ Open and weak points:
   listed with the argument for each in the run record
   [Mutant survivors](runs/mutants.rst); the ingress sits exactly at the bar
   of 26 of 30. The arguments were read from the RTL and not proved.
-- The hand-off SDCs miss the flow's worst output paths by the flow's clock
-  reconvergence credit, 3.7 to 12.8 ps, which a virtual clock cannot earn.
-  All the misses are pessimistic, and `make check-handoff-sdc` fails on them
-  and lists them (run record Self-contained constraints for the hand-off).
+- The hand-off SDCs miss the flow's worst output paths by up to 12.8 ps, the
+  flow's clock reconvergence credit, which a virtual clock cannot earn, and
+  at FF in the revisions miss the project's constraints by 17.9 to 29.9 ps,
+  the spread of the reference register's early and late arrival. All the
+  misses are pessimistic. `make check-handoff-sdc` fails on them and lists
+  them, 21 of 96 comparisons in the release build, five of them in
+  `rev880_1.2` (run records Self-contained constraints for the hand-off and
+  Release 1.2 build).
 - The pick-pipeline model of the refresh change takes about 3.5 to 4 minutes
   of its 5, and covers one interval of four phases without register writes.
 - The smallest supported `T_REFI` (192 cycles) rests on the row slot taking
   forced banks lowest number first, and no run goes below 200 cycles.
 - SRAM timing and power rest on typical-only views and are estimates.
 
-No sign-off item is pending in `signoff/pending`; the top of release 1.2
-waits for its repeated run, as listed above. The hand-off
+No sign-off item is pending in `signoff/pending`. The hand-off
 SDC comparison is a check of the hand-off package, not a sign-off target, and
 its misses are listed above and in the release notes.
 
@@ -155,7 +156,7 @@ placed netlist equal to the RTL, runs the early sign-off on every level, and
 holds the placed channel to the floorplan and scan targets. Other targets:
 
 | Command | What it does |
-|---|---|---|
+|---|---|
 | `make synth` | synthesis of every level into `build/<level>/synth/` |
 | `make equiv` | equivalence of each synthesized netlist with its RTL |
 | `make -f tools/layout.mk layout` | floorplan to merged GDS for every level |
@@ -163,7 +164,7 @@ holds the placed channel to the floorplan and scan targets. Other targets:
 | `make refresh`, `make equiv-refresh-sch_channel` | the refresh change: the patch on a copy of the sources, its synthesis, the edit of the revision's routed channel, and its proof against the patched RTL |
 | `make refresh-cases`, `make model-refresh` | the seven wrong refresh rules that the change's bench must fail, and the models with the change (outside CI) |
 | `make spares`, `make equiv-spares` | the ECO reserve and decap on release 1.1's routed levels, and the proof of each level's netlist against its RTL |
-| `make spares-cases`, `make signoff-checks-spares` | the four bad layouts that the reserve check must fail, and the project's own checks on the 1.2 netlists |
+| `make spares-cases`, `make signoff-checks-spares` | the five bad layouts that the reserve check must fail and the plan whose reach the kit's tables do not give, and the project's own checks on the 1.2 netlists |
 | `make eco`, `make equiv-eco-<level>` | the 880 MHz ECO round of every level, and equivalence of its netlists |
 | `make handoff` | GDS, LEF, Liberty at three corners, netlists with and without supplies, SPEF, self-contained SDCs, budgets, ECO record and manifest of `rev850`, `rev880`, `rev880_1.1` and `rev880_1.2` in `build/handoff/` |
 | `make check-handoff-sdc` | reads each hand-off SDC on the package's files alone and compares its worst paths with the flow's report |
@@ -181,7 +182,7 @@ lists with their versions and the steps that each runs.
 ## Documents
 
 | Document | Contents |
-|---|---|---|
+|---|---|
 | [doc/specification.rst](doc/specification.rst) | the plan: units, memories, clocks, resets, floorplan, power, budgets |
 | [doc/interface.rst](doc/interface.rst) | every port and register, link rules, address map, hit latency |
 | [doc/scheduling.rst](doc/scheduling.rst) | what a channel may issue, and the channel pipeline |
