@@ -27,8 +27,9 @@ which gives each bank of a channel its own refresh phase by a functional ECO
 on the revision's routed channel (run record Staggered refresh), and release
 1.2, which adds an ECO reserve of spare cells and decap to release 1.1's
 routed levels without moving a cell of them (run record ECO reserve and
-decap). Version 1.0 is commit `395a291` and version 1.1 commit `c37cea3`,
-and `make signoff` still builds both as released.
+decap). Version 1.0 is commit `395a291`, version 1.1 commit `c37cea3` and
+version 1.2 commit `c977daf`, and `make signoff` still builds 1.0 and 1.1 as
+released.
 
 ## Targets and results
 
