@@ -80,7 +80,7 @@ goals of its sign-off configurations (run record Clock periods of the 880 MHz
 revision). The resets are tested at their minimum lengths in every cycle of
 the register paths between the clocks and from random start states (run
 record Reset tests across the clock domains). `make handoff` builds the
-hand-off package of both revisions and of release 1.1, and the Integration
+hand-off package of both revisions and of releases 1.1 and 1.2, and the Integration
 notes describe it. Release 1.1 replaces the channel's refresh interval
 counter by per-bank phases as a functional ECO on the revision's routed
 channel: the rule was specified first and reviewed, the testbench's
