@@ -162,3 +162,24 @@ $(addprefix spares-case-,$(SPARES_CASES)): spares-case-%:
 	@if grep -q '$(SPARES_CASE_FAILURE)' $(SPARES_CASES_DIR)/$*.log; then \
 	  echo "PASS case $*: $$(grep -m1 '$(SPARES_CASE_FAILURE)' $(SPARES_CASES_DIR)/$*.log)"; \
 	else tail -20 $(SPARES_CASES_DIR)/$*.log; echo "FAIL case $*: the check failed for another reason"; exit 1; fi
+
+# the stage again for the released plan, at the same pinned thread count, into a folder of its own; each
+# level's DEF must come out byte for byte as the one that release 1.2 signed off
+SPARES_REPEAT_DIR := build/spares_repeat
+
+.PHONY: spares-repeat $(addprefix spares-repeat-,$(LAYOUT_LEVELS))
+spares-repeat: $(addprefix spares-repeat-,$(LAYOUT_LEVELS))
+
+$(addprefix spares-repeat-,$(LAYOUT_LEVELS)): spares-repeat-%: $(SPARES_DIR)/%/layout/final.def
+	rm -rf $(SPARES_REPEAT_DIR)/$*
+	mkdir -p $(SPARES_REPEAT_DIR)/$*/layout
+	cp $(SPARES_DIR)/$*/layout/plan.tcl $(SPARES_REPEAT_DIR)/$*/layout/
+	cd $(CURDIR) && env LEVEL=$* RESULTS_DIR=$(SPARES_REPEAT_DIR)/$*/layout SDC_FILE=constraints/$*/func.sdc \
+	  BLOCKS_DIR=$(SPARES_DIR) LAYOUT_THREADS=$(ECO_THREADS) LAYOUT_HOOKS=$(LAYOUT_HOOKS) ECO_HOOKS=$(ECO_HOOKS) EDIT_HOOKS=$(EDIT_HOOKS) \
+	  START_DEF=$(SPARES_START_$*) SPARE_PLAN=$(SPARES_REPEAT_DIR)/$*/layout/plan.tcl \
+	  $(LAYOUT) -exit eco/spares.tcl > $(SPARES_REPEAT_DIR)/$*/layout/spares.log 2>&1 \
+	  || { tail -20 $(SPARES_REPEAT_DIR)/$*/layout/spares.log; exit 1; }
+	@first=$$(sha256sum < $(SPARES_DIR)/$*/layout/final.def | cut -c1-16); \
+	again=$$(sha256sum < $(SPARES_REPEAT_DIR)/$*/layout/final.def | cut -c1-16); \
+	if [ "$$first" = "$$again" ]; then echo "PASS spares-repeat $*: final.def $$first at $(ECO_THREADS) threads, both runs"; \
+	else echo "FAIL spares-repeat $*: final.def $$first, again $$again at $(ECO_THREADS) threads"; exit 1; fi
