@@ -11,6 +11,7 @@ include $(sort $(wildcard tools/*.mk))
 -include eco.mk
 -include refresh.mk
 -include spares.mk
+-include power.mk
 -include handoff.mk
 -include handoff_sdc.mk
 
