@@ -7,10 +7,10 @@ CI_STEP_SECONDS ?= 3600
 # and 3 in each partition, and coverage about a minute a level, which keeps CI near 20 minutes
 CI_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
-CI_STEPS := bench-sch_channel bench-sch_ingress bench-sch_top bench-sch_channel_refresh \
+CI_STEPS := bench-sch_channel bench-sch_ingress bench-sch_top bench-sch_channel_refresh bench-sch_channel_power \
   flow-sch_channel equiv-placed-sch_channel \
   early-sch_channel early-sch_ingress early-sch_top \
-  floorplan-sch_channel cases-floorplan cases-flow cases-own
+  floorplan-sch_channel cases-floorplan cases-flow cases-own power-lockstep
 
 # every step records its result and lets the next one run, so that the summary counts them all
 define ci_step
@@ -48,6 +48,17 @@ $(addprefix ci-bench-,$(LEVELS)): ci-bench-%:
 .PHONY: ci-bench-sch_channel_refresh
 ci-bench-sch_channel_refresh: refresh-source
 	signoff run signoff/sch_channel_refresh.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_DIR)/sch_channel_refresh-bench
+
+# release 1.3's testbench on the gated copy of the RTL, with the gated channels and ingress together
+.PHONY: ci-bench-sch_channel_power
+ci-bench-sch_channel_power: power-source
+	signoff run signoff/sch_channel_power.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_DIR)/sch_channel_power-bench
+
+# each unit that release 1.3 gates, in lockstep with its released form, and the cases that must fail
+.PHONY: ci-power-lockstep
+ci-power-lockstep:
+	$(MAKE) power-lockstep
+	$(MAKE) power-lockstep-cases
 
 # channel through global placement, whose stage scripts check the constraints, macros and supplies
 .PHONY: ci-flow-sch_channel

@@ -4,8 +4,8 @@ Design review
 Each row is a fault found by working a concrete case through the plan, with
 the fix now in the design and the run that covers it. R1 to R17 were found in
 the plan, S1 to S6 in the queue and pipeline rules that followed from it, T1
-to T5 in the staggered refresh of release 1.1, and E1 to E7 in the ECO reserve
-of release 1.2. A serious finding needs its covering run to pass before the
+to T5 in the staggered refresh of release 1.1, E1 to E7 in the ECO reserve
+of release 1.2, and P1 to P8 in the clock gates of release 1.3. A serious finding needs its covering run to pass before the
 design is called done. Testbench tests are named by their ``+test`` argument,
 or by ``+then`` where a run takes a second test after both resets, and the two
 protocol models run with ``make model``.
@@ -390,3 +390,91 @@ and no run covers a fix on them.
      - The stated reason is corrected to the core margin and the first rows.
        The layout is unchanged, so clusters may stand among the port cells.
      - none: listed as open
+
+Clock gates (release 1.3)
+-------------------------
+
+A review of the power recovery by a reader who had no part in it worked the
+specified gates (Specification, Power recovery) through the released and
+patched RTL, release 1.2's streaming activity and its timing reports. It
+found no state in which a gate as specified is closed while its registers
+would change, and no fault in reset or scan. The queue's row gates, added
+after the first build missed the channel's power goal, had a review of their
+own, which found no functional, timing, reset or scan fault and gave P8. The rows below are the faults in
+the plan's verification, scope and figures, each with the change made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Nothing showed that a gated register holds the released value. The
+       netlist is proved only against the patched RTL, and a proof of the
+       patched RTL against the released one fails on unreachable states (a
+       column wait of 0 with its ready flag clear gives a set flag in release
+       1.2 and a clear one behind a closed gate). A dropped enable term, such
+       as PREab missing from the activate wait's gate, would break tRP after
+       the startup PREab and be found only if a test reached it.
+     - moderate
+     - Each changed unit runs in lockstep with its released form on random
+       legal inputs with resets at random times, comparing every output and
+       gated register each cycle.
+     - ``make power-lockstep``, and its cases ``make power-lockstep-cases``,
+       which drop one enable term each and must fail
+   * - P2
+     - The statement's rules for the 880 MHz revision (RTL and flops frozen,
+       3% of the instances) do not allow a new netlist, and the plan did not
+       say what does.
+     - moderate
+     - Release 1.3 is stated to be a new netlist of the partitions and not a
+       round of the revision. Its configurations hold the outline, the ports
+       and the pins with their order to release 1.2 in a frozen table.
+     - the frozen items of ``sch_channel_power``, ``sch_ingress_power`` and
+       ``sch_top_power``
+   * - P3
+     - The bank counters were said to run in 2 to 23% of the cycles. The
+       precharge wait runs in 25% (21 to 29% by bank).
+     - minor
+     - The measured figure of each counter is given.
+     - the run record Power breakdown
+   * - P4
+     - The done store and free maps were given as 1.09 mW. Their instances
+       sum to 1.22 mW.
+     - minor
+     - Corrected.
+     - the run record Power breakdown
+   * - P5
+     - The per-bit change rate is the wrong basis for a group gate. Claims
+       from the lowest free entry keep ID group 0 clocked nearly every cycle,
+       and done events fill the low groups of the done store.
+     - minor
+     - The estimate is taken from each gate's duty.
+     - release 1.3's power run
+   * - P6
+     - A register behind a seldom-open gate draws under 0.01 uW, not 0.2 uW,
+       and the gates' own 0.35 uW each was not counted.
+     - minor
+     - Both figures are given.
+     - release 1.3's power run
+   * - P7
+     - The enable lists named PRE where the logic also needs PREab, and the
+       figures for other cells differed between two tables.
+     - minor
+     - Corrected.
+     - no run; the documents were read again
+   * - P8
+     - The lockstep runs covered only the first four units, so a row gate of
+       the dependency matrix without its retire term passed them. Request A
+       to line L in entry 0, then B to the same line in entry 1, and A
+       retires: ``entry_free[1]`` is set, then cleared again a cycle later
+       because row 1 keeps bit 0, and B waits for ever.
+     - moderate
+     - The queue runs in lockstep too, comparing every row of the matrix and
+       ``entry_free`` from the cycle after the row is first written.
+     - ``make power-lockstep`` (``queue``, ``queue_unconstrained``) and the
+       case ``queue_row_without_retire``

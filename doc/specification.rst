@@ -1347,6 +1347,190 @@ checked against its final layout by ``scripts/spare_map.py``.
 .. include:: spare_map.rst
    :start-after: .. part: decap
 
+Power recovery (release 1.3)
+----------------------------
+
+Release 1.3 lowers the standard cells' power of release 1.2 on the same
+die, with the function, timing targets, floorplan and ECO reserve of release
+1.2. All power figures here are estimates: they are taken at TT, from the
+streaming workload's activity in a simulation without cell delays, and the
+SRAMs' share rests on their Liberty views and the assumed figures in Power.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's ``power_mw`` of a level is the Liberty power of its cells and
+macros plus the assumed SRAM power, and a top adds its partitions' figures.
+In release 1.2 the SRAMs' Liberty power is 2.505 mW for each
+``fakeram7_64x28`` and 2.500 mW for each ``fakeram7_256x34``, so the standard
+cells draw 3.55 mW in a channel, 4.83 mW in the ingress and 1.16 mW in the
+top's own logic, 20.2 mW over the block. The full breakdown, on three
+workloads, is in the run record Power breakdown.
+
+.. list-table:: Release 1.2, streaming workload at 880 MHz, standard cells (mW)
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Registers on a free-running clock
+     - Registers behind a clock gate
+     - Clock tree buffers
+     - Other cells
+   * - channel
+     - 3.55
+     - 1.42 (1,230 bits)
+     - 0.56 (2,800 bits)
+     - 0.97
+     - 0.60
+   * - ingress
+     - 4.83
+     - 1.52 (1,370 bits)
+     - 0.60 (1,980 bits)
+     - 1.63
+     - 1.08
+   * - top, own cells
+     - 1.16
+     - 0.05 (50 bits)
+     - 0.24 (930 bits)
+     - 0.32
+     - 0.55
+
+Registers and the clock tree draw four fifths of the cells' power in both
+partitions. A register on a free-running clock draws about 1.1 uW at 880 MHz
+even when its value never changes, against under 0.01 uW behind a gate whose
+enable is seldom high. An ``ICGx1`` draws about 0.35 uW. Most of the free-running bits hold state that changes
+in a few percent of the cycles:
+
+* the ingress's done store (512 bits) and the ID and slot free maps (640
+  bits), 1.22 mW, of which each bit changes in about 0.3% of the cycles;
+* the channel's bank timing counters (448 bits and 64 ready flags), 0.57 mW,
+  which run in 25% (precharge wait), 13% (activate), 6% (refresh) and 2%
+  (column) of the cycles;
+* the channel's refresh debts (64 bits), 0.07 mW, which change only when a
+  refresh phase ends or a REFpb issues;
+* the channel's dependency matrix (841 bits), 0.33 mW, whose one gate opens
+  whenever a request arrives or retires (37% of the cycles), although a row
+  changes only when its own entry is written and almost every row is empty.
+
+Levers
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lever
+     - Estimate for a channel and the ingress
+     - Used
+   * - clock gates on the free-running registers above
+     - about 0.5 mW a channel and 1.0 mW in the ingress, from each gate's
+       measured duty and less the gates' own power
+     - yes
+   * - downsizing and Vt on paths with setup slack
+     - under 0.1 mW: the cells other than registers and clock buffers draw
+       0.60 mW in a channel, and leakage is under 1% at TT
+     - no
+   * - removing hold buffers
+     - under 0.05 mW: most sit on scan links whose data seldom toggles in the
+       functional mode
+     - no
+   * - smaller clock tree buffers
+     - up to 0.15 mW of the buffers' internal power, but every change moves
+       the insertion delay that the ingress matches to 8 ps
+     - no
+   * - gates on the channel's configuration copies and on the column spacing
+     - about 0.1 mW each, but their enables would lie on the configuration
+       inputs that bind the channel's setup at 880 MHz, or on the pick loop
+     - no
+
+Clock gating is the only lever that reaches a tenth of the cells' power. A
+gate cannot be added to a routed tree by an ECO without the tree's balance
+being lost, because a gate in front of a group of registers delays their
+clock by about 30 ps against the 8 ps hold uncertainty. The channel and the
+ingress are therefore implemented again from their RTL with the gates below,
+and the top is implemented again with the new partition views.
+
+Clock gates
+~~~~~~~~~~~
+
+Each gate is a ``sch_clock_gate`` whose test enable is ``scan_en`` and whose
+enable includes the synchronized reset, as in Scan and clock gating. An
+enable may be high in a cycle where the registers keep their value, never
+low in one where they would change, so the registers behind a gate hold
+exactly the values that they held in release 1.2. The change is the patch
+``eco/power.patch``, applied to a copy of the refresh change's RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Gates
+     - Enable, besides the reset
+   * - done store
+     - ``done_bits``, in groups of 32 IDs
+     - 16
+     - a done event from any channel in the group, or any bit of the group
+       set
+   * - free maps (the two ID banks and the write-buffer slots)
+     - ``free_bits``, in groups of 32 entries
+     - 8, 8 and 4
+     - a release in the group, or the group is the lowest that holds a free
+       entry, where the next claim can fall
+   * - bank state machine
+     - each wait counter with its ready flag
+     - 4 a bank
+     - the counter is not zero, or a command that loads it (ACT for the
+       column wait, ACT, PRE, PREab or REFpb for the activate wait, PRE,
+       PREab or REFpb for the refresh wait, ACT, RD or WR for the precharge
+       wait)
+   * - refresh sequencer
+     - each bank's refresh debt
+     - 1 a bank
+     - that bank's phase ends, or a REFpb to that bank issues
+   * - queue
+     - each entry's row of the dependency matrix, in place of one gate for
+       the whole matrix
+     - 1 an entry
+     - the entry is written, or an entry that the row holds retires
+
+When the enable is low the next value equals the present one in each case:
+an empty group of the done store receives no event and has nothing to serve;
+a free-map group that is not the lowest with a free entry cannot hold the
+first free entry, which is the only one that a claim takes; a wait counter
+at zero with no loading command stays at zero, and its ready flag is already
+set; a debt changes only at its bank's phase end or REFpb; and a row of
+dependencies is cleared only in the columns of retiring entries, so a row
+that holds none of them keeps its value. The enables
+read registers and the row pick of the cycle, which the counters' own next
+values already read, and none reads the column pick loop.
+
+Implementation
+~~~~~~~~~~~~~~
+
+Release 1.3 is a new netlist of the two partitions, not a round of the 880
+MHz revision, so the revision's limit of 3% of the instances does not apply
+to it. The channel and the ingress go through the same flow as release 1.0,
+with the same floorplan scripts, release 1.2's outline and every signal pin
+where release 1.2 has it, so that the macro places, the pins and their order
+and the power grid are unchanged, then through the 880 MHz
+round of Margins for 880 MHz and the reserve stage with the plan of release
+1.2 (``eco/reserve.toml``). The top is then implemented from its RTL, which
+does not change, against the new partition views, followed by its own round
+and reserve stage. The round keeps its targets of 15 ps of setup and hold but
+not the revision's limit of 3% of the instances. The clock tree builder is
+held to leaf clusters of at most 20 um at every level of release 1.3,
+because the first build of the ingress left a cluster 28 um wide whose far
+registers saw 69.5 ps of clock slew at TT against the 60 ps limit. Each netlist is proved equivalent to the patched RTL. The
+ingress's insertion delay is matched to the new channel's, and the clock
+balance is measured again.
+
+The netlists are proved only against the patched RTL, and a proof of the
+patched RTL against the released one fails on states that no run reaches
+(a counter at zero with its ready flag clear). Each changed unit is
+therefore run in lockstep with its released form on random legal inputs,
+with resets at random times, and every output and every gated register is
+compared in every cycle (``make power-lockstep``).
+
 Verification
 ------------
 

@@ -18,6 +18,9 @@ check_macros
 place_taps
 source $flow_dir/$level/pdn.tcl
 source $flow_dir/$level/pins.tcl
+if {[info exists ::env(OUTLINE_DEF)]} {
+  keep_released_pins $::env(OUTLINE_DEF)
+}
 
 scan_swap
 connect_supplies

@@ -31,6 +31,22 @@ sch_channel_880,setup_slack_ns,0.014338
 sch_channel_880,synth_cells,22403
 sch_channel_880,timed_endpoints,16370
 sch_channel_880,wire_length_um,154763
+sch_channel_power,bench_columns_per_32_cycles,28.4
+sch_channel_power,bench_hit_latency_cycles,5
+sch_channel_power,bench_workload_end_ns,6948.4
+sch_channel_power,bench_workload_start_ns,1066.7
+sch_channel_power,cell_area_um2,3919.77
+sch_channel_power,core_area_um2,6824.84
+sch_channel_power,die_area_um2,7192.49
+sch_channel_power,excepted_endpoints,0
+sch_channel_power,exceptions,2
+sch_channel_power,hold_slack_ns,0.014612
+sch_channel_power,period_ns,1.13636
+sch_channel_power,power_mw,6.37369
+sch_channel_power,setup_slack_ns,0.017305
+sch_channel_power,synth_cells,23294
+sch_channel_power,timed_endpoints,16698
+sch_channel_power,wire_length_um,168249
 sch_channel_refresh,bench_columns_per_32_cycles,28.4
 sch_channel_refresh,bench_hit_latency_cycles,5
 sch_channel_refresh,bench_workload_end_ns,6948.4
@@ -95,6 +111,22 @@ sch_ingress_880,setup_slack_ns,0.042341
 sch_ingress_880,synth_cells,14953
 sch_ingress_880,timed_endpoints,15168
 sch_ingress_880,wire_length_um,104432
+sch_ingress_power,bench_columns_per_32_cycles,28.4
+sch_ingress_power,bench_hit_latency_cycles,5
+sch_ingress_power,bench_workload_end_ns,6948.4
+sch_ingress_power,bench_workload_start_ns,1066.7
+sch_ingress_power,cell_area_um2,2846.79
+sch_ingress_power,core_area_um2,6199.18
+sch_ingress_power,die_area_um2,6592.49
+sch_ingress_power,excepted_endpoints,0
+sch_ingress_power,exceptions,2
+sch_ingress_power,hold_slack_ns,0.014854
+sch_ingress_power,period_ns,1.13636
+sch_ingress_power,power_mw,13.662
+sch_ingress_power,setup_slack_ns,0.032897
+sch_ingress_power,synth_cells,15062
+sch_ingress_power,timed_endpoints,15240
+sch_ingress_power,wire_length_um,117901
 sch_ingress_spares,bench_columns_per_32_cycles,28.4
 sch_ingress_spares,bench_hit_latency_cycles,5
 sch_ingress_spares,bench_workload_end_ns,6948.4

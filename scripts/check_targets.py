@@ -20,7 +20,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 LEVELS = ("sch_channel", "sch_ingress", "sch_top")
 PARTITIONS = ("sch_channel", "sch_ingress")
 CHECKS = ("slvt", "floorplan", "tracks", "ir", "eco", "reserve")
-REVISIONS = ("850", "880", "refresh", "spares")
+REVISIONS = ("850", "880", "refresh", "spares", "power")
 
 SLVT_SHARE_MAX = 35.0
 ECO_CHANGE_MAX_PCT = 3.0
@@ -862,7 +862,7 @@ def main():
     parser.add_argument("levels", nargs="*", metavar="LEVEL", help="of %s, default all" % ", ".join(LEVELS))
     parser.add_argument("--build", default=os.path.join(ROOT, "build"))
     parser.add_argument("--only", help="checks to run, of %s; by default eco only for the 880 revision and reserve "
-                        "only for the spares release" % ", ".join(CHECKS))
+                        "only for the spares and power releases" % ", ".join(CHECKS))
     parser.add_argument("--def", dest="definition", help="a layout to read instead of the newest stage")
     parser.add_argument("--floorplan", help="the layout at the floorplan, for the start utilization")
     parser.add_argument("--lef", action="append", default=[], help="more LEF for the sizes of blocks")
@@ -871,7 +871,7 @@ def main():
     parser.add_argument("--revision", choices=REVISIONS, default="850",
                         help="880 reads the revision's layouts and sign-off runs, and holds them to the frozen design; "
                         "refresh reads those of the refresh change on the 880 MHz revision; spares reads release "
-                        "1.2's, which add the ECO reserve")
+                        "1.2's, which add the ECO reserve; power reads release 1.3's, laid out again with clock gates")
     parser.add_argument("--start", help="the frozen layout that the revision started from")
     arguments = parser.parse_args()
 
@@ -879,7 +879,7 @@ def main():
     if set(levels) - set(LEVELS):
         parser.error("unknown levels %s" % ", ".join(sorted(set(levels) - set(LEVELS))))
     default_checks = [check for check in CHECKS if (check != "eco" or arguments.revision == "880")
-                      and (check != "reserve" or arguments.revision == "spares")]
+                      and (check != "reserve" or arguments.revision in ("spares", "power"))]
     checks = arguments.only.split(",") if arguments.only else list(default_checks)
     unknown = set(checks) - set(CHECKS)
     if unknown:
@@ -892,10 +892,12 @@ def main():
     # refresh change keeps the revision's ingress and its sign-off
     layouts = {"850": arguments.build, "880": os.path.join(arguments.build, "rev880"),
                "refresh": os.path.join(arguments.build, "refresh"),
-               "spares": os.path.join(arguments.build, "spares")}[arguments.revision]
+               "spares": os.path.join(arguments.build, "spares"),
+               "power": os.path.join(arguments.build, "power_spares")}[arguments.revision]
     suffixes = {"850": {}, "880": {level: "_880" for level in LEVELS},
                 "refresh": {"sch_channel": "_refresh", "sch_ingress": "_880", "sch_top": "_refresh"},
-                "spares": {level: "_spares" for level in LEVELS}}
+                "spares": {level: "_spares" for level in LEVELS},
+                "power": {level: "_power" for level in LEVELS}}
     reports = {level: os.path.join(arguments.build, "signoff", level + suffixes[arguments.revision].get(level, ""),
                                    "report.json") for level in LEVELS}
     for override in arguments.report:
@@ -916,7 +918,9 @@ def main():
         if "slvt" in checks:
             check_slvt(check, level, placed)
         if "floorplan" in checks:
-            floorplan = arguments.floorplan or os.path.join(arguments.build, level, "layout", "1_floorplan.def")
+            # release 1.3 starts from a floorplan of its own
+            floorplan_build = os.path.join(arguments.build, "power") if arguments.revision == "power" else arguments.build
+            floorplan = arguments.floorplan or os.path.join(floorplan_build, level, "layout", "1_floorplan.def")
             check_floorplan_targets(check, level, floorplan, placed, settings, lefs)
         if "tracks" in checks and level == "sch_top":
             routed = arguments.definition or newest(layouts, level, ROUTED_STAGES)

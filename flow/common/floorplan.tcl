@@ -95,6 +95,61 @@ proc netlist_macro_area {} {
   return $area
 }
 
+# the die and the signal pins of a released layout, in microns; every pin there stands in orientation N
+proc read_released_layout {path} {
+  set source [open $path]
+  set units ""
+  set die {}
+  set pins {}
+  set name ""
+  while {[gets $source line] >= 0} {
+    if {[regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> units]} {
+      continue
+    }
+    if {[regexp {^DIEAREA \( 0 0 \) \( (\d+) (\d+) \)} $line -> width height]} {
+      set die [list [expr {double($width) / $units}] [expr {double($height) / $units}]]
+      continue
+    }
+    if {[regexp {^\s+- (\S+) \+ NET \S+ \+ DIRECTION \w+ \+ USE SIGNAL} $line -> name]} {
+      continue
+    }
+    if {$name ne "" && [regexp {^\s+\+ LAYER (\w+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> layer x1 y1 x2 y2]} {
+      continue
+    }
+    if {$name ne "" && [regexp {^\s+\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+) ;} $line -> x y orient]} {
+      if {$orient ne "N"} {
+        error "released layout: pin $name stands in orientation $orient"
+      }
+      dict set pins $name [list $layer \
+        [expr {($x + ($x1 + $x2) / 2.0) / $units}] [expr {($y + ($y1 + $y2) / 2.0) / $units}] \
+        [expr {double($x2 - $x1) / $units}] [expr {double($y2 - $y1) / $units}]]
+      set name ""
+    }
+  }
+  close $source
+  if {$units eq "" || [llength $die] != 2 || [dict size $pins] == 0} {
+    error "released layout: no UNITS, DIEAREA or signal pins in $path"
+  }
+  return [dict create die $die pins $pins]
+}
+
+# each signal pin where the released layout has it
+proc keep_released_pins {path} {
+  set pins [dict get [read_released_layout $path] pins]
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$bterm getName]
+    if {![dict exists $pins $name]} {
+      error "released layout: no pin $name in $path"
+    }
+    lassign [dict get $pins $name] layer x y width height
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+  }
+  puts "pins: [dict size $pins] signal pins kept from $path"
+}
+
 proc make_outline {} {
   global core_margin site target_utilization tap_distance row_height
   set cell_area [netlist_cell_area]
@@ -104,6 +159,12 @@ proc make_outline {} {
   set tap_share [expr {0.108 / (2.0 * $tap_distance)}]
   set core_area [expr {($cell_area + $macro_area) / ($target_utilization - $tap_share)}]
   lassign [level_outline $core_area] die_width die_height
+
+  # a later release of the level keeps the outline of the one that it replaces
+  if {[info exists ::env(OUTLINE_DEF)]} {
+    lassign [dict get [read_released_layout $::env(OUTLINE_DEF)] die] die_width die_height
+  }
+
   initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]

@@ -92,6 +92,10 @@ source $flow_dir/$level/config.tcl
 
 # options that only the layout tool takes
 set clock_tree_options {}
+# a later release may bound the span of the leaf clusters
+if {[info exists ::env(CLOCK_TREE_OPTIONS)]} {
+  set clock_tree_options $::env(CLOCK_TREE_OPTIONS)
+}
 set detailed_route_options {}
 if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
   source $::env(LAYOUT_HOOKS)
