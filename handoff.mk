@@ -3,7 +3,7 @@ HANDOFF_SDC_DIR ?= build/handoff_sdc
 HANDOFF_SDC_TARGET ?= handoff-sdc
 HANDOFF_SIGNOFF_DIR ?= build/signoff
 HANDOFF_SCRIPT := scripts/handoff_manifest.py
-HANDOFF_REVISIONS := rev850 rev880 rev880_1.1 rev880_1.2
+HANDOFF_REVISIONS := rev850 rev880 rev880_1.1 rev880_1.2 rev880_1.3
 
 # where each revision's layout and abstracts lie, its SPEF, and its sign-off runs
 HANDOFF_SOURCE_rev850 ?= build
@@ -34,7 +34,14 @@ HANDOFF_SIGNOFF_SUFFIX_rev880_1.2 := _spares
 HANDOFF_ECO_RECORDS_rev880_1.2 = $(HANDOFF_ECO_RECORDS_rev880_1.1) \
   $(foreach level,$(LAYOUT_LEVELS),spares:$(level):$(HANDOFF_SOURCE_rev880_1.2)/$(level)/layout/reports/spares.txt)
 
-HANDOFF_AT_880 := rev880 rev880_1.1 rev880_1.2
+# release 1.3 is a new netlist of every level, each with its own round and reserve stage
+HANDOFF_SOURCE_rev880_1.3 ?= $(POWER_FINAL_DIR)
+HANDOFF_SPEF_rev880_1.3 := spares
+HANDOFF_SIGNOFF_SUFFIX_rev880_1.3 := _power
+HANDOFF_ECO_RECORDS_rev880_1.3 = $(foreach level,$(LAYOUT_LEVELS),power:$(level):$(POWER_ROUND_DIR)/$(level)/layout/reports/eco_1.txt) \
+  $(foreach level,$(LAYOUT_LEVELS),spares:$(level):$(HANDOFF_SOURCE_rev880_1.3)/$(level)/layout/reports/spares.txt)
+
+HANDOFF_AT_880 := rev880 rev880_1.1 rev880_1.2 rev880_1.3
 
 # the top's own views serve only the chip, so sign-off never makes them; their stamps leave a built view as it is
 HANDOFF_VIEWS_rev850 := $(addprefix abstract-,$(LAYOUT_LEVELS))
@@ -44,6 +51,7 @@ HANDOFF_VIEWS_rev880_1.1 := $(REFRESH_DIR)/sch_channel/abstract/sch_channel.lef 
 # The reserve's stage makes every level's views, the top's as well, before sign-off reads them. None is
 # named here, so a missing view fails the package instead of starting the stage again.
 HANDOFF_VIEWS_rev880_1.2 :=
+HANDOFF_VIEWS_rev880_1.3 :=
 
 # a level's folder, SPEF, sign-off run and ECO records at a revision: $(1) revision, $(2) level
 handoff_source = $(or $(HANDOFF_SOURCE_$(1)_$(2)),$(HANDOFF_SOURCE_$(1)))

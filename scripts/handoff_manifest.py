@@ -174,7 +174,7 @@ def share(text, where):
 def command_budgets(options):
     doc = read(options.doc)
     tables = sections(doc)
-    at_revision = options.revision in ("rev880", "rev880_1.1", "rev880_1.2")
+    at_revision = options.revision in ("rev880", "rev880_1.1", "rev880_1.2", "rev880_1.3")
 
     # periods from the functional and shift constraints of each level
     frozen_periods = {}
@@ -484,7 +484,7 @@ def main():
     inputs.add_argument("files", nargs="*")
 
     budgets = commands.add_parser("budgets", help="the port budgets as a plain table")
-    budgets.add_argument("--revision", required=True, choices=("rev850", "rev880", "rev880_1.1", "rev880_1.2"))
+    budgets.add_argument("--revision", required=True, choices=("rev850", "rev880", "rev880_1.1", "rev880_1.2", "rev880_1.3"))
     budgets.add_argument("--doc", default="doc/budgets.rst")
     budgets.add_argument("--constraints", default="constraints")
     budgets.add_argument("--levels", nargs="+", required=True)
