@@ -116,10 +116,13 @@ $(POWER_ROUND_DIR)/$(1)/layout/final.def: $(POWER_ROUND_DIR)/$(1)/layout/final.s
 	  || { tail -20 $(POWER_ROUND_DIR)/$(1)/layout/eco_1.log; exit 1; }
 	cat $(POWER_ROUND_DIR)/$(1)/layout/reports/eco_1.txt
 
-# the reserve of release 1.2, planned by the same rules on the new layout
+# the reserve of release 1.2, planned by the same rules on the new layout. The top's grid of centres is
+# 2.4 um, and the first plan of release 1.3 left output396 35.6 um from every spare although an
+# allowed centre reaches it, so its plan also tries the allowed centre nearest each cell
+POWER_PLAN_OPTIONS_sch_top := --exact-reach
 $(POWER_FINAL_DIR)/$(1)/layout/plan.tcl: $(POWER_ROUND_DIR)/$(1)/layout/final.def $(SPARES_PLAN) eco/spare_plan.py $$(filter %.lef,$(POWER_VIEWS_$(1)))
 	@mkdir -p $$(@D)
-	python3 eco/spare_plan.py --level $(1) --def $$< --plan $(SPARES_PLAN) --out $$@.new \
+	python3 eco/spare_plan.py --level $(1) --def $$< --plan $(SPARES_PLAN) --out $$@.new $(POWER_PLAN_OPTIONS_$(1)) \
 	  $$(addprefix --lef ,$(SPARES_SIZE_LEFS) $$(filter %.lef,$(POWER_VIEWS_$(1)))) > $$(@D)/spare_plan.log
 	cat $$(@D)/spare_plan.log
 	mv $$@.new $$@

@@ -138,6 +138,8 @@ def main():
     parser.add_argument("--lef", action="append", required=True, help="cell, macro and partition views, for sizes")
     parser.add_argument("--plan", default="eco/reserve.toml")
     parser.add_argument("--out", required=True, help="cluster places, as Tcl for the ECO stage")
+    parser.add_argument("--exact-reach", action="store_true",
+                        help="also offer, for each cell that no grid point reaches, the allowed centre nearest to it")
     args = parser.parse_args()
 
     with open(args.plan, "rb") as stream:
@@ -196,6 +198,31 @@ def main():
         x += grid
     if not candidates:
         sys.exit("spare_plan: no place for a cluster in %s" % args.level)
+
+    # a coarse grid can miss the one allowed centre that reaches a cell near an edge or a keep-out, which
+    # the reserve check finds in the continuous plane
+    if args.exact_reach:
+        grid_places = numpy.array(candidates, dtype=numpy.float32)
+        added = 0
+        for _, cx, cy in cells:
+            if (numpy.abs(grid_places[:, 0] - cx) + numpy.abs(grid_places[:, 1] - cy) <= radius).any():
+                continue
+            # the nearest allowed point lies on the cell's own line or at a corner of the edges and keep-outs
+            step = margin + 1e-3
+            xs = {min(max(cx, allowed_box[0] + 1e-3), allowed_box[2] - 1e-3)}
+            ys = {min(max(cy, allowed_box[1] + 1e-3), allowed_box[3] - 1e-3)}
+            for box in keepouts:
+                xs.update((box[0] - step, box[2] + step))
+                ys.update((box[1] - step, box[3] + step))
+            tries = [(x, y) for x in xs if abs(x - cx) <= radius for y in ys
+                     if abs(x - cx) + abs(y - cy) <= radius and allowed((x, y))]
+            if not tries:
+                continue
+            best = min(tries, key=lambda point: manhattan(point, (cx, cy)))
+            if manhattan(best, (cx, cy)) <= radius:
+                candidates.append(best)
+                added += 1
+        print("spare_plan: %s %d centres added where the grid reaches no allowed place" % (args.level, added))
 
     points = numpy.array([(cx, cy) for _, cx, cy in cells], dtype=numpy.float32)
     places = numpy.array(candidates, dtype=numpy.float32)
