@@ -44,3 +44,9 @@ eco-reserve,sch_ingress,final + GDS (base-layer ECO),18.6,0.0,15.5,,0,6592.5,276
 eco-reserve,sch_top,final + GDS (base-layer ECO),58.4,0.0,20.1,,0,55361.1,1172.3,plan after the review: 10 clusters (5 without flops): 305 spares and 30 tie cells; 52110 decap cells (15547.4 um2); 0 cells moved removed or resized; 34 nets rerouted; worst reach 32.16 um with 1919 cells exempt; sign-off setup +62.7 and hold +19.8 ps (record run; levels failed because the partitions' runs had not ended when it started)
 release-1.2-first,all levels,make signoff from a fresh clone,0.0,0.0,8.6,,0,55361.1,,commit c8532ef with an empty build folder beside the lock: SIGNOFF PASS with --release at ten of eleven configurations; sch_top_spares failed record only (power 45.005 mW against 1.155 mW recorded before its partitions had passed)
 release-1.2,all levels,make signoff from a fresh clone,0.0,0.0,8.6,,0,55361.1,,commit c977daf with an empty build folder beside the lock: SIGNOFF PASS with --release at all eleven configurations (1.2: channel +15.1/+16.3 ps; ingress +42.3/+14.5 ps; top +62.7/+19.8 ps); own checks of 1.0 and 1.1 and 1.2 passed; 2 h 17 min
+power-recovery-first,sch_channel,final + GDS (new layout),0.0,0.0,14.9,,0,7192.5,3766.9,first build of the gated RTL: the very first layout sized its outline from the netlist (71.712 um wide) and the outline was then held; pins placed anew (frozen failed); sign-off power 6.756 mW against the goal of 6.649 (release 1.2: 7.255)
+power-recovery-first,sch_ingress,final + GDS (new layout),0.0,0.0,,,0,6592.5,,first build (its report was overwritten by the second; hold not kept): power 13.650 mW (goal 13.847); frozen failed on the pins and clocks on a leaf of 28 um with 69.5 ps of clock slew at TT (limit 60)
+power-recovery-first,sch_top,880 MHz round,0.0,0.0,18.2,,0,55361.1,,the round took hold from 9.7 to 18.2 ps and stopped at the revision's limit with 3.58% of instances changed; release 1.3 is a new netlist and its rounds run without that limit
+power-recovery,sch_channel,final + GDS (new layout),0.0,0.0,14.6,,0,7192.5,3919.8,release 1.2's outline and pins held; row gates on the dependency matrix; leaf clusters of 20 um; SIGNOFF PASS with setup +17.3 and hold +14.6 ps; power 6.374 mW (goal 6.649) (record run)
+power-recovery,sch_ingress,final + GDS (new layout),0.0,0.0,14.9,,0,6592.5,2846.8,SIGNOFF PASS with setup +32.9 and hold +14.9 ps; power 13.662 mW (goal 13.847) (record run)
+power-recovery,sch_top,final + GDS (new layout),0.0,0.0,18.0,,0,55361.1,1181.1,SIGNOFF PASS with setup +82.9 and hold +18.0 ps; power 40.334 mW (goal 41.484) (record run); the own reserve check then failed one cell (output396) at 35.56 um against 33.0 um

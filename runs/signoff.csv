@@ -190,10 +190,10 @@ sch_top_power,hold_slack_ns,0.018017
 sch_top_power,max_delays_ns,1.15641
 sch_top_power,period_ns,1.13636
 sch_top_power,power_mw,40.3342
-sch_top_power,setup_slack_ns,0.082854
+sch_top_power,setup_slack_ns,0.082855
 sch_top_power,synth_cells,4870
 sch_top_power,timed_endpoints,6204
-sch_top_power,wire_length_um,96081.7
+sch_top_power,wire_length_um,96071.9
 sch_top_refresh,bench_columns_per_32_cycles,28.4
 sch_top_refresh,bench_hit_latency_cycles,5
 sch_top_refresh,bench_workload_end_ns,6712.5
