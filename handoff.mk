@@ -164,11 +164,11 @@ handoff-cases: handoff-rev850
 	$(call expect_handoff_failure,handoff_missing_corner,python3 $(HANDOFF_SCRIPT) manifest --revision rev850 --package $(HANDOFF_CASES_DIR)/partial \
 	  --source build --levels $(LAYOUT_LEVELS) --tables budgets.tsv --inputs $(HANDOFF_CASE_STAMP) --signoff-dir $(HANDOFF_SIGNOFF_DIR),FAIL missing sch_ingress/sch_ingress_tt.lib)
 
-# the README's picture: release 1.2's top floorplan with its partitions, SRAMs, spare clusters and pin
+# the README's picture: release 1.3's top floorplan with its partitions, SRAMs, spare clusters and pin
 # groups. The layout is drawn as it stands and never rebuilt here, because it is the signed-off one.
 .PHONY: readme-picture
 readme-picture: flow/floorplan_picture.py
-	$(LAYOUT_PYTHON) flow/floorplan_picture.py --top $(SPARES_DIR)/sch_top --blocks $(SPARES_DIR) --width 800 doc/images/sch_top_1.2.png
+	$(LAYOUT_PYTHON) flow/floorplan_picture.py --top $(POWER_FINAL_DIR)/sch_top --blocks $(POWER_FINAL_DIR) --width 800 doc/images/sch_top_1.3.png
 
 # the picture is refused when its labels collide, as they do at a larger font
 .PHONY: readme-picture-case

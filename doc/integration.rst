@@ -13,7 +13,8 @@ only in the cells and wires that the revision's timing ECO changed. Release
 1.1 (``rev880_1.1``) is the 880 MHz revision with staggered refresh in its
 channels, and what it changes for the chip is given in Release 1.1. Release
 1.2 adds a reserve of spare cells for later metal-only changes, given in
-Release 1.2.
+Release 1.2, and release 1.3 lowers the block's power with clock gates, given
+in Release 1.3.
 
 Figures marked as estimates rest on the SRAM macros ``fakeram7_64x28`` (one
 in each channel) and ``fakeram7_256x34`` (two in the ingress). The platform
@@ -562,12 +563,65 @@ level, and only V1 and the layers above it change:
    views where a partition changed, with the new chain lengths where a flop
    joined a chain.
 
+Release 1.3
+-----------
+
+Release 1.3 adds clock gates to registers that seldom change (Specification,
+Power recovery) and lays every level out again from the RTL on release 1.2's
+floorplan, with its own 880 MHz round and ECO reserve. The function, register
+map, clocks, resets, port budgets, outside drivers and loads are those of
+release 1.1. At the pins nothing changes: the outline, the pin positions and
+their order, the supply pins and straps and the reserved M7 tracks are release
+1.2's, which each level's sign-off holds in its frozen check, so the LEF of
+every level equals release 1.2's.
+
+The chip must take every file of release 1.3 in place of release 1.2's, for
+all three levels: GDS, netlists with and without supplies, SPEF and timing
+views. The views' clock insertion moves, since the trees were built again.
+The mean clock arrival at the port registers, from each level's sign-off run
+at SS, TT and FF, is:
+
+.. list-table:: ps
+   :header-rows: 1
+
+   * - Level
+     - Release 1.2
+     - Release 1.3
+   * - channel
+     - 217.0, 158.0, 124.8
+     - 214.4, 155.5, 121.7
+   * - ingress
+     - 216.5, 158.8, 125.8
+     - 204.0, 148.2, 116.4
+   * - top
+     - 380.0, 282.1, 226.3
+     - 345.8, 254.9, 203.7
+
+The chains keep their number and ports. The new gates pass the clock while
+``scan_en`` is high, and the chains' lengths follow from the new netlists, as
+the hand-off package's netlists give them.
+
+The block's estimated power on the streaming workload at 880 MHz and TT is
+40.33 mW against 45.01 mW in release 1.2, of which 24.82 mW is the SRAMs'
+Liberty and assumed power, so the supply's static drop and the chip's power
+budget may take the lower figure. The idle and mixed workloads are in the run
+record Power recovery with clock gates. Every figure is an estimate.
+
+The spare clusters are planned by the rules of release 1.2 on the new
+layouts, so their places and number differ. A metal-only fix on release 1.3
+takes the spare map below, with the steps of Release 1.2.
+
+.. include:: spare_map_1.3.rst
+   :start-after: .. part: summary
+   :end-before: .. part: clusters
+
 Hand-off package
 ----------------
 
 ``make handoff`` collects the package of each revision in
 ``build/handoff/rev850/``, ``build/handoff/rev880/``,
-``build/handoff/rev880_1.1/`` and ``build/handoff/rev880_1.2/``, from the
+``build/handoff/rev880_1.1/``, ``build/handoff/rev880_1.2/`` and
+``build/handoff/rev880_1.3/``, from the
 layout and sign-off outputs as they stand. It fails when an input is missing, and it fails when the GDS or DEF of
 a level, or a partition view that the top read, differs from the one that
 the level's whole sign-off run passed.

@@ -1,6 +1,94 @@
 Release notes
 =============
 
+Version 1.3
+-----------
+
+Version 1.3 is release 1.2 with clock gates on the registers that seldom
+change (Specification, Power recovery): the channel's bank wait counters,
+refresh debts and the rows of its dependency matrix, and the ingress's done
+store and free maps. The gates were chosen from a breakdown of release
+1.2's power, in which registers and the clock network drew four fifths of
+the standard cells' power (run record Power breakdown of release 1.2). The
+change is ``eco/power.patch`` on a copy of the refresh change's sources, and
+every level was laid out again from the RTL on release 1.2's outline and
+pins, with its own 880 MHz round and the ECO reserve of release 1.2's plan
+(``make power``, run record Power recovery with clock gates). The function,
+testbench and bench runs are those of release 1.1. Releases 1.0, 1.1 and
+1.2 are built and signed off as released.
+
+Version 1.3 is not yet signed off as a release. One ``make -j4 signoff`` in
+a fresh clone of commit ``a8f1cc6`` with an empty build folder, beside the
+lock, gave SIGNOFF PASS with ``--release`` at all fourteen configurations of
+1.0 to 1.3, with release 1.2's layouts byte for byte as released. Its own
+checks failed the reserve's reach at the 1.3 top, where the planner's grid
+had missed an allowed centre for one port buffer. The planner's fix
+(``02d92d1``) passes on the working build, where the top was signed off
+again, and waits for the next clean build (run record Release 1.3 build).
+
+.. list-table:: Estimated power on the streaming workload at 880 MHz, TT (mW)
+   :header-rows: 1
+
+   * - Level
+     - Release 1.2
+     - Release 1.3
+     - Goal
+     - Standard cells
+   * - channel
+     - 7.255
+     - 6.374
+     - 6.649
+     - 3.55 to 2.67 (-24.8%)
+   * - ingress
+     - 14.830
+     - 13.662
+     - 13.847
+     - 4.83 to 3.66 (-24.2%)
+   * - top
+     - 45.005
+     - 40.334
+     - 41.484
+     - 20.2 to 15.5 (-23.1%)
+
+Nothing changes at the block's pins or in its function. The chip takes the
+new GDS, netlists, SPEF and timing views of all three levels, whose clock
+insertion moves, and the spare map of release 1.3 (Integration notes,
+Release 1.3). ``make handoff`` also writes the package ``rev880_1.3``.
+
+Also in 1.3:
+
+- Each gated unit runs in lockstep with its released form on random legal
+  and unconstrained inputs with random resets (``make power-lockstep``),
+  and five cases, each dropping one enable term, must fail it. CI runs both.
+- ``make spares-repeat`` ran release 1.2's reserve stage again at its
+  pinned thread count, and every level's DEF came out byte for byte as
+  released.
+- The floorplan can take the outline and signal pins of a released layout
+  (``OUTLINE_DEF``), the clock tree builder can take options by stage
+  (``CLOCK_TREE_OPTIONS``), and the 880 MHz round can run without the
+  revision's 3% limit (``ECO_CHANGE_LIMIT=none``). None is set for releases
+  1.0 to 1.2.
+
+Open in 1.3:
+
+- The power goals of 6.649, 13.847 and 41.484 mW were derived with the
+  SRAMs' Liberty power counted as standard-cell power. Sign-off's
+  ``power_mw`` holds both the SRAMs' Liberty power and their assumed figure,
+  so a tenth of the standard cells' power gives 6.900, 14.347 and 42.986 mW,
+  and the goals ask for 17 to 20%. Both are met.
+- Every power figure is an estimate: TT, activity without cell delays and
+  the SRAMs' Liberty and assumed power.
+- The lockstep runs hold ``scan_en`` at 0 and have no cell timing, and the
+  refresh bench spaces REFpb by neither tRRD nor tRFCpb.
+- The ingress's setup at 880 MHz is +32.9 ps, against +42.3 ps in 1.2. It
+  fell with the leaf clusters of 20 um (the first build's flow gave +53.1 ps
+  before its round, the second +22.6 ps), and the paths that cost it were
+  not traced.
+- The spare clusters stand where the release 1.2 rules place them on the new
+  layouts, so their number and places differ from release 1.2's.
+- The open points of 1.2 stay, but for the figures that the new layouts
+  change.
+
 Version 1.2
 -----------
 

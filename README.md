@@ -11,25 +11,35 @@ path when its last burst has issued. The block is built in the ASAP7 PDK at
 level with the AXI4-Lite register block and performance counters, with six
 SRAM macros.
 
-![Floorplan of the release 1.2 top: the ingress and top logic above the row of four channels, with the spare clusters](doc/images/sch_top_1.2.png)
+![Floorplan of the release 1.3 top: the ingress and top logic above the row of four channels, with the spare clusters](doc/images/sch_top_1.3.png)
 
 The picture is drawn by `flow/floorplan_picture.py` (`make readme-picture`)
-from the DEFs of release 1.2. SRAMs are orange, the top's own cells grey,
+from the DEFs of release 1.3. SRAMs are orange, the top's own cells grey,
 the spare clusters of the ECO reserve magenta, and pins red ticks grouped by
 edge.
 
-This is version 1.2 ([release notes](doc/release_notes.rst)). Every
-configuration gives SIGNOFF PASS from the machine's `signoff` command, which
-is the project's sign-off, run with `--release`: the frozen design at
-850 MHz, the 880 MHz revision, which one timing ECO round on each routed
-database reaches (run record 880 MHz revision, ECO round 1), release 1.1,
-which gives each bank of a channel its own refresh phase by a functional ECO
-on the revision's routed channel (run record Staggered refresh), and release
-1.2, which adds an ECO reserve of spare cells and decap to release 1.1's
-routed levels without moving a cell of them (run record ECO reserve and
-decap). Version 1.0 is commit `395a291`, version 1.1 commit `c37cea3` and
-version 1.2 commit `c977daf`, and `make signoff` still builds 1.0 and 1.1 as
-released.
+This is version 1.3 ([release notes](doc/release_notes.rst)), release 1.2
+with clock gates on the registers that seldom change, which lowers the
+block's estimated power on the streaming workload at 880 MHz from 45.0 to
+40.3 mW (run record Power recovery with clock gates). Every configuration of
+1.3 gives SIGNOFF PASS from the machine's `signoff` command, which is the
+project's sign-off, but version 1.3 is not yet signed off as a release: one
+`make signoff` from a fresh clone of commit `a8f1cc6` passed all fourteen
+configurations, and its own checks failed only the reserve's reach at the
+1.3 top, which the planner fix of commit `02d92d1` closes on the working
+build and which no clean build has yet run (run record Release 1.3 build).
+
+The signed-off release is version 1.2, commit `c977daf`: every configuration
+gives SIGNOFF PASS with `--release`, for the frozen design at 850 MHz, the
+880 MHz revision, which one timing ECO round on each routed database reaches
+(run record 880 MHz revision, ECO round 1), release 1.1, which gives each
+bank of a channel its own refresh phase by a functional ECO on the
+revision's routed channel (run record Staggered refresh), and release 1.2,
+which adds an ECO reserve of spare cells and decap to release 1.1's routed
+levels without moving a cell of them (run record ECO reserve and decap).
+Version 1.0 is commit `395a291` and version 1.1 commit `c37cea3`, and
+`make signoff` still builds 1.0, 1.1 and 1.2 as released, which the clean
+build of `a8f1cc6` confirmed byte for byte on the 1.2 layouts.
 
 ## Targets and results
 
@@ -38,31 +48,38 @@ commit `c977daf` with an empty build folder, with sign-off run with
 `--release` at all eleven configurations and the project's own checks after
 them (run record Release 1.2 build). Report excerpts are in [runs/](runs/)
 (`signoff-<configuration>.txt`). The ingress of release 1.1 is the
-revision's, so its column repeats the 880 MHz ingress.
+revision's, so its column repeats the 880 MHz ingress. The release 1.3
+column is from the sign-off runs and own checks of the working build at
+commit `edb9906`: its partitions are byte for byte those of the clean build
+of `a8f1cc6`, and its top is the one planned with exact reach (run records
+Power recovery with clock gates and Release 1.3 build). Power figures are
+estimates at TT from activity without cell delays, with the SRAMs at their
+Liberty and assumed power.
 
-| Target | Limit | 850 MHz | 880 MHz revision | Release 1.1 (refresh change) | Release 1.2 (ECO reserve) | Source | State |
-|---|---|---|---|---|---|---|---|
-| Setup at SS with 5% OCV and 35 ps uncertainty | slack at least 0 | channel +29.7 ps, ingress +48.4 ps, top +102.9 ps | channel +14.3 ps, ingress +42.3 ps, top +62.7 ps | channel +15.6 ps, top +62.7 ps | channel +15.1 ps, ingress +42.3 ps, top +62.7 ps | whole sign-off of each level | met |
-| Hold at FF, 8 ps uncertainty | slack at least 0 | channel +8.6 ps, ingress +10.7 ps, top +11.0 ps | channel +16.4 ps, ingress +14.5 ps, top +19.8 ps | channel +16.2 ps, top +19.8 ps | channel +16.3 ps, ingress +14.5 ps, top +19.8 ps | whole sign-off of each level | met |
-| Shift mode, clk 100 MHz and cfg_clk 50 MHz | slack at least 0 | setup +4.36 ns (channel), hold as above | the same | as the revision | as the revision | whole sign-off of each level | met |
-| Flat timing across the hierarchy, setup at SS and hold at FF | slack at least 0 | func +73.8 and +8.6 ps; shift +460.4 and +8.6 ps | func +33.9 and +14.5 ps; shift +460.4 and +15.3 ps | func +29.8 and +14.5 ps; shift +460.4 and +15.3 ps | func +29.3 and +14.5 ps; shift +460.4 and +15.3 ps | `make flat-timing`, `make -f timing.mk flat-timing-880`, `make flat-timing-refresh`, `make flat-timing-spares` (run record Flat timing) | met |
-| Clock balance: ingress against channel alone; partitions and cfg_clk against the top's clk registers; SRAMs | 8 ps; 30 ps; SRAM no more than 8 ps early | +7.7 ps; -6.9 to +15.2 ps; SRAMs 16.1 ps or more after | +7.6 ps; -7.0 to +15.2 ps; SRAMs 16.1 ps or more after | +7.5 ps; -7.0 to +15.3 ps; SRAMs 16.1 ps or more after | +7.5 ps; -7.0 to +15.3 ps; SRAMs 16.1 ps or more after | `make -f timing.mk clock-tree` (run record Clock tree insertion and skew), at SS and FF | met, (a) by 0.3 ps |
-| Port budgets (request 50%, DFI 40%, completion 45%, AXI 40% of cfg_clk) | as stated | held by the constraints | the same shares of the shorter periods | the revision's | the revision's | sign-off sdc and slack checks | met |
-| ECO changes per level | at most 3% of instances, flops, floorplan and pins frozen | | channel 1.41%, ingress 1.83%, top 2.58% | `eco_1.txt` of each round, `check_targets.py --revision 880`, sign-off frozen check | no cell of 1.1 moved, removed or resized; spares and decap only | refresh change: channel 2.90% (483 added, 151 removed, 109 resized) | met |
-| Equivalence of each ECO netlist with the frozen RTL | proved | | all three equivalent | `make equiv-eco-<level>`, sign-off equiv and rtl | all three levels proved equal to their RTL | channel proved equal to the patched RTL; ingress and top unchanged | met |
-| SLVT share of cells | at most 35% | 2.4% channel, 1.1% ingress, 14.3% top | 2.4%, 1.1%, 13.4% | 2.5%, 1.1%, 13.4% | no spare is SLVT | `make check-targets` | met |
-| Outline | about 2:1 | 324.4 x 170.6 um (1.90:1), 55,361 um2 | the same | the same | the same | top layout | met |
-| Partition utilization at the start | 52% | 51.2% channel, 52.3% ingress (56.0% and 56.2% placed) | the same floorplan (56.3% and 56.6% placed) | the same floorplan | the same floorplan (57.5% and 57.3% placed) | floorplan check | met |
-| Plain channels between partitions | at most 12 um | at most 12 um | the same | the same | the same | `make check-targets` | met |
-| Routing layers, every third M7 track reserved | M1-M6 partitions, M1-M7 top | as stated, no wire on a reserved track | the same | the same | the same | sign-off routing, `make check-targets` | met |
-| Static IR drop (1.5% partition plus 1.5% top) | 3% per rail | channel 1.29%, ingress 0.45%, top 0.60% | channel 1.32%, ingress 0.45%, top 0.61% | channel 1.32%, top 0.61% | channel 1.32%, ingress 0.46%, top 0.61% | whole sign-off of each level | met |
-| DRC and LVS | clean | clean at every level | clean at every level | clean | clean | whole sign-off of each level | met |
-| Hit latency, request port to first DFI command | at most 7 cycles | 5 cycles | 5 cycles | 5 cycles (goal 5) | 5 cycles (goal 5) | `+test=hit_latency` | met |
-| Streaming throughput per channel, refresh on | at least 27 of 32 | 28.15 (least channel) | the same RTL | 28.40 (goal 28.4) | 28.40 (goal 28.4) | `+test=stream_workload` | met |
-| Size | about 116,000 cells | 109,402 cells over all levels; 128,426 placed with buffers and taps | 130,114 placed (4 x 25,624 channel, 17,905 ingress, 9,713 top) | 131,446 placed (4 x 25,957 channel) | 4 x 26,339 channel, 18,289 ingress, 10,048 top placed | sign-off size and placement | within the estimate |
-| Testbench coverage | 90% lines and branches | 100% lines, 98.2% branches | the same RTL | channel 100% lines and branches, top 100% and 98.2% | as 1.1 | sign-off coverage | met |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | channel 27, 18; ingress 26, 18; top 27, 17 | the same draws | channel 27, 18; top 27, 17 | channel 27, 18; ingress 26, 18; top 27, 17 | sign-off mutants | met |
-| SIGNOFF PASS at every level | every level | sch_channel, sch_ingress, sch_top | sch_channel_880, sch_ingress_880, sch_top_880 | sch_channel_refresh, sch_top_refresh (ingress: sch_ingress_880) | sch_channel_spares, sch_ingress_spares, sch_top_spares | whole sign-off runs | met |
+| Target | Limit | 850 MHz | 880 MHz revision | Release 1.1 (refresh change) | Release 1.2 (ECO reserve) | Release 1.3 (clock gates) | Source | State |
+|---|---|---|---|---|---|---|---|---|
+| Setup at SS with 5% OCV and 35 ps uncertainty | slack at least 0 | channel +29.7 ps, ingress +48.4 ps, top +102.9 ps | channel +14.3 ps, ingress +42.3 ps, top +62.7 ps | channel +15.6 ps, top +62.7 ps | channel +15.1 ps, ingress +42.3 ps, top +62.7 ps | channel +17.3 ps, ingress +32.9 ps, top +82.9 ps | whole sign-off of each level | met |
+| Hold at FF, 8 ps uncertainty | slack at least 0 | channel +8.6 ps, ingress +10.7 ps, top +11.0 ps | channel +16.4 ps, ingress +14.5 ps, top +19.8 ps | channel +16.2 ps, top +19.8 ps | channel +16.3 ps, ingress +14.5 ps, top +19.8 ps | channel +14.6 ps, ingress +14.9 ps, top +18.0 ps | whole sign-off of each level | met |
+| Shift mode, clk 100 MHz and cfg_clk 50 MHz | slack at least 0 | setup +4.36 ns (channel), hold as above | the same | as the revision | as the revision | setup +4.39 ns (ingress), hold as above | whole sign-off of each level | met |
+| Flat timing across the hierarchy, setup at SS and hold at FF | slack at least 0 | func +73.8 and +8.6 ps; shift +460.4 and +8.6 ps | func +33.9 and +14.5 ps; shift +460.4 and +15.3 ps | func +29.8 and +14.5 ps; shift +460.4 and +15.3 ps | func +29.3 and +14.5 ps; shift +460.4 and +15.3 ps | func +32.9 and +14.6 ps; shift +415.0 and +16.0 ps | `make flat-timing`, `make -f timing.mk flat-timing-880`, `make flat-timing-refresh`, `make flat-timing-spares` (run record Flat timing) | met |
+| Clock balance: ingress against channel alone; partitions and cfg_clk against the top's clk registers; SRAMs | 8 ps; 30 ps; SRAM no more than 8 ps early | +7.7 ps; -6.9 to +15.2 ps; SRAMs 16.1 ps or more after | +7.6 ps; -7.0 to +15.2 ps; SRAMs 16.1 ps or more after | +7.5 ps; -7.0 to +15.3 ps; SRAMs 16.1 ps or more after | +7.5 ps; -7.0 to +15.3 ps; SRAMs 16.1 ps or more after | +1.7 ps; -12.9 to +17.8 ps; SRAMs 17.0 ps or more after | `make -f timing.mk clock-tree` (run record Clock tree insertion and skew), at SS and FF | met, (a) by 0.3 ps |
+| Port budgets (request 50%, DFI 40%, completion 45%, AXI 40% of cfg_clk) | as stated | held by the constraints | the same shares of the shorter periods | the revision's | the revision's | the revision's | sign-off sdc and slack checks | met |
+| ECO changes per level | at most 3% of instances, flops, floorplan and pins frozen |  | channel 1.41%, ingress 1.83%, top 2.58% | refresh change: channel 2.90% (483 added, 151 removed, 109 resized) | no cell of 1.1 moved, removed or resized; spares and decap only | a new netlist of every level; its 880 MHz rounds changed 1.51%, 1.94% and 2.73%, without the 3% limit | `eco_1.txt` of each round, `check_targets.py --revision 880`, sign-off frozen check | met |
+| Equivalence of each ECO netlist with the frozen RTL | proved |  | all three equivalent | channel proved equal to the patched RTL; ingress and top unchanged | all three levels proved equal to their RTL | all three proved equal to the gated RTL; each gated unit in lockstep with its released form | `make equiv-eco-<level>`, sign-off equiv and rtl | met |
+| SLVT share of cells | at most 35% | 2.4% channel, 1.1% ingress, 14.3% top | 2.4%, 1.1%, 13.4% | 2.5%, 1.1%, 13.4% | no spare is SLVT | 3.3%, 1.2%, 11.3% | `make check-targets` | met |
+| Outline | about 2:1 | 324.4 x 170.6 um (1.90:1), 55,361 um2 | the same | the same | the same | the same, with 1.2's pins | top layout | met |
+| Partition utilization at the start | 52% | 51.2% channel, 52.3% ingress (56.0% and 56.2% placed) | the same floorplan (56.3% and 56.6% placed) | the same floorplan | the same floorplan (57.5% and 57.3% placed) | 1.2's outline (53.1% and 53.0% at the floorplan, 59.2% and 58.6% placed) | floorplan check | met |
+| Plain channels between partitions | at most 12 um | at most 12 um | the same | the same | the same | the same | `make check-targets` | met |
+| Routing layers, every third M7 track reserved | M1-M6 partitions, M1-M7 top | as stated, no wire on a reserved track | the same | the same | the same | the same | sign-off routing, `make check-targets` | met |
+| Static IR drop (1.5% partition plus 1.5% top) | 3% per rail | channel 1.29%, ingress 0.45%, top 0.60% | channel 1.32%, ingress 0.45%, top 0.61% | channel 1.32%, top 0.61% | channel 1.32%, ingress 0.46%, top 0.61% | channel 1.32%, ingress 0.46%, top 0.56% | whole sign-off of each level | met |
+| DRC and LVS | clean | clean at every level | clean at every level | clean | clean | clean | whole sign-off of each level | met |
+| Hit latency, request port to first DFI command | at most 7 cycles | 5 cycles | 5 cycles | 5 cycles (goal 5) | 5 cycles (goal 5) | 5 cycles (goal 5) | `+test=hit_latency` | met |
+| Streaming throughput per channel, refresh on | at least 27 of 32 | 28.15 (least channel) | the same RTL | 28.40 (goal 28.4) | 28.40 (goal 28.4) | 28.40 (goal 28.4) | `+test=stream_workload` | met |
+| Size | about 116,000 cells | 109,402 cells over all levels; 128,426 placed with buffers and taps | 130,114 placed (4 x 25,624 channel, 17,905 ingress, 9,713 top) | 131,446 placed (4 x 25,957 channel) | 4 x 26,339 channel, 18,289 ingress, 10,048 top placed | 4 x 27,337 channel, 18,646 ingress, 9,996 top placed | sign-off size and placement | within the estimate |
+| Testbench coverage | 90% lines and branches | 100% lines, 98.2% branches | the same RTL | channel 100% lines and branches, top 100% and 98.2% | as 1.1 | channel and ingress 100% lines and branches, top 100% and 98.3% | sign-off coverage | met |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | channel 27, 18; ingress 26, 18; top 27, 17 | the same draws | channel 27, 18; top 27, 17 | channel 27, 18; ingress 26, 18; top 27, 17 | channel 27, 16; ingress 27, 18; top 28, 17 | sign-off mutants | met |
+| Standard-cell power, streaming workload at 880 MHz, TT (estimate) | a tenth below release 1.2 (goals 6.649, 13.847 and 41.484 mW with the SRAMs) | | | | channel 7.255, ingress 14.830, top 45.005 mW (cells 3.55, 4.83 and 20.2 mW) | channel 6.374, ingress 13.662, top 40.334 mW (cells -24.8%, -24.2% and -23.1%) | sign-off power and goals; run record Power recovery with clock gates | met |
+| SIGNOFF PASS at every level | every level | sch_channel, sch_ingress, sch_top | sch_channel_880, sch_ingress_880, sch_top_880 | sch_channel_refresh, sch_top_refresh (ingress: sch_ingress_880) | sch_channel_spares, sch_ingress_spares, sch_top_spares | sch_channel_power, sch_ingress_power, sch_top_power | whole sign-off runs | met |
 
 ## What is closed and what is open
 
@@ -96,7 +113,31 @@ E1 to E7), and the plan was changed for five of them. No cell of release 1.1
 moved, every routed netlist is proved equal to its RTL, and the reserve
 check holds each level to the plan and fails on six bad inputs.
 
+Release 1.3 puts clock gates on the channel's bank wait counters, refresh
+debts and the rows of its dependency matrix, and on the ingress's done store
+and free maps, chosen from a breakdown of release 1.2's power (run record
+Power breakdown of release 1.2). The change was specified and reviewed first
+(Specification, Power recovery; Design review, P1 to P8), is a patch on a
+copy of the refresh change's sources, and every level was laid out again on
+release 1.2's outline and pins, with its own 880 MHz round and the reserve
+of release 1.2's plan. Each netlist is proved equal to the gated RTL, each
+gated unit runs in lockstep with its released form, and the power goals are
+met with 24% less standard-cell power at every level.
+
 Open and weak points:
+
+- Release 1.3 is not yet signed off by one clean build. The clean build of
+  `a8f1cc6` gave SIGNOFF PASS at all fourteen configurations, but its own
+  checks failed the reserve's reach at the 1.3 top (one port buffer at
+  35.56 um against 33 um). The planner's fix of `02d92d1` passes on the
+  working build, where the top was signed off again, and waits for the next
+  clean build, after which `make handoff` writes `rev880_1.3`.
+- The power goals of release 1.3 were derived with the SRAMs' Liberty power
+  counted as standard-cell power, so they ask for 17 to 20% rather than a
+  tenth. Every power figure is an estimate.
+- The lockstep runs of the gated units hold `scan_en` at 0 and have no cell
+  timing. The ingress's setup at 880 MHz fell from +42.3 to +32.9 ps with the
+  leaf clusters of 20 um, and the paths that lost it were not traced.
 
 - At the top 1,919 cells lie where no spare cluster may stand within reach,
   the reserve serves only fixes off the critical paths, and a spare flop's
@@ -151,8 +192,10 @@ The test command, which CI runs, is:
     make ci
 
 It runs the testbench on each level through the sign-off command's bench,
-with coverage and mutants, and the refresh change's bench on its patched
-copy of the sources (its coverage and mutants run in `make signoff`), synthesizes and places the channel and proves the
+with coverage and mutants, the benches of the refresh change and of release
+1.3 on their patched copies of the sources (their coverage and mutants run
+in `make signoff`), runs each gated unit of 1.3 in lockstep with its released
+form, synthesizes and places the channel and proves the
 placed netlist equal to the RTL, runs the early sign-off on every level, and
 holds the placed channel to the floorplan and scan targets. Other targets:
 
@@ -161,13 +204,17 @@ holds the placed channel to the floorplan and scan targets. Other targets:
 | `make synth` | synthesis of every level into `build/<level>/synth/` |
 | `make equiv` | equivalence of each synthesized netlist with its RTL |
 | `make -f tools/layout.mk layout` | floorplan to merged GDS for every level |
-| `make -j3 signoff` | every level from a clean checkout to GDS, the 880 MHz ECO round, the refresh change and the ECO reserve, the whole sign-off of all eleven configurations (three side by side, each on `SIGNOFF_CORES` cores), then the project's own checks on the netlists of 1.0, 1.1 and 1.2 |
+| `make -j4 SIGNOFF_CORES=4 signoff` | every level from a clean checkout to GDS, the 880 MHz ECO round, the refresh change, the ECO reserve and the clock gates, the whole sign-off of all fourteen configurations (four side by side, each on `SIGNOFF_CORES` cores), then the project's own checks on the netlists of 1.0 to 1.3 |
 | `make refresh`, `make equiv-refresh-sch_channel` | the refresh change: the patch on a copy of the sources, its synthesis, the edit of the revision's routed channel, and its proof against the patched RTL |
 | `make refresh-cases`, `make model-refresh` | the seven wrong refresh rules that the change's bench must fail, and the models with the change (outside CI) |
 | `make spares`, `make equiv-spares` | the ECO reserve and decap on release 1.1's routed levels, and the proof of each level's netlist against its RTL |
 | `make spares-cases`, `make signoff-checks-spares` | the five bad layouts that the reserve check must fail and the plan whose reach the kit's tables do not give, and the project's own checks on the 1.2 netlists |
+| `make power`, `make equiv-power`, `make signoff-power` | release 1.3: the gated copy of the sources, every level laid out again on 1.2's floorplan with its round and reserve, the proofs and the sign-off |
+| `make power-lockstep`, `make power-lockstep-cases` | each gated unit against its released form, and the five dropped enable terms that must fail |
+| `make power-breakdown`, `make power-workloads` | the power of 1.2 and 1.3 by kind, unit and register group, on the streaming, idle and mixed workloads |
+| `make spares-repeat` | release 1.2's reserve stage again, compared byte for byte |
 | `make eco`, `make equiv-eco-<level>` | the 880 MHz ECO round of every level, and equivalence of its netlists |
-| `make handoff` | GDS, LEF, Liberty at three corners, netlists with and without supplies, SPEF, self-contained SDCs, budgets, ECO record and manifest of `rev850`, `rev880`, `rev880_1.1` and `rev880_1.2` in `build/handoff/` |
+| `make handoff` | GDS, LEF, Liberty at three corners, netlists with and without supplies, SPEF, self-contained SDCs, budgets, ECO record and manifest of `rev850`, `rev880`, `rev880_1.1`, `rev880_1.2` and `rev880_1.3` in `build/handoff/` |
 | `make check-handoff-sdc` | reads each hand-off SDC on the package's files alone and compares its worst paths with the flow's report |
 | `make -f timing.mk flat-timing clock-tree` | flat timing and the clock-balance check on the sign-off outputs (`-880` for the revision) |
 | `make model` | the reference model and the two protocol models (outside CI) |
@@ -189,7 +236,7 @@ lists with their versions and the steps that each runs.
 | [doc/scheduling.rst](doc/scheduling.rst) | what a channel may issue, and the channel pipeline |
 | [doc/budgets.rst](doc/budgets.rst) | derivation of the partition port budgets and the revision margin |
 | [doc/integration.rst](doc/integration.rst) | integration notes for the chip |
-| [doc/release_notes.rst](doc/release_notes.rst) | versions 1.2, 1.1 and 1.0: what is signed off, the project's own checks, open weaknesses |
+| [doc/release_notes.rst](doc/release_notes.rst) | versions 1.3, 1.2, 1.1 and 1.0: what is signed off, the project's own checks, open weaknesses |
 | [doc/design_review.rst](doc/design_review.rst) | faults found in the plan, their fixes and the runs that cover them |
 | [model/README.rst](model/README.rst) | the reference model and the two protocol models |
 | [runs/](runs/) | the run table and a record of each run that decided something |
