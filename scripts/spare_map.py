@@ -120,6 +120,8 @@ def read_plan_log(path, level, plan, radius):
                 reasons[index] = reason
             elif total:
                 summary = total.groups()
+            elif re.fullmatch(r"spare_plan: %s \d+ centres added where the grid reaches no allowed place" % re.escape(level), line):
+                continue
             elif line.strip():
                 fail("%s: cannot read planner log line '%s'" % (level, line))
     if summary is None or summary[0] != level:
