@@ -84,7 +84,23 @@ of ``c977daf``:
      - 298d40f099003ba1
      - as planned without exact reach
 
-@CHECKS@
+``make signoff`` ended after 3 h 13 min with the project's own checks. Those
+of releases 1.0, 1.1 and 1.2 passed (``check_targets.py`` 34, 43, 34 and 58
+items, the four-state reset simulation, scan shift through every chain,
+flat timing and clock balance). On release 1.3 the reset simulation, the
+scan shift through all 32 chains, flat timing, clock balance (ingress +1.7
+ps against the channel) and ``make power-lockstep`` with its five cases
+passed, and ``check_targets.py`` failed one item::
+
+  FAIL sch_top: reserve reach, worst 35.56 um (output396, to cluster 8), at most 33.0 um, over 7794 cells, 1803 exempt, 1 beyond
+  check_targets: 57 passed, 1 failed
+
+The planner's fix (run record Power recovery with clock gates, Reserve reach
+at the top) came in ``02d92d1``, after this build had started. On the
+working build the top's stage was run again with it, the reserve check
+passed (58 items) and the top gave SIGNOFF PASS again, but no clean build of
+it has run yet, and ``make handoff``, the hand-off SDC check and the cases
+were stopped before they ran on this build.
 
 Release 1.2 to release 1.3
 --------------------------
