@@ -75,6 +75,15 @@ signoff-%: synth-% layout-%
 	signoff run signoff/$*.toml $(SIGNOFF_FLAGS)
 	@date -u '+%F %T $@ ends'
 
+# report excerpts for runs/, from the reports that make signoff left in build/signoff
+EXCERPT_ORIGIN ?= make signoff at commit $(shell git rev-parse --short HEAD)
+.PHONY: excerpts
+excerpts:
+	for run in $(SIGNOFF_RUNS:signoff-%=%); do \
+	  python3 scripts/signoff_excerpt.py build/signoff/$$run/report.json -o runs/signoff-$$run.txt \
+	    --origin "'signoff run signoff/$$run.toml --release' in $(EXCERPT_ORIGIN)" || exit 1; \
+	done
+
 # the targets that sign-off does not measure, on both revisions
 .PHONY: signoff-checks
 signoff-checks: xprop xprop-880 scan-shift scan-shift-880 flat-timing clock-tree flat-timing-880 clock-tree-880

@@ -1,0 +1,84 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import pathlib
+import sys
+
+FIGURES = [
+    "setup_slack_ns",
+    "hold_slack_ns",
+    "setup_slack_shift_SS_ns",
+    "ir_drop_pct",
+    "power_mw",
+    "placed_cells",
+    "utilisation_pct",
+    "bench_columns_per_32_cycles",
+    "bench_hit_latency_cycles",
+]
+
+LABELS = {"pass": "PASS", "fail": "FAIL", "n/a": "N/A", "open": "OPEN"}
+
+
+def figure_text(value):
+    if isinstance(value, float) and not value.is_integer():
+        return f"{value:.4g}"
+    return f"{value:g}" if isinstance(value, float) else str(value)
+
+
+def excerpt(report, source, origin):
+    lines = [f"excerpt of {source} and its verdict, written by scripts/signoff_excerpt.py, from {origin}"]
+    passed = []
+    not_applicable = []
+    failed = []
+    for name, check in report["checks"].items():
+        status = check["status"]
+        if status not in LABELS:
+            raise SystemExit(f"signoff_excerpt: check {name} has the unknown status {status!r}")
+        notes = list(check.get("notes", []))
+        label = LABELS[status]
+        if status == "n/a":
+            not_applicable.append(name)
+            reason = notes.pop(0) if notes else ""
+            lines.append(f"{label:<6}{name:<13}{reason}")
+        else:
+            items = check["items"]
+            good = sum(1 for item in items if item["status"] == "pass")
+            lines.append(f"{label:<6}{name:<13}{good} of {len(items)} items passed, {check['seconds']:.0f} s")
+            (passed if status == "pass" else failed).append(name)
+            for item in items:
+                if item["status"] != "pass":
+                    lines.append(f"        {item['status']}: {item['name']}: {item.get('text', '')}")
+        lines.extend(f"        note: {note}" for note in notes)
+
+    figures = report["figures"]
+    shown = [f"{name}={figure_text(figures[name])}" for name in FIGURES if name in figures]
+    lines.append("figures: " + ", ".join(shown))
+
+    verdict = report["verdict"]
+    summary = f"{len(passed)} passed"
+    if failed:
+        summary += "; failed: " + ", ".join(failed)
+    if not_applicable:
+        summary += "; not applicable: " + ", ".join(not_applicable)
+    lines.append(f"SIGNOFF {verdict} {report['name']}: {summary}")
+    return "\n".join(lines) + "\n"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("report", type=pathlib.Path)
+    parser.add_argument("--origin", required=True, help="the run that made the report, for the first line")
+    parser.add_argument("-o", "--output", type=pathlib.Path, required=True)
+    args = parser.parse_args()
+
+    report = json.loads(args.report.read_text())
+    if not report.get("release"):
+        sys.exit(f"signoff_excerpt: {args.report} is not from a --release run")
+    if report.get("not_run"):
+        sys.exit(f"signoff_excerpt: {args.report} left checks out: {', '.join(report['not_run'])}")
+    source = "build/" + str(args.report).split("build/", 1)[-1]
+    args.output.write_text(excerpt(report, source, args.origin))
+
+
+if __name__ == "__main__":
+    main()
