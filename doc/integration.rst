@@ -605,7 +605,7 @@ The block's estimated power on the streaming workload at 880 MHz and TT is
 40.33 mW against 45.01 mW in release 1.2, of which 24.82 mW is the SRAMs'
 Liberty and assumed power, so the supply's static drop and the chip's power
 budget may take the lower figure. The idle and mixed workloads are in the run
-record Power recovery with clock gates. Every figure is an estimate.
+record Release 1.3 build. Every figure is an estimate.
 
 The spare clusters are planned by the rules of release 1.2 on the new
 layouts, so their places and number differ. A metal-only fix on release 1.3

@@ -17,14 +17,14 @@ pins, with its own 880 MHz round and the ECO reserve of release 1.2's plan
 testbench and bench runs are those of release 1.1. Releases 1.0, 1.1 and
 1.2 are built and signed off as released.
 
-Version 1.3 is not yet signed off as a release. One ``make -j4 signoff`` in
-a fresh clone of commit ``a8f1cc6`` with an empty build folder, beside the
-lock, gave SIGNOFF PASS with ``--release`` at all fourteen configurations of
-1.0 to 1.3, with release 1.2's layouts byte for byte as released. Its own
-checks failed the reserve's reach at the 1.3 top, where the planner's grid
-had missed an allowed centre for one port buffer. The planner's fix
-(``02d92d1``) passes on the working build, where the top was signed off
-again, and waits for the next clean build (run record Release 1.3 build).
+Version 1.3 is commit ``4c391c9`` and is signed off. One ``make -j4
+signoff`` in a fresh clone of that commit with an empty build folder, beside
+the lock, gave SIGNOFF PASS with ``--release`` at all fourteen
+configurations of 1.0 to 1.3 and passed the project's own checks on every
+netlist, with the layouts of 1.0 to 1.2 byte for byte as released (run
+record Release 1.3 build). An earlier clean build, of ``a8f1cc6``, had
+failed the reserve's reach at the 1.3 top, where the planner's grid missed
+an allowed centre for one port buffer, and ``02d92d1`` fixed the planner.
 
 .. list-table:: Estimated power on the streaming workload at 880 MHz, TT (mW)
    :header-rows: 1
@@ -80,10 +80,16 @@ Open in 1.3:
   the SRAMs' Liberty and assumed power.
 - The lockstep runs hold ``scan_en`` at 0 and have no cell timing, and the
   refresh bench spaces REFpb by neither tRRD nor tRFCpb.
-- The ingress's setup at 880 MHz is +32.9 ps, against +42.3 ps in 1.2. It
-  fell with the leaf clusters of 20 um (the first build's flow gave +53.1 ps
-  before its round, the second +22.6 ps), and the paths that cost it were
-  not traced.
+- The ingress's setup at 880 MHz is +32.9 ps, against +42.3 ps in 1.2. The
+  new worst path, the launch buffer's free count, is the same logic as in
+  1.2, where the 850 MHz flow had sized it in SLVT and LVT cells and it
+  keeps +329.9 ps. The new layout's repair left it in RVT once it met its
+  margin (run record Power recovery with clock gates).
+- ``make check-handoff-sdc`` fails five comparisons in ``rev880_1.3``, as
+  in every revision's package, and each is pessimistic: two by the flow's
+  reconvergence credit at an output port (8.1 and 8.9 ps at SS), three at FF
+  by 10.4 to 19.4 ps against the project's constraints (run record Release
+  1.3 build).
 - The spare clusters stand where the release 1.2 rules place them on the new
   layouts, so their number and places differ from release 1.2's.
 - The open points of 1.2 stay, but for the figures that the new layouts

@@ -170,7 +170,8 @@ The design description of the frozen top gives ``cfg_clk`` at 2.35294 ns,
 which the power check holds the workload to. The revision's top now has a
 description of its own (``designs/sch_top_880.json``) with both clocks at
 880 MHz, and passed. All three runs above are on the files of commit
-``4b826a9``, and their excerpts are in ``runs/signoff-<level>_880.txt``.
+``4b826a9``. The excerpts in ``runs/signoff-<level>_880.txt`` are now
+those of the release 1.3 build, which gave the same items and figures.
 
 Own checks
 ----------

@@ -103,9 +103,24 @@ gives SIGNOFF PASS:
 
 The ingress's setup fell from +42.3 ps to +32.9 ps. Its flow reported
 +53.1 ps at 880 MHz before the round in the first build and +22.6 ps in the
-second, so the leaf clusters of 20 um cost it, but the paths that lost the
-slack were not traced. The
-channel's sign-off groups moved as follows (mW)::
+second. The paths were traced on the release build's sign-off databases
+(run record Release 1.3 build) with sign-off's own SS timing session and
+``report_checks``. Release 1.2's worst path is the output ``wba_tag[1]``,
+which in 1.3 keeps +108.0 ps. The new worst path runs from
+``u_launch.read_pointer[2]`` to ``u_launch.queue_free[4]``, the launch
+buffer's free count, through the same 20 gates and four full adders in both
+netlists. Release 1.2's flow at 850 MHz had sized that chain in SLVT and LVT
+cells, and its path keeps +329.9 ps. The new layout's repair stopped at its
+own margin and left the chain in RVT::
+
+                        data path   launch clock   capture clock   slack
+  release 1.2 (SL, L)     730.6 ps      229.7 ps       200.5 ps    +329.9 ps
+  release 1.3 (R)        1015.1 ps      214.2 ps       184.0 ps     +32.9 ps
+
+The leaf clusters of 20 um moved both clock arrivals by about the same
+amount, so the tree is not what cost the slack. The slack that 1.2 held
+above its bar came from the 850 MHz flow's sizing, which 1.3 does not repeat.
+The channel's sign-off groups moved as follows (mW)::
 
                   release 1.2   release 1.3
   clock               0.992         0.960

@@ -89,7 +89,9 @@ cycles and the hit latency 5 cycles.
 Every figure that sign-off records lies within its tolerance of
 ``runs/signoff.csv`` (the ``record`` check passed at every level), and the
 routed databases of both revisions are the same files as those of the
-earlier runs. The excerpts in ``runs/signoff-<level>.txt`` are this build's.
+earlier runs. The excerpts in ``runs/signoff-<level>.txt`` were this
+build's, and are now those of the release 1.3 build, which gave the same
+items and figures.
 
 The project's own checks
 ------------------------

@@ -10,8 +10,9 @@ configurations side by side on 5 cores each. All eleven configurations gave
 SIGNOFF PASS by 16:34 UTC, and the project's own checks on the netlists of
 1.0, 1.1 and 1.2 followed in the same ``make``, which ended with status 0 at 17:19 UTC
 (2 h 17 min in all). The
-excerpts ``signoff-<configuration>.txt`` beside this record are taken from
-this build's reports. CI passed on the same commit in 1,273 s.
+excerpts ``signoff-<configuration>.txt`` beside this record were taken from
+this build's reports, and are now those of the release 1.3 build, which gave
+the same items and figures. CI passed on the same commit in 1,273 s.
 
 Sign-off
 --------

@@ -18,43 +18,37 @@ from the DEFs of release 1.3. SRAMs are orange, the top's own cells grey,
 the spare clusters of the ECO reserve magenta, and pins red ticks grouped by
 edge.
 
-This is version 1.3 ([release notes](doc/release_notes.rst)), release 1.2
-with clock gates on the registers that seldom change, which lowers the
-block's estimated power on the streaming workload at 880 MHz from 45.0 to
-40.3 mW (run record Power recovery with clock gates). Every configuration of
-1.3 gives SIGNOFF PASS from the machine's `signoff` command, which is the
-project's sign-off, but version 1.3 is not yet signed off as a release: one
-`make signoff` from a fresh clone of commit `a8f1cc6` passed all fourteen
-configurations, and its own checks failed only the reserve's reach at the
-1.3 top, which the planner fix of commit `02d92d1` closes on the working
-build and which no clean build has yet run (run record Release 1.3 build).
+This is version 1.3 ([release notes](doc/release_notes.rst)), commit
+`4c391c9`, release 1.2 with clock gates on the registers that seldom
+change, which lowers the block's estimated power on the streaming workload
+at 880 MHz from 45.0 to 40.3 mW (run record Power recovery with clock
+gates). It is signed off: one `make signoff` from a fresh clone of that
+commit gave SIGNOFF PASS from the machine's `signoff` command, which is the
+project's sign-off, with `--release` at all fourteen configurations of
+releases 1.0 to 1.3, and the project's own checks passed on every netlist
+(run record Release 1.3 build).
 
-The signed-off release is version 1.2, commit `c977daf`: every configuration
-gives SIGNOFF PASS with `--release`, for the frozen design at 850 MHz, the
-880 MHz revision, which one timing ECO round on each routed database reaches
-(run record 880 MHz revision, ECO round 1), release 1.1, which gives each
-bank of a channel its own refresh phase by a functional ECO on the
-revision's routed channel (run record Staggered refresh), and release 1.2,
-which adds an ECO reserve of spare cells and decap to release 1.1's routed
-levels without moving a cell of them (run record ECO reserve and decap).
-Version 1.0 is commit `395a291` and version 1.1 commit `c37cea3`, and
-`make signoff` still builds 1.0, 1.1 and 1.2 as released, which the clean
-build of `a8f1cc6` confirmed byte for byte on the 1.2 layouts.
+Release 1.3 keeps the earlier releases buildable and signed off exactly as
+released: the frozen design at 850 MHz (version 1.0, commit `395a291`), the
+880 MHz revision, which one timing ECO round on each routed database
+reaches (run record 880 MHz revision, ECO round 1), release 1.1 (commit
+`c37cea3`), which gives each bank of a channel its own refresh phase by a
+functional ECO on the revision's routed channel (run record Staggered
+refresh), and release 1.2 (commit `c977daf`), which adds an ECO reserve of
+spare cells and decap to release 1.1's routed levels without moving a cell
+of them (run record ECO reserve and decap). The clean build of `4c391c9`
+gave their layouts byte for byte as released.
 
 ## Targets and results
 
-Every figure below is from one `make -j3 signoff` in a fresh clone of
-commit `c977daf` with an empty build folder, with sign-off run with
-`--release` at all eleven configurations and the project's own checks after
-them (run record Release 1.2 build). Report excerpts are in [runs/](runs/)
-(`signoff-<configuration>.txt`). The ingress of release 1.1 is the
-revision's, so its column repeats the 880 MHz ingress. The release 1.3
-column is from the sign-off runs and own checks of the working build at
-commit `edb9906`: its partitions are byte for byte those of the clean build
-of `a8f1cc6`, and its top is the one planned with exact reach (run records
-Power recovery with clock gates and Release 1.3 build). Power figures are
-estimates at TT from activity without cell delays, with the SRAMs at their
-Liberty and assumed power.
+Every figure below is from one `make -j4 SIGNOFF_CORES=4 signoff` in a
+fresh clone of commit `4c391c9` with an empty build folder, with sign-off
+run with `--release` at all fourteen configurations and the project's own
+checks after them (run record Release 1.3 build). Report excerpts are in
+[runs/](runs/) (`signoff-<configuration>.txt`, written by `make excerpts`).
+The ingress of release 1.1 is the revision's, so its column repeats the
+880 MHz ingress. Power figures are estimates at TT from activity without
+cell delays, with the SRAMs at their Liberty and assumed power.
 
 | Target | Limit | 850 MHz | 880 MHz revision | Release 1.1 (refresh change) | Release 1.2 (ECO reserve) | Release 1.3 (clock gates) | Source | State |
 |---|---|---|---|---|---|---|---|---|
@@ -126,18 +120,16 @@ met with 24% less standard-cell power at every level.
 
 Open and weak points:
 
-- Release 1.3 is not yet signed off by one clean build. The clean build of
-  `a8f1cc6` gave SIGNOFF PASS at all fourteen configurations, but its own
-  checks failed the reserve's reach at the 1.3 top (one port buffer at
-  35.56 um against 33 um). The planner's fix of `02d92d1` passes on the
-  working build, where the top was signed off again, and waits for the next
-  clean build, after which `make handoff` writes `rev880_1.3`.
 - The power goals of release 1.3 were derived with the SRAMs' Liberty power
   counted as standard-cell power, so they ask for 17 to 20% rather than a
   tenth. Every power figure is an estimate.
 - The lockstep runs of the gated units hold `scan_en` at 0 and have no cell
-  timing. The ingress's setup at 880 MHz fell from +42.3 to +32.9 ps with the
-  leaf clusters of 20 um, and the paths that lost it were not traced.
+  timing.
+- The ingress's setup at 880 MHz fell from +42.3 to +32.9 ps. The new worst
+  path, the launch buffer's free count, is the same logic as in 1.2, whose
+  850 MHz flow had sized it in SLVT and LVT cells. The new layout's repair
+  left it in RVT once it met its margin (run record Power recovery with
+  clock gates).
 
 - At the top 1,919 cells lie where no spare cluster may stand within reach,
   the reserve serves only fixes off the critical paths, and a spare flop's
@@ -169,12 +161,12 @@ Open and weak points:
   of 26 of 30. The arguments were read from the RTL and not proved.
 - The hand-off SDCs miss the flow's worst output paths by up to 12.8 ps, the
   flow's clock reconvergence credit, which a virtual clock cannot earn, and
-  at FF in the revisions miss the project's constraints by 17.9 to 29.9 ps,
+  at FF in the revisions miss the project's constraints by 10.4 to 29.9 ps,
   the spread of the reference register's early and late arrival. All the
   misses are pessimistic. `make check-handoff-sdc` fails on them and lists
-  them, 21 of 96 comparisons in the release build, five of them in
-  `rev880_1.2` (run records Self-contained constraints for the hand-off and
-  Release 1.2 build).
+  them, 26 of 120 comparisons in the release 1.3 build, five of them in
+  `rev880_1.3` (run records Self-contained constraints for the hand-off and
+  Release 1.3 build).
 - The pick-pipeline model of the refresh change takes about 3.5 to 4 minutes
   of its 5, and covers one interval of four phases without register writes.
 - The smallest supported `T_REFI` (192 cycles) rests on the row slot taking
@@ -217,6 +209,7 @@ holds the placed channel to the floorplan and scan targets. Other targets:
 | `make handoff` | GDS, LEF, Liberty at three corners, netlists with and without supplies, SPEF, self-contained SDCs, budgets, ECO record and manifest of `rev850`, `rev880`, `rev880_1.1`, `rev880_1.2` and `rev880_1.3` in `build/handoff/` |
 | `make check-handoff-sdc` | reads each hand-off SDC on the package's files alone and compares its worst paths with the flow's report |
 | `make -f timing.mk flat-timing clock-tree` | flat timing and the clock-balance check on the sign-off outputs (`-880` for the revision) |
+| `make excerpts` | the report excerpts `runs/signoff-<configuration>.txt` from the reports of the last `make signoff` |
 | `make model` | the reference model and the two protocol models (outside CI) |
 | `make xprop`, `make scan-shift`, `make check-targets` | the project's own checks |
 
