@@ -5,7 +5,8 @@ Each row is a fault found by working a concrete case through the plan, with
 the fix now in the design and the run that covers it. R1 to R17 were found in
 the plan, S1 to S6 in the queue and pipeline rules that followed from it, T1
 to T5 in the staggered refresh of release 1.1, E1 to E7 in the ECO reserve
-of release 1.2, and P1 to P8 in the clock gates of release 1.3. A serious finding needs its covering run to pass before the
+of release 1.2, P1 to P8 in the clock gates of release 1.3, and W1 to W7 in
+the watermark limit of release 1.4. A serious finding needs its covering run to pass before the
 design is called done. Testbench tests are named by their ``+test`` argument,
 or by ``+then`` where a run takes a second test after both resets, and the two
 protocol models run with ``make model``.
@@ -478,3 +479,101 @@ the plan's verification, scope and figures, each with the change made.
        ``entry_free`` from the cycle after the row is first written.
      - ``make power-lockstep`` (``queue``, ``queue_unconstrained``) and the
        case ``queue_row_without_retire``
+
+Watermark limit (release 1.4)
+-----------------------------
+
+A review of the watermark limit and the new ``ID`` by a reader who had no
+part in it worked every value of both watermarks through the stated
+equations, the write count and the batching rules, the cycle from which a
+written value applies, and the routed top of release 1.3 with a draft of the
+ECO's gates. It found the equations, the write count's range, the defaults
+and the ``ID`` change right, and the rows below in the plan. The first plan
+put the limit on the whole buffer tree of each watermark register, with
+three levels of gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - The limit costs 130 to 270 ps on the watermark paths to channel 3,
+       which had about 200 ps at 880 MHz. Moved as first planned,
+       ``u_channel3/cfg_wm_low[0]`` falls from +196.5 ps to about +5 to +10
+       ps, because the register outputs and their inverters take the new
+       loads and the trees' read-back taps, and the cluster's x1 gates drive
+       into twelve buffers.
+     - serious
+     - Each channel branch is cut below the last net that also feeds other
+       logic, so that the register outputs keep their loads. Bits 1 and 0
+       take two levels of gates ending on an x2 cell, bits 4 to 2 one gate,
+       and the extracted slack of every changed path is given.
+     - the ECO's own timing, and sign-off's setup and hold of
+       ``sch_top_metal``, in the run record Metal-only ECO of release 1.4
+   * - W2
+     - The plan named a dense cluster within 15 um of the registers. The top
+       has no dense cluster, cluster 9 (standard) stands up to 18.2 um from
+       them, and its mix holds one AOI21, one OA21 and two AO22, fewer than
+       the first gate list needed. The selection rules that make the fix fit
+       were not stated.
+     - moderate
+     - The Specification names the clusters, the substitute kinds (a gate
+       with an input on two pins, or a pin left on the tie net) and the
+       reach rule, and the stage writes the map of gates to spares.
+     - ``reports/metal.gates.tsv`` of the ECO and the spare map of release
+       1.4
+   * - W3
+     - The queue and the input register hold at most 29 requests, so an
+       applied ``WM_HIGH`` of 29 can never start a batch while a read waits,
+       and an applied ``WM_LOW`` of 28 ends every write phase at its oldest
+       write. Firmware reading "the channels apply at most 29" would expect
+       batches at 29.
+     - moderate
+     - The Interface (Registers) says so. The rule of the requirement,
+       min(``WM_HIGH``, 29) and min(``WM_LOW``, 28), is kept.
+     - ``+test=watermarks``, which checks the turns at every value
+   * - W4
+     - The Scheduling rules counted the write in the channel input register,
+       the RTL counts a write from its first cycle in the queue. With
+       ``WM_HIGH`` at 2, one queued write and a second in the input register
+       in cycle c, the text turns in cycle c and the RTL in cycle c + 1.
+     - moderate
+     - The text now follows the RTL, which a metal-only release cannot
+       change.
+     - ``+test=watermarks``
+   * - W5
+     - The cycle from which a written watermark applies was stated two ways,
+       one ``clk`` cycle late in the Interface and one early in the
+       Scheduling rules.
+     - moderate
+     - It is stated once, in ``clk`` edges: a value written at the edge that
+       coincides with ``clk`` edge n is used by the turns registered at edge
+       n + 2 and later.
+     - ``+test=watermarks`` (a write in mid-traffic, and an access in the
+       first cycle after it applies)
+   * - W6
+     - The read-back mux and each register's own next value read nets inside
+       the watermark trees. Moving whole trees makes a read of 40 return 25,
+       and the next write of another register turns ``WM_HIGH`` into 8.
+     - moderate
+     - Only branches that reach nothing but channel pins move, and every
+       other load keeps the raw value.
+     - the ECO's equivalence to the patched RTL, and ``+test=watermarks``
+       (read-back after a write of another register)
+   * - W7
+     - No planned check would catch a wrong limit. No test wrote a
+       watermark above 29, and a clamp of the stored value or a limit of 29
+       on ``WM_LOW`` would pass every test of release 1.3 and be proved
+       equal to itself. Three texts still rested on the removed sentence that
+       watermarks above 29 are unsupported.
+     - moderate
+     - A test of both watermarks at every value from 24 to 63, with
+       read-back, a write of another register between, the turns and the
+       ``ID``, seen to fail on release 1.3's RTL. The channel's port table and
+       the channel configuration's reason for its unread bit 5 are reworded.
+     - ``+test=watermarks`` and ``+test=registers``

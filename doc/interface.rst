@@ -372,8 +372,8 @@ timing and N the parameter.
    * - 0x000
      - ``ID``
      - 31:0
-     - 0x5343_4801
-     - Read only.
+     - 0x5343_4802
+     - Read only. Releases 1.0 to 1.3 read 0x5343_4801.
    * - 0x004
      - ``CTRL``
      - 0
@@ -468,12 +468,14 @@ timing and N the parameter.
      - ``WM_HIGH``
      - 5:0
      - 24
-     - Queued writes that start a write batch.
+     - Queued writes that start a write batch. The channels apply at
+       most 29.
    * - 0x058
      - ``WM_LOW``
      - 5:0
      - 8
-     - Queued writes at which a write batch ends.
+     - Queued writes at which a write batch ends. The channels apply at
+       most 28.
    * - 0x05C
      - ``BATCH_MAX``
      - 7:0
@@ -544,10 +546,32 @@ register write reaches the channels' logic one ``clk`` cycle after the
 timings that start after the change; a timing already running ends with the
 value that it started with. ``T_REFI`` applies from the next refresh
 interval, which starts when bank 15's phase ends (Scheduling rules, Refresh).
-Values that break the DRAM's rules, ``WM_LOW`` at or above ``WM_HIGH``, a
-``WM_HIGH`` above the queue depth (29), a ``REF_POSTPONE`` of 0 and a
-``T_REFI`` below 32 times the longer of ``T_RRDL`` and ``T_FAW``/4 are not
-supported.
+
+The queue holds 29 requests, and firmware written for a deeper die may set
+a watermark up to 63. The channels therefore apply min(``WM_HIGH``, 29) and
+min(``WM_LOW``, 28), and the Scheduling rules (Write batching) read these
+applied values. The registers keep the six bits written and read them back
+unchanged. Up to release 1.3 the channels compared their write count with
+bits 4 to 0 of each watermark alone, so a ``WM_HIGH`` of 40 acted as 8.
+
+A watermark written at the ``cfg_clk`` edge that coincides with ``clk`` edge n
+is used by every turn that the channel registers at ``clk`` edge n + 2 or
+later, and not by the turn registered at edge n + 1. The write reaches the
+channel's input register at edge n + 1, and the turn decided in the cycle
+that follows is registered at edge n + 2.
+
+The queue and the channel input register together hold at most 29 requests,
+so 29 queued writes leave no read waiting. An applied ``WM_HIGH`` of 29, which
+every value from 29 to 63 gives, therefore never starts a write batch while a
+read waits, and a write batch then starts only when no read waits or after
+``BATCH_MAX`` column commands. An applied ``WM_LOW`` of 28 is always met while
+a read waits, so each write phase then ends once its oldest write has
+finished. Values from 29 to 31 behaved this way in release 1.3 as well.
+
+Settings that break the DRAM's rules or the batching rules are not
+supported: applied watermarks with ``WM_LOW`` at or above ``WM_HIGH``, a
+``REF_POSTPONE`` of 0, and a ``T_REFI`` below 32 times the longer of
+``T_RRDL`` and ``T_FAW``/4.
 
 The arrival stamp of each request is 14 bits wide, so a latency of 16,384
 cycles or more is recorded modulo 16,384.
@@ -657,8 +681,10 @@ reset, and sends a request to a channel only while that count is above 0.
        ``cfg_t_refi``, ``cfg_ref_postpone``, ``cfg_wm_high``,
        ``cfg_wm_low``, ``cfg_batch_max``
      - in
-     - The register fields, at the widths of the register table. They come
-       from ``cfg_clk`` registers and are timed as synchronous paths.
+     - The register fields, at the widths of the register table, except
+       that ``cfg_wm_high`` and ``cfg_wm_low`` carry the applied watermarks
+       from release 1.4 (at most 29 and 28, bit 5 at 0). They come from
+       ``cfg_clk`` registers and are timed as synchronous paths.
    * - ``dfi_row_*``, ``dfi_col_*``, ``dfi_sb_*``
      - out
      - The channel's DFI groups, wired to the top's ``dfi<c>_*``.

@@ -60,16 +60,21 @@ queued. A request stops being queued in the cycle after its last burst is on
 the DFI port. A request that waits behind an older one to its line cannot start,
 so it does not count.
 
-* A read phase turns to a write phase when the queue and the input register
-  hold at least ``WM_HIGH`` writes, or a write waits and no read does, or the phase has
+* A read phase turns to a write phase when the queue holds at least the
+  applied ``WM_HIGH`` writes, or a write waits and no read does, or the phase has
   issued ``BATCH_MAX`` column commands while a write waits.
-* A write phase turns to a read phase when the queue holds ``WM_LOW`` writes
-  or fewer while a read waits, or a read waits and no write does, or the
+* A write phase turns to a read phase when the queue holds the applied
+  ``WM_LOW`` writes or fewer while a read waits, or a read waits and no write does, or the
   phase has issued ``BATCH_MAX`` column commands while a read waits.
 * A phase lasts until the oldest waiting request of its direction has issued
   its last burst, unless no request of its direction waits. Each turn
   therefore serves the oldest request of the new direction, and together
   with ``BATCH_MAX`` this bounds the wait of any request.
+* A write counts toward the watermarks from its first cycle in the queue,
+  and not while it is in the channel input register.
+* The applied watermarks are min(``WM_HIGH``, 29) and min(``WM_LOW``, 28).
+  Release 1.3 and earlier applied bits 4 to 0 of each. The turn that first
+  uses a written value is given in the Interface (Registers).
 * While the column slot waits out ``T_RTW`` or ``T_WTRS``/``T_WTRL`` after a
   turn, an owed REFpb to a bank with no queued request is preferred for the
   row slot.

@@ -1531,6 +1531,104 @@ therefore run in lockstep with its released form on random legal inputs,
 with resets at random times, and every output and every gated register is
 compared in every cycle (``make power-lockstep``).
 
+Watermark limit (release 1.4)
+-----------------------------
+
+Release 1.4 is a metal-only change of the 1.3 die. The channels apply
+min(``WM_HIGH``, 29) and min(``WM_LOW``, 28) in place of bits 4 to 0 of each
+watermark, and ``ID`` reads 0x5343_4802, so that firmware can tell this die
+from the earlier ones. The rule, the cycle from which a written watermark
+applies and the settings that stay unsupported are in the Interface
+(Registers) and the Scheduling rules (Write batching). Every other rule,
+register and port is that of release 1.3.
+
+Where the limit is applied
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The limit is applied in the top, on the drive of ``cfg_wm_high`` and
+``cfg_wm_low`` from the register block to the four channels, and the
+registers keep the six bits that were written for the read-back and for
+their own next value. With x the register value and s its bit 5, the applied
+high watermark min(x, 29) is
+
+* bit 5 is 0, and bits 4, 3 and 2 are x4, x3 and x2, each or-ed with s,
+* bit 1 is x1 and not s and not (x4 and x3 and x2),
+* bit 0 is x0 or s or (x4 and x3 and x2 and x1).
+
+The applied low watermark min(y, 28) has the same bits 5 to 2, and bits 1
+and 0 are y1 and y0, each and-ed with not s and not (y4 and y3 and y2). The
+channel's input register then takes the applied value, so the channel, its
+layout and its views are those of release 1.3, and a write takes effect in
+the same cycle as before.
+
+The top carries the limit for three reasons. ``ID`` lies in the top, so the
+top changes in any case, and a limit in the channel would change a second
+level whose layout is placed four times. The drive of the watermarks is a
+``cfg_clk`` to ``clk`` path through a buffered wire to the far channels.
+Its least slack in release 1.3 is +196.5 ps at sign-off, at
+``u_channel3/cfg_wm_low[0]``, against +82.9 ps for the top's worst path,
+and two levels of gates fit in the difference. The standard spare cluster 9
+at (38.4, 115.5) stands 9.7 to 18.2 um from the watermark registers, within
+the reach of every spare kind (ECO reserve), and holds enough gates for both
+limits once each function may take more than one kind of cell.
+
+Metal-only implementation
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The change is made as an ECO on release 1.3's routed top (``eco/metal.tcl``,
+with the gates in ``eco/metal_fix.tcl``, ``make metal``). No cell is added,
+removed, moved or resized and no fill changes, so every base layer stays
+that of release 1.3, and only the nets that change are routed again. The fix
+needs no flop, so the clock tree and the scan chains are untouched.
+
+Each gate of the fix is a free spare of the reserve, found by query in the
+nearest cluster that is in reach of every net that the gate joins: its input
+nets and the loads that it takes over. A spare is in reach of a net when one
+of the net's pins lies within the reserve's reach of 33 um, because a spare
+taps a net at its nearest point and the reach bounds that detour (ECO
+reserve). The inputs that the gate uses are cut from its cluster's tie net
+and joined to the functional nets, and its other inputs stay tied low. A
+function may take any kind that gives it in that way, so that the fix fits
+a standard cluster:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Spare kinds, in the order tried
+   * - NAND2
+     - NAND2, OAI22, OAI21, AOI22 and AOI21 with their other inputs low
+   * - NOR2
+     - NOR2, and AOI21 and AOI22 with an input on both pins of an AND
+   * - a and b, or c and d
+     - AO22, OA21 (where a is c), AO32
+   * - a and b and c, or d
+     - AO32 with d on both B pins
+   * - OR2
+     - AO22 and AO32 with each input on every pin of its AND
+   * - a constant 0
+     - the cluster's tie net
+
+The channels' watermark pins are driven through buffer trees that also feed
+the read-back mux and the registers' own next values. Each channel branch is
+therefore cut below the last net of its tree that feeds other logic, and the
+buffers in front of the cut keep the raw value for that logic. Bits 1 and 0
+drive the longest trees and end on an x2 cell two levels from the registers.
+Bits 4 to 2 take one gate, and bit 5 joins the tie net. ``ID`` is changed on
+read-data bits 0 and 1 at the inputs of their registers, by a decode of
+``read_address`` that is 0 in cluster 3 beside the read-data registers: bit 0
+is cleared and bit 1 set when the read is of offset 0.
+
+The RTL change is ``eco/metal.patch`` on a copy of release 1.3's sources, and
+the testbench of release 1.4 is the locked testbench with
+``eco/metal_bench.patch``. The ECO netlist is proved equal to the patched RTL.
+The limit is verified at the top's ports by a testbench test that writes
+both watermarks at every value from 24 to 63, reads each back, writes
+another register between, checks the turns and the cycle from which a value
+applies, and reads ``ID`` (Design review, Watermark limit). The stage's gate
+map, the spares left and the mask layers that change are in the spare map
+of release 1.4 and the run record Metal-only ECO of release 1.4.
+
 Verification
 ------------
 

@@ -62,7 +62,7 @@ model = ["models/fakeram7_256x34.sv"]
 [[allow]]
 what = "unread_input"
 names = ["cfg_wm_high[5]", "cfg_wm_low[5]"]
-reason = "watermarks above the queue depth of 29 are not supported, so bit 5 of each is never read"
+reason = "the write count reaches at most the queue depth of 29, so bit 5 of each watermark is never read; release 1.4 limits the watermarks to 29 and 28 in the top, which drives bit 5 at 0, and earlier releases do not support values above 29"
 
 [[inserted]]
 hold = { scan_en = 0 }
