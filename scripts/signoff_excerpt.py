@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 import argparse
 import json
+import os
 import pathlib
+import re
 import sys
 
 FIGURES = [
@@ -25,7 +27,22 @@ def figure_text(value):
     return f"{value:g}" if isinstance(value, float) else str(value)
 
 
-def excerpt(report, source, origin):
+# a path that leaves the checkout, such as the folder that build/ links to, is written from build/
+OUTSIDE_PATH = re.compile(r"(?:\.\./)+[^\s:,()]+|/[^\s:,()]+")
+
+
+def checkout_paths(text, build_root):
+    def relative(match):
+        parts = pathlib.PurePosixPath(match.group(0)).parts
+        for start in range(len(parts)):
+            tail = pathlib.PurePosixPath(*parts[start:])
+            if parts[start] not in ("..", "/") and (build_root / tail).exists():
+                return "build/" + str(tail)
+        return match.group(0)
+    return OUTSIDE_PATH.sub(relative, text)
+
+
+def excerpt(report, source, origin, build_root):
     lines = [f"excerpt of {source} and its verdict, written by scripts/signoff_excerpt.py, from {origin}"]
     passed = []
     not_applicable = []
@@ -39,7 +56,7 @@ def excerpt(report, source, origin):
         if status == "n/a":
             not_applicable.append(name)
             reason = notes.pop(0) if notes else ""
-            lines.append(f"{label:<6}{name:<13}{reason}")
+            lines.append(f"{label:<6}{name:<13}{checkout_paths(reason, build_root)}")
         else:
             items = check["items"]
             good = sum(1 for item in items if item["status"] == "pass")
@@ -47,8 +64,9 @@ def excerpt(report, source, origin):
             (passed if status == "pass" else failed).append(name)
             for item in items:
                 if item["status"] != "pass":
-                    lines.append(f"        {item['status']}: {item['name']}: {item.get('text', '')}")
-        lines.extend(f"        note: {note}" for note in notes)
+                    text = checkout_paths(item.get("text", ""), build_root)
+                    lines.append(f"        {item['status']}: {item['name']}: {text}")
+        lines.extend(f"        note: {checkout_paths(note, build_root)}" for note in notes)
 
     figures = report["figures"]
     shown = [f"{name}={figure_text(figures[name])}" for name in FIGURES if name in figures]
@@ -77,7 +95,9 @@ def main():
     if report.get("not_run"):
         sys.exit(f"signoff_excerpt: {args.report} left checks out: {', '.join(report['not_run'])}")
     source = "build/" + str(args.report).split("build/", 1)[-1]
-    args.output.write_text(excerpt(report, source, args.origin))
+    # the report lies in build/signoff/NAME/, wherever build/ points
+    build_root = pathlib.Path(os.path.realpath(args.report)).parents[2]
+    args.output.write_text(excerpt(report, source, args.origin, build_root))
 
 
 if __name__ == "__main__":
