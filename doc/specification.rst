@@ -1524,6 +1524,22 @@ registers saw 69.5 ps of clock slew at TT against the 60 ps limit. Each netlist 
 ingress's insertion delay is matched to the new channel's, and the clock
 balance is measured again.
 
+A new netlist of the 880 MHz die would normally be implemented at its own
+clock. Release 1.3 was instead laid out with the frozen design's scripts and
+settings, whose repair aims at the revision's period with the margins above
+while sign-off of each stage reads the 850 MHz constraints, and then brought
+to the revision's constraints by a round without the change limit. This was
+done so that the clock gates would be the only change against release 1.2,
+with the same floorplan, pins, reserve plan and repair targets, and so that
+the power saved could be charged to the gates alone. The cost is the slack
+that each level holds above the round's target. The flow repairs a path
+only until it meets its margin, and the round only until 15 ps, so a path
+that release 1.2's layout had sized above its bar is left in RVT when it
+already meets. The ingress ended at +32.9 ps of setup at 880 MHz, 9.4 ps
+below release 1.2's +42.3 ps (run record Power recovery with clock gates).
+The channel's and the top's setup rose (+15.1 to +17.3 ps and +62.7 to
++82.9 ps), and hold moved by less than 2 ps at every level.
+
 The netlists are proved only against the patched RTL, and a proof of the
 patched RTL against the released one fails on states that no run reaches
 (a counter at zero with its ready flag clear). Each changed unit is
