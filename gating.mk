@@ -224,5 +224,6 @@ flat-timing-power: power-signoff-links
 clock-tree-power: power-signoff-links
 	$(MAKE) --no-print-directory -f timing.mk clock-tree FLAT_SIGNOFF_DIR=$(POWER_SIGNOFF_DIR) CLOCK_DIR=build/clock_power
 
-signoff-checks-power: xprop-power scan-shift-power flat-timing-power clock-tree-power power-lockstep power-lockstep-cases
+signoff-checks-power: xprop-power scan-shift-power flat-timing-power clock-tree-power power-lockstep power-lockstep-cases \
+  power-lockstep-mutants
 	python3 scripts/check_targets.py --revision power

@@ -263,6 +263,319 @@ the mutations above: channel 15, 20, 22, 102 and 106 are channel survivors
 5, 10, 18, 92, 95 and 104 of the 880 MHz draw. No survivor lies in the
 changed refresh unit, so the arguments above stand for them.
 
+Release 1.3
+-----------
+
+The draws of the clock-gating release (``sch_channel_power``,
+``sch_ingress_power``, ``sch_top_power``) ran on the gated RTL, which is the
+frozen RTL with ``eco/refresh.patch`` and ``eco/power.patch`` applied, and on
+the testbench of the refresh change. The reports name the folder of the
+release 1.3 build, which is now the one behind ``build/``. Its paths are
+given here under ``build/``, so ``build/power/source/rtl`` is the gated RTL
+and ``build/signoff/sch_channel_power/mutants/mutants.csv`` lists the
+channel's draw.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All
+     - Control
+     - Survivors
+   * - ``sch_channel_power``
+     - 27 of 30, 1 equivalent
+     - 16 of 20
+     - 15, 21, 22 (all), 102, 104, 106, 107 (control)
+   * - ``sch_ingress_power``
+     - 27 of 30, 2 equivalent, 1 set aside
+     - 18 of 20, 1 equivalent
+     - 13, 15, 16 (all), 93, 97 (control)
+   * - ``sch_top_power``
+     - 28 of 30, 1 equivalent
+     - 17 of 20, 5 equivalent
+     - 6, 10 (all), 92, 96, 109 (control)
+
+Fifteen of the seventeen survivors are mutations listed above, most of them
+under other numbers, and their arguments were checked again against the
+gated RTL. Channel survivors 104 and 107 are new. Both mutations were drawn
+in every earlier release and caught there, because the ungated counter ran
+its change in idle cycles. The gates of release 1.3 hold a counter at 0
+between commands, which hides the change from the testbench. Twelve
+survivors lie in the units that release 1.3 gates (bank, queue and done
+store), and each of these units has a lockstep bench that compares it with
+its release 1.2 form on random legal inputs (``make power-lockstep``). No
+survivor lies in a clock gate that release 1.3 added. The check proved the
+three draws in the reset terms of those gates (ingress 19, top 95 and 100)
+equivalent.
+
+A survivor whose change reaches the outputs of a gated unit is killed by a
+lockstep case. The mutation is kept as a patch in ``tests/cases/mutants``,
+named after its lockstep bench, and ``make power-lockstep-mutants`` (one case
+with ``make power-lockstep-mutant-<name>``) applies each patch to a copy of
+the gated units and runs the bench against the released form. A case passes
+when the bench finds a difference and fails when the bench passes. A unit
+can show a change that the level's ports never show, so each entry below
+also says whether the ports see it. The cases do not enter sign-off's
+figures, which stay as in the table above.
+
+Channel
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - Survivor
+     - Mutation
+     - Test or argument
+   * - 15 (all)
+     - ``build/power/source/rtl/sch_chan_bank.sv:148: bit 2 of a constant
+       inverted in 'if (!rst_n) begin', in the logic of
+       g_bank[8].u_bank.refresh_wait (Yosys's $mux, pin A, bit 2 of 7)``
+     - Killed at the bank by ``bank_refresh_wait_reset_at_4``. The wait
+       leaves reset at 4, so ``refresh_ready`` is low for the three cycles
+       after the reset. Not visible at the ports, as for channel survivor 14.
+       The gate of ``refresh_wait`` is open while the wait is not 0, so the
+       wait still runs down inside the 128-cycle startup wait.
+   * - 21 (all)
+     - ``build/power/source/rtl/sch_chan_queue.sv:360: g_bank[0].u_bank.rst_n
+       stuck at 1 in '~rst_n', in the logic of
+       u_queue.g_entry[28].u_field_gate.enable``
+     - Not visible, as for channel survivor 19, and not proved. The queue's
+       lockstep bench with this patch and its comparison started at cycle 8,
+       after the first reset, ran 50,000 legal and 20,000 unconstrained
+       cycles with no difference. The committed bench compares from cycle 0
+       and fails there, because before the first reset edge the mutant's
+       fields are still X in the four-state simulator and ``write_waiting``
+       reads X. No state is defined before a reset.
+   * - 22 (all)
+     - ``build/power/source/rtl/sch_chan_queue.sv:481: 'entry_write[entry] ==
+       write_phase' stuck at 0 as the condition of 'if (entry_write[entry] ==
+       write_phase) begin', in the logic of u_queue.current_miss``
+     - Killed at the queue by ``queue_current_miss_without_entry_7``. In the
+       mutated netlist the condition is that of entry 7 and feeds
+       ``current_miss`` alone. Not visible at the ports, as for channel
+       survivor 21, because only the time at which a younger row miss is
+       served changes.
+   * - 102 (control)
+     - ``build/power/source/rtl/sch_chan_bank.sv:69:
+       g_bank[0].u_bank.refresh_count[5] stuck at 0 in 'if (act) begin', in the
+       logic of g_bank[0].u_bank.refresh_wait_next (Yosys's $mux, pin B, bit 5
+       of 7)``
+     - Not visible, as for channel survivor 102. A gate stops its counter only
+       at 0 with no command to load it, where the ungated counter stays at 0
+       too, so ``act_wait`` is still never below ``refresh_wait``. Shown at
+       the bank by a proof whose miter is not kept (see below), so not proved
+       from the repository. The lockstep bench passes the patch on
+       legal inputs, and its unconstrained run, which sends an ACT to a bank
+       that is not ready, finds ``refresh_ready`` different at cycle 379.
+   * - 104 (control)
+     - ``build/power/source/rtl/sch_chan_bank.sv:35: 'cycles == '0' stuck at 0,
+       in the logic of g_bank[13].u_bank.act_count``
+     - Killed at the bank by ``bank_act_count_wraps_at_zero``. ``act_count``
+       wraps from 0 to 127, and an ACT, PRE or REFpb that finds ``act_wait``
+       at 0 opens its gate and loads 127. The next ACT to bank 13 then comes
+       at least 127 cycles after such a command. The ports see the later
+       ACTs, which break no DRAM rule, and every bench run passes with them.
+   * - 106 (control)
+     - ``build/power/source/rtl/sch_chan_bank.sv:39: 'a > b' stuck at 0, in the
+       logic of g_bank[12].u_bank.refresh_wait_next``
+     - Not visible, as for channel survivor 105. In the mutated netlist the
+       comparison is that of the REFpb, so a REFpb loads ``rfc_hold`` whatever
+       the count. A REFpb needs ``refresh_ready``, so the count is 0 and both
+       forms load ``rfc_hold``. Shown at the bank by a proof whose miter is not
+       kept, so not proved from the repository. The lockstep bench passes
+       the patch on legal inputs, and its unconstrained run finds
+       ``refresh_ready`` different at cycle 5,610.
+   * - 107 (control)
+     - ``build/power/source/rtl/sch_chan_bank.sv:69:
+       g_bank[2].u_bank.column_wait_next[3] inverted (Yosys's $mux, pin Y, bit
+       3 of 7)``
+     - Killed at the bank by ``bank_column_wait_bit_3_inverted``. After an
+       ACT the column wait takes another path to 0. For an odd ``rcd_hold``
+       (an even T_RCD, such as the default of 16) it ends on the same cycle
+       as before. For an even one it ends eight cycles early when bit 3 of
+       ``rcd_hold`` is set and eight cycles late when it is clear. At the
+       ports an odd T_RCD therefore moves the column commands of bank 2, and
+       an early one breaks tRCD. The bench's T_RCD probe, which would see the
+       move, goes to bank 3.
+
+Ingress
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - Survivor
+     - Mutation
+     - Test or argument
+   * - 13 (all)
+     - ``build/power/source/rtl/sch_ing_done_store.sv:74: u_done.group_same[11]
+       inverted in 'group_same[id / GROUP_SIZE] & member_after[id %
+       GROUP_SIZE]', in the logic of u_done.after_mask``
+     - Killed at the done store by ``done_store_id_354_group_inverted``. In
+       the mutated netlist the inversion reaches ``after_mask[354]`` alone, so
+       ID 354 counts as after the last pick when that pick is member 0 or 1
+       of another group, and never when it lies in group 11. Not visible at
+       the ports, as for ingress survivor 12.
+   * - 15 (all)
+     - ``build/power/source/rtl/sch_ing_done_store.sv:67:
+       u_done.group_after[10] inverted``
+     - Killed at the done store by ``done_store_group_after_10_inverted``.
+       Group 10 counts as after the last pick when that pick lies in a later
+       group or in group 10 itself, and not when it lies in an earlier group.
+       Not visible at the ports, as for ingress survivor 12.
+   * - 16 (all)
+     - ``rtl/sch_ing_slots.sv:80: u_table.g_bank[0].u_free.rst_n stuck at 1 in
+       '~rst_n', in the logic of u_slots.u_wba_gate.enable``
+     - Not visible, as for ingress survivor 14, and not proved.
+   * - 93 (control)
+     - ``rtl/sch_ing_launch.sv:169: u_table.g_bank[0].u_free.rst_n stuck at 1
+       in '~rst_n', in the logic of u_launch.g_channel[1].u_gate.enable``
+     - Not visible, as for ingress survivor 92, and not proved. In the
+       channel the payload also reaches the input register, the queue's entry
+       fields and the output unit's write register in reset, and each of them
+       is used only with a valid bit that the reset clears.
+   * - 97 (control)
+     - ``rtl/sch_ing_table.sv:120: '~rst_n' stuck at 0, in the logic of
+       u_table.g_id[10].u_gate.enable``
+     - Not visible, as for ingress survivor 96, and not proved.
+
+Top
+~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - Survivor
+     - Mutation
+     - Test or argument
+   * - 6 (all)
+     - ``rtl/sch_chan_output.sv:115: '~rst_n' stuck at 0 in 'load | ~rst_n', in
+       the logic of u_channel2.u_output.g_holding[15].u_holding_gate.enable``
+     - Not visible, as for top survivor 5, and not proved.
+   * - 10 (all)
+     - ``build/power/source/rtl/sch_ing_done_store.sv:74:
+       u_ingress.u_done.group_same[5] stuck at 1 in 'group_same[id /
+       GROUP_SIZE] & member_after[id % GROUP_SIZE]', in the logic of
+       u_ingress.u_done.after_mask``
+     - Killed at the done store by ``done_store_id_168_group_ignored``. In the
+       mutated netlist the change reaches ``after_mask[168]`` alone, so ID 168
+       counts as after the last pick whenever the pick is a member below 8,
+       in any group. Not visible at the ports, as for ingress survivor 12.
+   * - 92 (control)
+     - ``build/power/source/rtl/sch_chan_bank.sv:158: bit 4 of a constant
+       inverted in 'if (!rst_n) begin', in the logic of
+       u_channel2.g_bank[6].u_bank.precharge_wait (Yosys's $mux, pin A, bit 4
+       of 7)``
+     - Killed at the bank by ``bank_precharge_wait_reset_at_16``. The wait
+       leaves reset at 16, so ``precharge_ready`` is low for the 15 cycles
+       after the reset. Not visible at the ports, as for top survivor 92. The
+       gate of ``precharge_wait`` is open while the wait is not 0.
+   * - 96 (control)
+     - ``rtl/sch_chan_output.sv:111: u_channel3.u_output.read_valid stuck at 1
+       in 'read_valid && read_from_ram', in the logic of
+       u_channel3.u_output.g_holding[15].load``
+     - Not visible, as for top survivor 95, and not proved.
+   * - 109 (control)
+     - ``build/power/source/rtl/sch_chan_bank.sv:39: 'a > b' stuck at 0, in the
+       logic of u_channel0.g_bank[10].u_bank.refresh_wait_next``
+     - Not visible, as for channel survivor 106, whose change it is in
+       another bank. Shown at the bank by the same proof, not kept.
+
+Lockstep cases
+~~~~~~~~~~~~~~
+
+The first difference is the line of ``make power-lockstep-mutants`` at
+``LOCKSTEP_SEED`` 1, without the done store's 512-bit values. On legal
+inputs a bench compares the gated registers before the outputs, so the first
+output to differ was found by a run of the same bench with its register
+comparisons taken out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 34 24
+
+   * - Case
+     - Survivor
+     - First difference
+     - First output difference
+   * - ``bank_refresh_wait_reset_at_4``
+     - channel 15
+     - ``cycle 1: refresh_wait differs, released 0, gated 4``
+     - ``refresh_ready``, cycle 9
+   * - ``queue_current_miss_without_entry_7``
+     - channel 22
+     - ``cycle 1710: current_miss differs, released c00, gated 800``
+     - the same
+   * - ``bank_act_count_wraps_at_zero``
+     - channel 104
+     - ``cycle 136: act_wait differs, released 11, gated 7f``
+     - ``act_ready``, cycle 153
+   * - ``bank_column_wait_bit_3_inverted``
+     - channel 107
+     - ``cycle 352: column_wait differs, released 13, gated 1b``
+     - ``column_ready``, cycle 25,487
+   * - ``done_store_id_354_group_inverted``
+     - ingress 13
+     - ``cycle 3451: done_bits differs``
+     - ``pick_source``, cycle 3,451 (1a1 and 162)
+   * - ``done_store_group_after_10_inverted``
+     - ingress 15
+     - ``cycle 47: done_bits differs``
+     - ``pick_source``, cycle 47 (157 and 189)
+   * - ``done_store_id_168_group_ignored``
+     - top 10
+     - ``cycle 3477: done_bits differs``
+     - ``pick_source``, cycle 3,477 (1a5 and a8)
+   * - ``bank_precharge_wait_reset_at_16``
+     - top 92
+     - ``cycle 1: precharge_wait differs, released 0, gated 10``
+     - ``precharge_ready``, cycle 9
+
+Every case also passes at seeds 2 and 3, where the first difference comes
+between cycle 1 and cycle 15,472. With the patches kept out, ``make
+power-lockstep`` passes all twelve runs with the same lines as before, and
+``make power-lockstep-cases`` passes its five cases with the same first
+differences. The recipe of those cases now serves both sets.
+
+Proofs at the bank
+~~~~~~~~~~~~~~~~~~
+
+Channel survivors 102 and 106 and top survivor 109 change the bank only for
+an ACT without ``act_ready`` or a REFpb without ``refresh_ready``. The row
+picker sends neither. An ACT goes to ``act_bank`` only while
+``act_allowed``, which contains ``bank_act_ready``, is set for it, and a
+REFpb goes to a bank of ``refresh_allowed``, which contains
+``bank_refresh_ready``.
+
+Each was proved with SBY (abc pdr) on a miter of the gated bank and its
+mutant, with the two rules as assumptions. The miter takes every input
+freely, resets included, and asserts that all six outputs agree from the
+first reset on, with ``scan_en`` at 0. The model checker takes a single
+clock, so each clock gate of the bank was written as a register enable for
+the proof. The proof for 102 took 108 s, and the one for 106 and 109 took 5
+s. With the ACT rule left out the first fails at step 3, and with the REFpb
+rule left out the second fails at step 5. A miter with the mutation of
+channel survivor 107 fails at step 3. The two rules were read from the row
+picker and not proved. The miter and its scripts are not kept in the
+repository, so these proofs cannot be repeated from a checkout, and the three
+survivors count as not proved.
+
+Not checked
+~~~~~~~~~~~
+
+The arguments for channel survivor 21, ingress survivors 16, 93 and 97 and
+top survivors 6 and 96 were made by reading the RTL and were not proved, and
+those for channel survivors 102 and 106 and top survivor 109 rest on proofs
+that are not kept.
+Channel survivors 104 and 107 are killed at the bank but also reach the
+channel's ports, and the testbench sees neither. A bench run with an odd
+T_RCD and row misses to bank 2 would be expected to catch 107 through tRCD.
+No such run was made, and no bench patch was written for it.
+
 Open
 ----
 

@@ -91,17 +91,34 @@ LOCKSTEP_CASES := $(basename $(notdir $(wildcard tests/cases/power/*.patch)))
 LOCKSTEP_CASES_DIR := $(LOCKSTEP_DIR)/cases
 lockstep_case_bench = $(firstword $(foreach bench,$(LOCKSTEP_BENCHES),$(if $(filter $(bench)_%,$(1)),$(bench))))
 
+# case $(1) from patch $(2) in folder $(3), where $(4) says what a pass of the bench would mean
+define lockstep_case
+	@rm -rf $(3)/$(1) && mkdir -p $(3)/$(1)
+	@cp -r $(LOCKSTEP_DIR)/gated/rtl $(3)/$(1)/
+	@patch -p1 -s -d $(3)/$(1) < $(2)
+	$(call lockstep_files,$(call lockstep_case_bench,$(1)),$(3)/$(1))
+	@if $(SIMULATE) --cells --seed $(LOCKSTEP_SEED) $(3)/$(1)/$(call lockstep_case_bench,$(1)).f \
+	    $(LOCKSTEP_TOP_$(call lockstep_case_bench,$(1))) +cycles=$(LOCKSTEP_CYCLES) > $(3)/$(1).log 2>&1; \
+	  then echo "FAIL case $(1): the lockstep passed $(4)"; exit 1; fi
+	@if grep -q 'differs, released' $(3)/$(1).log; then \
+	  echo "PASS case $(1): $$(grep -m1 -o 'cycle [0-9]*: .*differs.*' $(3)/$(1).log), seed $(LOCKSTEP_SEED)"; \
+	else tail -20 $(3)/$(1).log; echo "FAIL case $(1): the bench failed for another reason"; exit 1; fi
+endef
+
 .PHONY: $(addprefix power-lockstep-case-,$(LOCKSTEP_CASES))
 power-lockstep-cases: $(addprefix power-lockstep-case-,$(LOCKSTEP_CASES))
 
 $(addprefix power-lockstep-case-,$(LOCKSTEP_CASES)): power-lockstep-case-%: $(LOCKSTEP_DIR)/copied
-	@rm -rf $(LOCKSTEP_CASES_DIR)/$* && mkdir -p $(LOCKSTEP_CASES_DIR)/$*
-	@cp -r $(LOCKSTEP_DIR)/gated/rtl $(LOCKSTEP_CASES_DIR)/$*/
-	@patch -p1 -s -d $(LOCKSTEP_CASES_DIR)/$* < tests/cases/power/$*.patch
-	$(call lockstep_files,$(call lockstep_case_bench,$*),$(LOCKSTEP_CASES_DIR)/$*)
-	@if $(SIMULATE) --cells --seed $(LOCKSTEP_SEED) $(LOCKSTEP_CASES_DIR)/$*/$(call lockstep_case_bench,$*).f \
-	    $(LOCKSTEP_TOP_$(call lockstep_case_bench,$*)) +cycles=$(LOCKSTEP_CYCLES) > $(LOCKSTEP_CASES_DIR)/$*.log 2>&1; \
-	  then echo "FAIL case $*: the lockstep passed with an enable term dropped"; exit 1; fi
-	@if grep -q 'differs, released' $(LOCKSTEP_CASES_DIR)/$*.log; then \
-	  echo "PASS case $*: $$(grep -m1 -o 'cycle [0-9]*: .*differs.*' $(LOCKSTEP_CASES_DIR)/$*.log), seed $(LOCKSTEP_SEED)"; \
-	else tail -20 $(LOCKSTEP_CASES_DIR)/$*.log; echo "FAIL case $*: the bench failed for another reason"; exit 1; fi
+	$(call lockstep_case,$*,tests/cases/power/$*.patch,$(LOCKSTEP_CASES_DIR),with an enable term dropped)
+
+# sign-off mutants of the gated units that the testbench lets through, each written as a patch of
+# tests/cases/mutants and named after its bench. A patch ending in .bench.patch is for the testbench
+MUTANT_CASES := $(basename $(notdir $(filter-out %.bench.patch,$(wildcard tests/cases/mutants/*.patch))))
+MUTANT_CASES_DIR := $(LOCKSTEP_DIR)/mutants
+
+.PHONY: power-lockstep-mutants $(addprefix power-lockstep-mutant-,$(MUTANT_CASES))
+.NOTPARALLEL: power-lockstep-mutants
+power-lockstep-mutants: $(addprefix power-lockstep-mutant-,$(MUTANT_CASES))
+
+$(addprefix power-lockstep-mutant-,$(MUTANT_CASES)): power-lockstep-mutant-%: $(LOCKSTEP_DIR)/copied
+	$(call lockstep_case,$*,tests/cases/mutants/$*.patch,$(MUTANT_CASES_DIR),on the mutant)
