@@ -3,6 +3,7 @@
 
 import argparse
 import collections
+import csv
 import glob
 import json
 import math
@@ -20,7 +21,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 LEVELS = ("sch_channel", "sch_ingress", "sch_top")
 PARTITIONS = ("sch_channel", "sch_ingress")
 CHECKS = ("slvt", "floorplan", "tracks", "ir", "eco", "reserve")
-REVISIONS = ("850", "880", "refresh", "spares", "power")
+REVISIONS = ("850", "880", "refresh", "spares", "power", "metal")
 
 SLVT_SHARE_MAX = 35.0
 ECO_CHANGE_MAX_PCT = 3.0
@@ -597,7 +598,7 @@ def listed(faults, shown=3):
     return "; ".join(faults[:shown]) + (" and %d more" % more if more > 0 else "")
 
 
-def check_reserve(check, level, path, lefs):
+def check_reserve(check, level, path, lefs, used=None):
     with open(os.path.join(ROOT, "eco", "reserve.toml"), "rb") as stream:
         plan = tomllib.load(stream)
     label = level + ": reserve"
@@ -726,7 +727,16 @@ def check_reserve(check, level, path, lefs):
     cluster_of = {name: int(SPARE_NAME.match(name).group(1)) for name in spares | ties}
     faults = []
     pin_count = 0
-    for name in sorted(spares):
+    # spares that a fix uses are functional cells now, and must be exactly those of the fix's map
+    used = set(used or ())
+    driving = {name for name in spares if any(
+        pins[components[name][0]].get(pin, (None,))[0] != "INPUT" and pin_net.get((name, pin))
+        for pin, (_, use, _) in pins[components[name][0]].items() if use not in ("POWER", "GROUND"))}
+    unknown_used = sorted(used - spares)
+    faults += ["%s of the fix's map is no spare of the level" % name for name in unknown_used]
+    faults += ["%s drives a net but is not in the fix's map" % name for name in sorted(driving - used)]
+    faults += ["%s is in the fix's map but drives nothing" % name for name in sorted((used & spares) - driving)]
+    for name in sorted(spares - used):
         master = components[name][0]
         for pin, (direction, use, _) in sorted(pins[master].items()):
             if use in ("POWER", "GROUND"):
@@ -752,9 +762,10 @@ def check_reserve(check, level, path, lefs):
                 faults.append("%s is on scan net %s" % (where, net))
     stray = sorted("%s %s" % key for key in pin_net if key[0] in spares and key[1] not in pins[components[key[0]][0]])
     faults += ["%s is no pin of the master" % key for key in stray]
-    check.expect(not faults, "%s connection, %d pins of %d spares, inputs on their own cluster's tie nets, outputs "
-                 "open, none on %d clock or %d scan nets" % (label, pin_count, len(spares), len(clock_nets),
-                                                            len(scan_nets)),
+    check.expect(not faults, "%s connection, %d pins of %d free spares, inputs on their own cluster's tie nets, "
+                 "outputs open, none on %d clock or %d scan nets%s" % (
+                     label, pin_count, len(spares - used), len(clock_nets), len(scan_nets),
+                     ", and %d spares used by the fix, as its map names them" % len(used) if used else ""),
                  "%s connection, %s" % (label, listed(faults)))
 
     # reach and keep-outs
@@ -786,7 +797,7 @@ def check_reserve(check, level, path, lefs):
     # the largest manhattan distance to a cluster's spares, from the extremes of x + y and x - y
     extremes = []
     for index, cluster in sorted(clusters.items()):
-        spots = centres(cluster["spares"])
+        spots = centres([name for name in cluster["spares"] if name not in used])
         if len(spots):
             turned = numpy.stack([spots[:, 0] + spots[:, 1], spots[:, 0] - spots[:, 1]], axis=1)
             extremes.append((index, turned.min(axis=0), turned.max(axis=0)))
@@ -871,7 +882,10 @@ def main():
     parser.add_argument("--revision", choices=REVISIONS, default="850",
                         help="880 reads the revision's layouts and sign-off runs, and holds them to the frozen design; "
                         "refresh reads those of the refresh change on the 880 MHz revision; spares reads release "
-                        "1.2's, which add the ECO reserve; power reads release 1.3's, laid out again with clock gates")
+                        "1.2's, which add the ECO reserve; power reads release 1.3's, laid out again with clock gates; "
+                        "metal reads release 1.4's, whose top is release 1.3's with a metal-only fix")
+    parser.add_argument("--used", action="append", default=[], metavar="LEVEL=FILE",
+                        help="the gate map of a fix (its spare column), whose spares count as used in the reserve check")
     parser.add_argument("--start", help="the frozen layout that the revision started from")
     arguments = parser.parse_args()
 
@@ -879,7 +893,7 @@ def main():
     if set(levels) - set(LEVELS):
         parser.error("unknown levels %s" % ", ".join(sorted(set(levels) - set(LEVELS))))
     default_checks = [check for check in CHECKS if (check != "eco" or arguments.revision == "880")
-                      and (check != "reserve" or arguments.revision in ("spares", "power"))]
+                      and (check != "reserve" or arguments.revision in ("spares", "power", "metal"))]
     checks = arguments.only.split(",") if arguments.only else list(default_checks)
     unknown = set(checks) - set(CHECKS)
     if unknown:
@@ -893,11 +907,13 @@ def main():
     layouts = {"850": arguments.build, "880": os.path.join(arguments.build, "rev880"),
                "refresh": os.path.join(arguments.build, "refresh"),
                "spares": os.path.join(arguments.build, "spares"),
-               "power": os.path.join(arguments.build, "power_spares")}[arguments.revision]
+               "power": os.path.join(arguments.build, "power_spares"),
+               "metal": os.path.join(arguments.build, "metal")}[arguments.revision]
     suffixes = {"850": {}, "880": {level: "_880" for level in LEVELS},
                 "refresh": {"sch_channel": "_refresh", "sch_ingress": "_880", "sch_top": "_refresh"},
                 "spares": {level: "_spares" for level in LEVELS},
-                "power": {level: "_power" for level in LEVELS}}
+                "power": {level: "_power" for level in LEVELS},
+                "metal": {"sch_channel": "_power", "sch_ingress": "_power", "sch_top": "_metal"}}
     reports = {level: os.path.join(arguments.build, "signoff", level + suffixes[arguments.revision].get(level, ""),
                                    "report.json") for level in LEVELS}
     for override in arguments.report:
@@ -907,6 +923,21 @@ def main():
     lefs = glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef"))
     lefs += glob.glob(os.path.join(platform, "lef", "fakeram7_*.lef"))
     lefs += glob.glob(os.path.join(arguments.build, "sch_*", "abstract", "sch_*.lef")) + arguments.lef
+
+    # the spares that a fix uses, from the spare column of its gate map
+    used_spares = {}
+    for entry in arguments.used:
+        level, _, path = entry.partition("=")
+        try:
+            with open(path) as source:
+                rows = list(csv.DictReader(source, delimiter="\t"))
+        except OSError as error:
+            print("check_targets: the gate map %s cannot be read (%s)" % (path, error))
+            return 1
+        if not rows or "spare" not in rows[0]:
+            print("check_targets: %s has no spare column" % path)
+            return 1
+        used_spares[level] = {row["spare"] for row in rows if "_tie_" not in row["spare"]}
 
     check = Check()
     for level in levels:
@@ -919,7 +950,8 @@ def main():
             check_slvt(check, level, placed)
         if "floorplan" in checks:
             # release 1.3 starts from a floorplan of its own
-            floorplan_build = os.path.join(arguments.build, "power") if arguments.revision == "power" else arguments.build
+            floorplan_build = os.path.join(arguments.build, "power") if arguments.revision in ("power", "metal") \
+                else arguments.build
             floorplan = arguments.floorplan or os.path.join(floorplan_build, level, "layout", "1_floorplan.def")
             check_floorplan_targets(check, level, floorplan, placed, settings, lefs)
         if "tracks" in checks and level == "sch_top":
@@ -939,7 +971,7 @@ def main():
             if not os.path.isfile(final):
                 check.expect(False, "%s: reserve, no final layout %s" % (level, relative(final)))
             else:
-                check_reserve(check, level, final, lefs)
+                check_reserve(check, level, final, lefs, used_spares.get(level))
     if "ir" in checks:
         check_ir(check, levels, reports)
 
