@@ -8,6 +8,7 @@ CI_STEP_SECONDS ?= 3600
 CI_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
 CI_STEPS := bench-sch_channel bench-sch_ingress bench-sch_top bench-sch_channel_refresh bench-sch_channel_power \
+  bench-sch_top_metal \
   flow-sch_channel equiv-placed-sch_channel \
   early-sch_channel early-sch_ingress early-sch_top \
   floorplan-sch_channel cases-floorplan cases-flow cases-own power-lockstep
@@ -53,6 +54,11 @@ ci-bench-sch_channel_refresh: refresh-source
 .PHONY: ci-bench-sch_channel_power
 ci-bench-sch_channel_power: power-source
 	signoff run signoff/sch_channel_power.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_DIR)/sch_channel_power-bench
+
+# release 1.4's testbench, with the watermark test, on the patched copy of release 1.3's RTL
+.PHONY: ci-bench-sch_top_metal
+ci-bench-sch_top_metal: metal-source
+	signoff run signoff/sch_top_metal.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_DIR)/sch_top_metal-bench
 
 # each unit that release 1.3 gates, in lockstep with its released form, and the cases that must fail
 .PHONY: ci-power-lockstep

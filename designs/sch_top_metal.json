@@ -75,7 +75,7 @@
       "+test=ownership",
       "+test=id_exhaust",
       "+test=ordering",
-      "+test=fairness",
+      "+test=fairness +then=watermarks",
       "+test=random_mix +seed=3"
     ]
   },
