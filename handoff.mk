@@ -3,7 +3,7 @@ HANDOFF_SDC_DIR ?= build/handoff_sdc
 HANDOFF_SDC_TARGET ?= handoff-sdc
 HANDOFF_SIGNOFF_DIR ?= build/signoff
 HANDOFF_SCRIPT := scripts/handoff_manifest.py
-HANDOFF_REVISIONS := rev850 rev880 rev880_1.1 rev880_1.2 rev880_1.3
+HANDOFF_REVISIONS := rev850 rev880 rev880_1.1 rev880_1.2 rev880_1.3 rev880_1.4
 
 # where each revision's layout and abstracts lie, its SPEF, and its sign-off runs
 HANDOFF_SOURCE_rev850 ?= build
@@ -41,7 +41,16 @@ HANDOFF_SIGNOFF_SUFFIX_rev880_1.3 := _power
 HANDOFF_ECO_RECORDS_rev880_1.3 = $(foreach level,$(LAYOUT_LEVELS),power:$(level):$(POWER_ROUND_DIR)/$(level)/layout/reports/eco_1.txt) \
   $(foreach level,$(LAYOUT_LEVELS),spares:$(level):$(HANDOFF_SOURCE_rev880_1.3)/$(level)/layout/reports/spares.txt)
 
-HANDOFF_AT_880 := rev880 rev880_1.1 rev880_1.2 rev880_1.3
+# release 1.4 changes release 1.3's top in its metal layers; its partitions are release 1.3's, which its
+# folder holds as links, with their own sign-off runs
+HANDOFF_SOURCE_rev880_1.4 ?= $(METAL_DIR)
+HANDOFF_SPEF_rev880_1.4 := spares
+HANDOFF_SPEF_FILE_rev880_1.4_sch_top = $(HANDOFF_SOURCE_rev880_1.4)/sch_top/layout/reports/metal.spef
+HANDOFF_SIGNOFF_SUFFIX_rev880_1.4 := _power
+HANDOFF_SIGNOFF_RUN_rev880_1.4_sch_top := sch_top_metal
+HANDOFF_ECO_RECORDS_rev880_1.4 = $(HANDOFF_ECO_RECORDS_rev880_1.3) metal:sch_top:$(HANDOFF_SOURCE_rev880_1.4)/sch_top/layout/reports/metal.txt
+
+HANDOFF_AT_880 := rev880 rev880_1.1 rev880_1.2 rev880_1.3 rev880_1.4
 
 # the top's own views serve only the chip, so sign-off never makes them; their stamps leave a built view as it is
 HANDOFF_VIEWS_rev850 := $(addprefix abstract-,$(LAYOUT_LEVELS))
@@ -52,6 +61,7 @@ HANDOFF_VIEWS_rev880_1.1 := $(REFRESH_DIR)/sch_channel/abstract/sch_channel.lef 
 # named here, so a missing view fails the package instead of starting the stage again.
 HANDOFF_VIEWS_rev880_1.2 :=
 HANDOFF_VIEWS_rev880_1.3 :=
+HANDOFF_VIEWS_rev880_1.4 :=
 
 # a level's folder, SPEF, sign-off run and ECO records at a revision: $(1) revision, $(2) level
 handoff_source = $(or $(HANDOFF_SOURCE_$(1)_$(2)),$(HANDOFF_SOURCE_$(1)))
@@ -59,10 +69,10 @@ handoff_spef = $(or $(HANDOFF_SPEF_FILE_$(1)_$(2)),$(call handoff_source,$(1),$(
 handoff_run = $(or $(HANDOFF_SIGNOFF_RUN_$(1)_$(2)),$(2)$(HANDOFF_SIGNOFF_SUFFIX_$(1)))
 handoff_records = $(foreach record,$(HANDOFF_ECO_RECORDS_$(1)),$(call handoff_record_files,$(subst :, ,$(record)),$(2)))
 
-# a record and the cell list beside it, which is the reserve's cells for the spares stage and the
-# changed cells for the others: $(1) round, level and record, $(2) level
+# a record and the cell list beside it, which is the reserve's cells for the spares stage, the gate
+# map for a metal-only fix and the changed cells for the others: $(1) round, level and record, $(2) level
 handoff_record_files = $(if $(filter $(2),$(word 2,$(1))),$(word 3,$(1)) \
-  $(patsubst %.txt,%.$(if $(filter spares,$(word 1,$(1))),cells,changes).tsv,$(word 3,$(1))))
+  $(patsubst %.txt,%.$(if $(filter spares,$(word 1,$(1))),cells,$(if $(filter metal,$(word 1,$(1))),gates,changes)).tsv,$(word 3,$(1))))
 
 # the manifest's options for the levels whose folder or run is not the revision's
 handoff_level_options = $(foreach level,$(LAYOUT_LEVELS),\

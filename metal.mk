@@ -35,6 +35,7 @@ $(METAL_DIR)/sch_top/layout/final.sha256: $(METAL_START) layout-force $(METAL_VI
 	$(call layout_stamp,$(METAL_FILES) $(METAL_START) $(LAYOUT_LEVEL_FILES_sch_top) $(METAL_VIEWS),$(ECO_THREADS))
 
 $(METAL_DIR)/sch_top/layout/final.def: $(METAL_DIR)/sch_top/layout/final.sha256
+	$(foreach block,$(LAYOUT_PARTITIONS),ln -sfn ../power_spares/$(block) $(METAL_DIR)/$(block);)
 	cd $(CURDIR) && env LEVEL=sch_top RESULTS_DIR=$(METAL_DIR)/sch_top/layout SDC_FILE=constraints/sch_top/func.sdc \
 	  BLOCKS_DIR=$(POWER_FINAL_DIR) LAYOUT_THREADS=$(ECO_THREADS) LAYOUT_HOOKS=$(LAYOUT_HOOKS) ECO_HOOKS=$(ECO_HOOKS) \
 	  EDIT_HOOKS=$(EDIT_HOOKS) START_DEF=$(METAL_START) SPARE_RESERVE=eco/reserve.toml \
@@ -139,3 +140,11 @@ signoff-checks-metal: xprop-metal scan-shift-metal flat-timing-metal clock-tree-
 metal-cases: metal-links $(MASK_LIST) $(SPARES_DIR)/sch_top/layout/final.gds
 	$(call expect_failure,metal_reserve_without_map,python3 scripts/check_targets.py sch_top --revision metal --only reserve,drives a net but is not in the)
 	$(call expect_failure,metal_masks_of_a_new_layout,$(LAYOUT_PYTHON) scripts/mask_list.py --out $(CASES_DIR)/metal_masks.txt --level sch_top=$(SPARES_DIR)/sch_top/layout/final.gds:$(POWER_FINAL_DIR)/sch_top/layout/final.gds,(base layer))
+
+# the spare map of release 1.4, from the final layouts and the fix's gate map
+.PHONY: spare-map-1.4
+spare-map-1.4: $(METAL_DIR)/sch_top/layout/final.def
+	python3 scripts/spare_use.py --release 1.4 --out doc/spare_map_1.4.rst \
+	  --gates $(METAL_DIR)/sch_top/layout/reports/metal.gates.tsv --moves $(METAL_DIR)/sch_top/layout/reports/metal.moves.tsv \
+	  $(foreach block,$(LAYOUT_PARTITIONS),--level $(POWER_FINAL_DIR)/$(block)/layout/final.def) \
+	  --level $(METAL_DIR)/sch_top/layout/final.def

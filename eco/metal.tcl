@@ -246,11 +246,13 @@ proc signal_net {signal} {
 }
 
 # the spare kinds that give each function, with the pins of each input in order. The pins left out
-# stay on the tie net, and an input given two pins drives both
+# stay on the tie net, and an input given two pins drives both. and_or is (a and b) or (c and d), and
+# shared_and_or the same with a and c one signal, which an OA21 gives as a and (b or d)
 set function_cells {
   nand2 {{NAND2x1 {A B}} {OAI22x1 {A1 B1}} {OAI21x1 {A1 B}} {AOI22x1 {A1 A2}} {AOI21x1 {A1 A2}}}
   nor2 {{NOR2x1 {A B}} {AOI21x1 {{A1 A2} B}} {AOI22x1 {{A1 A2} {B1 B2}}}}
-  and_or {{AO22x2 {A1 A2 B1 B2}} {OA21x2 {B A1 B A2}} {AO32x2 {A1 {A2 A3} B1 B2}}}
+  and_or {{AO22x2 {A1 A2 B1 B2}} {AO32x2 {A1 {A2 A3} B1 B2}}}
+  shared_and_or {{AO22x2 {A1 A2 B1 B2}} {OA21x2 {B A1 B A2}} {AO32x2 {A1 {A2 A3} B1 B2}}}
   and3_or {{AO32x2 {A1 A2 A3 {B1 B2}}}}
   or2 {{AO22x2 {{A1 A2} {B1 B2}}} {AO32x2 {{A1 A2 A3} {B1 B2}}}}
   oa21 {{OA21x2 {A1 A2 B}}}
@@ -459,6 +461,19 @@ dict for {inst_name master_name} $start_masters {
   }
 }
 set added [expr {[dict size $end_masters] - [dict size $start_masters] + $removed}]
+
+# instances are counted without fill, decap and taps, as in the other stages' records
+proc logic_instances {masters} {
+  global tap_master
+  set count 0
+  dict for {inst_name master_name} $masters {
+    set master [[ord::get_db] findMaster $master_name]
+    if {[$master getType] ne "CORE_SPACER" && $master_name ne $tap_master} {
+      incr count
+    }
+  }
+  return $count
+}
 set rerouted {}
 dict for {net_name wire} $end_wires {
   if {![dict exists $start_wires $net_name] || [dict get $start_wires $net_name] ne $wire} {
@@ -490,7 +505,7 @@ foreach {key value} [list \
     setup_ps [dict get $after setup] tns_ps [dict get $after tns] \
     hold_ps [dict get $after hold] hold_tns_ps [dict get $after hold_tns] \
     gates [dict size $used_spares] spares_left $spares_left loads_moved [llength [concat {*}[lmap plan [dict values $drive_plan] {lindex $plan 1}]]] \
-    start_instances [dict size $start_masters] end_instances [dict size $end_masters] \
+    start_instances [logic_instances $start_masters] end_instances [logic_instances $end_masters] \
     added $added moved $moved removed $removed resized $resized nets_rerouted [llength $rerouted] \
     drc_violations $violations antenna_violations $antennas] {
   puts $summary "$key\t$value"

@@ -13,15 +13,15 @@
 set metal_gates {
   {high_32 nand2 {q:u_regs.cfg_wm_high[3] q:u_regs.cfg_wm_high[2]}}
   {high_1_only nor2 {qn:u_regs.cfg_wm_high[1] q:u_regs.cfg_wm_high[5]}}
-  {high_1 and_or {gate:high_1_only qn:u_regs.cfg_wm_high[4] gate:high_1_only gate:high_32}}
+  {high_1 shared_and_or {gate:high_1_only qn:u_regs.cfg_wm_high[4] gate:high_1_only gate:high_32}}
   {high_21 nor2 {qn:u_regs.cfg_wm_high[2] qn:u_regs.cfg_wm_high[1]}}
   {high_05 nand2 {qn:u_regs.cfg_wm_high[0] qn:u_regs.cfg_wm_high[5]}}
   {high_0 and3_or {q:u_regs.cfg_wm_high[4] q:u_regs.cfg_wm_high[3] gate:high_21 gate:high_05}}
   {low_32 nand2 {q:u_regs.cfg_wm_low[3] q:u_regs.cfg_wm_low[2]}}
   {low_1_only nor2 {qn:u_regs.cfg_wm_low[1] q:u_regs.cfg_wm_low[5]}}
-  {low_1 and_or {gate:low_1_only qn:u_regs.cfg_wm_low[4] gate:low_1_only gate:low_32}}
+  {low_1 shared_and_or {gate:low_1_only qn:u_regs.cfg_wm_low[4] gate:low_1_only gate:low_32}}
   {low_0_only nor2 {qn:u_regs.cfg_wm_low[0] q:u_regs.cfg_wm_low[5]}}
-  {low_0 and_or {gate:low_0_only qn:u_regs.cfg_wm_low[4] gate:low_0_only gate:low_32}}
+  {low_0 shared_and_or {gate:low_0_only qn:u_regs.cfg_wm_low[4] gate:low_0_only gate:low_32}}
   {high_4 nand2 {qn:u_regs.cfg_wm_high[4] qn:u_regs.cfg_wm_high[5]}}
   {high_3 nand2 {qn:u_regs.cfg_wm_high[3] qn:u_regs.cfg_wm_high[5]}}
   {high_2 nand2 {qn:u_regs.cfg_wm_high[2] qn:u_regs.cfg_wm_high[5]}}
@@ -32,7 +32,9 @@ set metal_gates {
   {low_5 low {}}
 }
 
-# ID read: select is high when read_address is 0, which clears read-data bit 0 and sets bit 1
+# ID read: select is high when read_address is 0, which clears read-data bit 0 and sets bit 1. The
+# read data also clear in the register block's reset, which bit 1 must keep, so its select is and-ed
+# with the synchronized reset, which only a buffer tree carries, so a spare inverter gives it
 lappend metal_gates \
   {address_32 nand2 {qn:u_regs.read_address[3] qn:u_regs.read_address[2]}} \
   {address_54 nand2 {qn:u_regs.read_address[5] qn:u_regs.read_address[4]}} \
@@ -44,7 +46,8 @@ lappend metal_gates \
   {address_other nand2 {gate:address_low_zero gate:address_mid_zero}} \
   {id_select nor2 {gate:address_other gate:address_1110}} \
   {id_0 oa21 {gate:address_other gate:address_1110 old:u_regs.axi_rdata[0]/D}} \
-  {id_1 or2 {old:u_regs.axi_rdata[1]/D gate:id_select}}
+  {out_of_reset inv {qn:u_cfg_reset_sync.q}} \
+  {id_1 and_or {gate:id_select gate:out_of_reset old:u_regs.axi_rdata[1]/D old:u_regs.axi_rdata[1]/D}}
 
 # each new signal takes over the buffers that carry the old one to these pins, given as an instance
 # pattern and a pin, or as a register and a pin

@@ -55,7 +55,7 @@ def compare(before_path, after_path):
     before.read(before_path)
     after = db.Layout()
     after.read(after_path)
-    differences = collections.defaultdict(lambda: {"cells": set(), "removed": 0, "added": 0})
+    differences = collections.defaultdict(lambda: {"cells": set(), "removed": 0, "added": 0, "placements": 0})
     caches = ({}, {})
     names = {cell.name for cell in before.each_cell()} | {cell.name for cell in after.each_cell()}
     for name in sorted(names):
@@ -79,11 +79,12 @@ def compare(before_path, after_path):
         if old_placements != new_placements:
             changed = collections.Counter(old_placements) - collections.Counter(new_placements)
             changed += collections.Counter(new_placements) - collections.Counter(old_placements)
-            for placement in changed:
+            for placement, count in changed.items():
                 child = after.cell(placement.split(" ", 1)[0]) or before.cell(placement.split(" ", 1)[0])
                 layout, cache = (after, caches[1]) if after.cell(child.name) else (before, caches[0])
                 for key in layers_below(layout, child, cache):
-                    differences[key]["cells"].add(name + " (placements)")
+                    differences[key]["cells"].add(name)
+                    differences[key]["placements"] += count
     return differences
 
 
@@ -112,8 +113,9 @@ def main():
             verdict = "" if key[0] in WIRES else "FAIL "
             failures += key[0] not in WIRES
             cells = sorted(entry["cells"])
-            lines.append("%s%s: %s differs (%s layer), %d shapes removed and %d added, in %s" % (
-                verdict, name, layer_name(*key), kind, entry["removed"], entry["added"],
+            lines.append("%s%s: %s differs (%s layer), %d shapes removed and %d added, %d placements of cells "
+                         "that draw on it removed or added, in %s" % (
+                verdict, name, layer_name(*key), kind, entry["removed"], entry["added"], entry["placements"],
                 ", ".join(cells[:4]) + (" and %d more cells" % (len(cells) - 4) if len(cells) > 4 else "")))
     lines.append("mask_list: %d base layers differ" % failures)
     with open(arguments.out, "w") as target:
