@@ -131,7 +131,8 @@ flat-timing-metal: metal-signoff-links
 clock-tree-metal: metal-signoff-links
 	$(MAKE) --no-print-directory -f timing.mk clock-tree FLAT_SIGNOFF_DIR=$(METAL_SIGNOFF_DIR) CLOCK_DIR=build/clock_metal
 
-signoff-checks-metal: xprop-metal scan-shift-metal flat-timing-metal clock-tree-metal mask-list metal-links metal-cases
+signoff-checks-metal: xprop-metal scan-shift-metal flat-timing-metal clock-tree-metal mask-list metal-links metal-cases \
+  metal-bench-cases
 	python3 scripts/check_targets.py --revision metal --used sch_top=$(METAL_DIR)/sch_top/layout/reports/metal.gates.tsv
 
 # the release's own checks, each seen to fail on a bad input: the reserve check with the fix's spares
@@ -148,3 +149,24 @@ spare-map-1.4: $(METAL_DIR)/sch_top/layout/final.def
 	  --gates $(METAL_DIR)/sch_top/layout/reports/metal.gates.tsv --moves $(METAL_DIR)/sch_top/layout/reports/metal.moves.tsv \
 	  $(foreach block,$(LAYOUT_PARTITIONS),--level $(POWER_FINAL_DIR)/$(block)/layout/final.def) \
 	  --level $(METAL_DIR)/sch_top/layout/final.def
+
+# release 1.4's testbench must fail on release 1.3's RTL and on each wrong limit of tests/cases/metal_bench,
+# each run in a copy of the project whose patched sources carry the fault
+METAL_BENCH_CASES := release_1.3 $(basename $(notdir $(wildcard tests/cases/metal_bench/*.patch)))
+METAL_BENCH_CASES_DIR := $(METAL_DIR)/bench_cases
+
+.PHONY: metal-bench-cases $(addprefix metal-bench-case-,$(METAL_BENCH_CASES))
+metal-bench-cases: $(addprefix metal-bench-case-,$(METAL_BENCH_CASES))
+
+$(addprefix metal-bench-case-,$(METAL_BENCH_CASES)): metal-bench-case-%: $(METAL_SOURCE)/applied
+	@rm -rf $(METAL_BENCH_CASES_DIR)/$* && mkdir -p $(METAL_BENCH_CASES_DIR)/$*/build/metal $(METAL_BENCH_CASES_DIR)/$*/$(POWER_SOURCE)
+	@cp -r rtl models tb signoff designs design.json constraints doc flow $(METAL_BENCH_CASES_DIR)/$*/
+	@cp -r $(POWER_SOURCE)/rtl $(METAL_BENCH_CASES_DIR)/$*/$(POWER_SOURCE)/
+	@cp -r $(METAL_SOURCE) $(METAL_BENCH_CASES_DIR)/$*/build/metal/
+	@if [ $* = release_1.3 ]; then patch -R -p1 -s -d $(METAL_BENCH_CASES_DIR)/$*/build/metal/source < $(METAL_PATCH); \
+	  else patch -p1 -s -d $(METAL_BENCH_CASES_DIR)/$*/build/metal/source < tests/cases/metal_bench/$*.patch; fi
+	@if (cd $(METAL_BENCH_CASES_DIR)/$* && signoff run signoff/sch_top_metal.toml --only design,bench --out ../$*.out) \
+	    > $(METAL_BENCH_CASES_DIR)/$*.log 2>&1; then echo "FAIL case $*: the bench passed on a wrong watermark rule"; exit 1; fi
+	@if grep -q 'BENCH FAIL\|fail bench' $(METAL_BENCH_CASES_DIR)/$*.log; then \
+	  echo "PASS case $*: $$(grep -rhoE 'ERROR cycle [0-9]*: [^;]*WM_[^;]*' $(METAL_BENCH_CASES_DIR)/$*.out | head -1)"; \
+	else tail -20 $(METAL_BENCH_CASES_DIR)/$*.log; echo "FAIL case $*: the bench failed for another reason"; exit 1; fi
