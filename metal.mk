@@ -91,7 +91,8 @@ mask-list: $(MASK_LIST)
 
 # sign-off of release 1.4: the top reads release 1.3's partitions, whose own runs stand for this release
 .PHONY: signoff-metal
-signoff-sch_top_metal: metal-sch_top equiv-metal-sch_top mask-list power-sch_channel power-sch_ingress
+# the top's levels check needs the partitions' own runs on the same GDS, and its power adds theirs
+signoff-sch_top_metal: metal-sch_top equiv-metal-sch_top mask-list signoff-sch_channel_power signoff-sch_ingress_power
 	@date -u '+%F %T $@ starts'
 	signoff run signoff/sch_top_metal.toml $(SIGNOFF_FLAGS)
 	@date -u '+%F %T $@ ends'

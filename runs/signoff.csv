@@ -177,6 +177,23 @@ sch_top_880,setup_slack_ns,0.062733
 sch_top_880,synth_cells,4870
 sch_top_880,timed_endpoints,6204
 sch_top_880,wire_length_um,97278.1
+sch_top_metal,bench_columns_per_32_cycles,28.4
+sch_top_metal,bench_hit_latency_cycles,5
+sch_top_metal,bench_workload_end_ns,6712.5
+sch_top_metal,bench_workload_start_ns,1030.5
+sch_top_metal,cell_area_um2,1181.1
+sch_top_metal,core_area_um2,54296.4
+sch_top_metal,die_area_um2,55361.1
+sch_top_metal,excepted_endpoints,10
+sch_top_metal,exceptions,7
+sch_top_metal,hold_slack_ns,0.018017
+sch_top_metal,max_delays_ns,1.15641
+sch_top_metal,period_ns,1.13636
+sch_top_metal,power_mw,40.3342
+sch_top_metal,setup_slack_ns,0.082855
+sch_top_metal,synth_cells,4848
+sch_top_metal,timed_endpoints,6204
+sch_top_metal,wire_length_um,96701.9
 sch_top_power,bench_columns_per_32_cycles,28.4
 sch_top_power,bench_hit_latency_cycles,5
 sch_top_power,bench_workload_end_ns,6712.5

@@ -49,6 +49,17 @@ def layers_below(layout, cell, cache):
     return found
 
 
+def mask_difference(before, after, key):
+    """Polygons and area of the layer's merged shapes, all cells flattened, that differ: the mask itself."""
+    regions = []
+    for layout in (before, after):
+        index = layout.find_layer(*key)
+        top = layout.top_cell()
+        regions.append(db.Region(top.begin_shapes_rec(index)) if index is not None else db.Region())
+    difference = regions[0] ^ regions[1]
+    return difference.count(), difference.area() * before.dbu * before.dbu
+
+
 def compare(before_path, after_path):
     """Layers that differ, each with the cells where it does and the shapes removed and added."""
     before = db.Layout()
@@ -85,6 +96,9 @@ def compare(before_path, after_path):
                 for key in layers_below(layout, child, cache):
                     differences[key]["cells"].add(name)
                     differences[key]["placements"] += count
+    # a base layer that differs fails as it is, so only wire and via layers are merged and compared
+    for key, entry in differences.items():
+        entry["mask"] = mask_difference(before, after, key) if key[0] in WIRES else None
     return differences
 
 
@@ -113,10 +127,16 @@ def main():
             verdict = "" if key[0] in WIRES else "FAIL "
             failures += key[0] not in WIRES
             cells = sorted(entry["cells"])
+            if entry["mask"] is None:
+                mask = "its mask was not merged"
+            else:
+                polygons, area = entry["mask"]
+                mask = "its mask differs in %d polygons (%.3f um2)" % (polygons, area) if polygons else \
+                    "its mask, all shapes merged, is the same"
             lines.append("%s%s: %s differs (%s layer), %d shapes removed and %d added, %d placements of cells "
-                         "that draw on it removed or added, in %s" % (
+                         "that draw on it removed or added, in %s; %s" % (
                 verdict, name, layer_name(*key), kind, entry["removed"], entry["added"], entry["placements"],
-                ", ".join(cells[:4]) + (" and %d more cells" % (len(cells) - 4) if len(cells) > 4 else "")))
+                ", ".join(cells[:4]) + (" and %d more cells" % (len(cells) - 4) if len(cells) > 4 else ""), mask))
     lines.append("mask_list: %d base layers differ" % failures)
     with open(arguments.out, "w") as target:
         target.write("\n".join(lines) + "\n")

@@ -9,8 +9,9 @@ def = "build/metal/sch_top/layout/final.def"
 gds = "build/metal/sch_top/layout/final.gds"
 
 # release 1.4 changes release 1.3's routed top in its wire and via layers alone, with spare cells of the
-# reserve. M1 is not held: the router draws no M1 wire, but each new connection reaches its cell pin
-# through a VIA12, and the via's M1 enclosure counts as new M1
+# reserve. M1 is not held here: each new connection reaches its cell pin through a VIA12, whose bottom
+# enclosure the layout counts as new M1, although it lies within the pin. The router draws no M1 wire,
+# and the mask list (make mask-list) finds the merged M1 mask unchanged
 [frozen]
 start = "build/power_spares/sch_top/layout/final.def"
 keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline"]
