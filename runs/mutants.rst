@@ -576,6 +576,22 @@ channel's ports, and the testbench sees neither. A bench run with an odd
 T_RCD and row misses to bank 2 would be expected to catch 107 through tRCD.
 No such run was made, and no bench patch was written for it.
 
+Release 1.4
+-----------
+
+Release 1.4 changes only the top's RTL (``eco/metal.patch``), and its
+partitions are release 1.3's, whose draws stand for it. The draw of
+``sch_top_metal`` on the patched RTL and the bench of release 1.4 is that of
+``sch_top_power``: the same 50 mutants, places and changes, caught 28 of 30
+(1 equivalent) and 17 of 20 (5 equivalent), with the same survivors 6, 10,
+92, 96 and 109, whose tests and arguments are those of Release 1.3 above.
+Only the run that first caught two mutants differs (15 and 23, now caught
+by ``id_exhaust`` and ``ordering`` where ``fairness`` caught them), because
+the bench runs ``watermarks`` after ``fairness``. No mutant of the draw
+lies in the watermark limit or the ``ID`` value. Those are covered instead
+by ``make metal-bench-cases``, in which the bench must fail on release
+1.3's RTL and on four wrong forms of the limit, and does.
+
 Open
 ----
 
