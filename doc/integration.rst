@@ -615,13 +615,58 @@ takes the spare map below, with the steps of Release 1.2.
    :start-after: .. part: summary
    :end-before: .. part: clusters
 
+Release 1.4
+-----------
+
+Release 1.4 limits the watermarks that the channels apply to the queue depth
+and sets ``ID`` to 0x5343_4802, so that firmware can tell this die from the
+earlier ones (Interface, Registers). The registers keep and read back the six
+bits written, and the channels apply min(``WM_HIGH``, 29) and
+min(``WM_LOW``, 28). Firmware written for a deeper die may therefore write
+any watermark up to 63. An applied ``WM_HIGH`` of 29 never starts a write
+batch while a read waits, and every other register, port and rule is that of
+release 1.3.
+
+The change is made in the metal layers of the top alone (Specification,
+Watermark limit). The channel and the ingress are release 1.3's, file for
+file, and the top keeps every cell, its fill, its pins, its outline and its
+clock tree. At the top only these mask layers change, from the mask list of
+the release (run record Metal-only ECO of release 1.4):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Layers that differ from release 1.3
+   * - channel
+     - none
+   * - ingress
+     - none
+   * - top
+     - M2 to M7, and V1 to V6; the merged M1 mask is unchanged, the new
+       VIA12 vias landing within the cell pins
+
+The chip takes the top's new GDS, netlists, SPEF and timing views, and keeps
+the channel's and the ingress's files of release 1.3. The top's LEF, the
+pins and their order are release 1.3's. The top's clock insertion does not
+change, because no flop and no clock buffer moved. The sign-off run of the top gives
+40.33 mW and 0.56% of static drop, as in release 1.3 (run record Metal-only
+ECO of release 1.4).
+
+The fix used 29 spares of the top's reserve, in clusters 9 and 3, and none of
+the partitions'. A later metal-only fix takes the spare map below, with the
+steps of Release 1.2.
+
+.. include:: spare_map_1.4.rst
+   :start-after: .. part: left
+
 Hand-off package
 ----------------
 
 ``make handoff`` collects the package of each revision in
 ``build/handoff/rev850/``, ``build/handoff/rev880/``,
-``build/handoff/rev880_1.1/``, ``build/handoff/rev880_1.2/`` and
-``build/handoff/rev880_1.3/``, from the
+``build/handoff/rev880_1.1/``, ``build/handoff/rev880_1.2/``,
+``build/handoff/rev880_1.3/`` and ``build/handoff/rev880_1.4/``, from the
 layout and sign-off outputs as they stand. It fails when an input is missing, and it fails when the GDS or DEF of
 a level, or a partition view that the top read, differs from the one that
 the level's whole sign-off run passed.
@@ -653,7 +698,11 @@ its files are compared with those that this run read:
 Every level of ``rev880_1.2`` comes from ``build/spares/<level>/``, with the
 extraction at the end of the reserve stage as its SPEF, and is tied to its
 own run, ``sch_channel_spares``, ``sch_ingress_spares`` or
-``sch_top_spares``.
+``sch_top_spares``. ``rev880_1.4`` takes its partitions from release 1.3,
+with their runs ``sch_channel_power`` and ``sch_ingress_power``, and its top
+from ``build/metal/sch_top/``, with the stage's extraction as its SPEF and
+the run ``sch_top_metal``. Its ``eco_rounds.tsv`` adds a row with the round
+``metal``: spares used and left, cells moved and nets rerouted.
 
 .. list-table:: Files of each revision
    :header-rows: 1

@@ -1,6 +1,45 @@
 Release notes
 =============
 
+Version 1.4
+-----------
+
+Version 1.4 is a metal-only change of the 1.3 die. The channels apply
+min(``WM_HIGH``, 29) and min(``WM_LOW``, 28) in place of bits 4 to 0 of each
+watermark, so that firmware written for a deeper die cannot start write
+batches far too early, and ``ID`` reads 0x5343_4802 (Interface, Registers).
+The registers keep and read back the six bits written. The rule was
+specified and reviewed first (Specification, Watermark limit; Design review,
+W1 to W7). The RTL change is ``eco/metal.patch`` on a copy of release 1.3's
+sources, and the testbench is the locked testbench with
+``eco/metal_bench.patch``, whose new test ``watermarks`` fails on release
+1.3's RTL and on four wrong forms of the limit (``make metal-bench-cases``).
+
+The change is the first made with the ECO reserve. A stage on release 1.3's
+routed top (``make metal``) takes 29 of the top's spare cells, found by
+query in the nearest cluster in reach, cuts their inputs from the tie nets,
+joins them to the functional nets and routes only the 79 nets that change.
+No cell is added, moved, removed or resized, and only wire and via layers
+differ from release 1.3 (run record Metal-only ECO of release 1.4). The
+channel and the ingress are release 1.3's. Releases 1.0 to 1.3 are built and
+signed off as released.
+
+Nothing changes at the block's pins. The chip takes the top's new GDS,
+netlists, SPEF and timing views and release 1.4's spare map (Integration
+notes, Release 1.4). ``make handoff`` also writes the package
+``rev880_1.4``.
+
+Open in 1.4:
+
+- The frozen table of ``sch_top_metal`` does not hold M1, because the
+  sign-off counts the bottom enclosure of each new VIA12 on a cell pin as
+  new M1. The enclosures lie within the pins: the router drew no M1 wire,
+  and the mask list finds the merged M1 mask of the top unchanged.
+- Channel survivors 104 and 107 of release 1.3's draw reach the channel's
+  ports, and the testbench misses them. Both fail a lockstep case at the
+  bank (run record Mutant survivors).
+- The open points of 1.3 stay.
+
 Version 1.3
 -----------
 

@@ -14,66 +14,80 @@ SRAM macros.
 ![Floorplan of the release 1.3 top: the ingress and top logic above the row of four channels, with the spare clusters](doc/images/sch_top_1.3.png)
 
 The picture is drawn by `flow/floorplan_picture.py` (`make readme-picture`)
-from the DEFs of release 1.3. SRAMs are orange, the top's own cells grey,
+from the DEFs of release 1.3, whose cells release 1.4 keeps in place. SRAMs are orange, the top's own cells grey,
 the spare clusters of the ECO reserve magenta, and pins red ticks grouped by
 edge.
 
-This is version 1.3 ([release notes](doc/release_notes.rst)), commit
-`4c391c9`, release 1.2 with clock gates on the registers that seldom
-change, which lowers the block's estimated power on the streaming workload
-at 880 MHz from 45.0 to 40.3 mW (run record Power recovery with clock
-gates). It is signed off: one `make signoff` from a fresh clone of that
-commit gave SIGNOFF PASS from the machine's `signoff` command, which is the
-project's sign-off, with `--release` at all fourteen configurations of
-releases 1.0 to 1.3, and the project's own checks passed on every netlist
-(run record Release 1.3 build).
+This is version 1.4 ([release notes](doc/release_notes.rst)), release 1.3
+with the watermarks that the channels apply limited to the queue depth and
+`ID` reading 0x5343_4802, made in the top's metal layers alone with 29
+spare cells of the ECO reserve (run record Metal-only ECO of release 1.4).
+The machine's `signoff` command is the project's sign-off, and only its
+SIGNOFF PASS counts. Release 1.4's figures come from the working build of
+commit `9badfcc`, whose whole sign-off of the changed top passed; the clean
+build that signs off every release together is described under What is
+closed and what is open.
 
-Release 1.3 keeps the earlier releases buildable and signed off exactly as
-released: the frozen design at 850 MHz (version 1.0, commit `395a291`), the
-880 MHz revision, which one timing ECO round on each routed database
-reaches (run record 880 MHz revision, ECO round 1), release 1.1 (commit
-`c37cea3`), which gives each bank of a channel its own refresh phase by a
-functional ECO on the revision's routed channel (run record Staggered
-refresh), and release 1.2 (commit `c977daf`), which adds an ECO reserve of
-spare cells and decap to release 1.1's routed levels without moving a cell
-of them (run record ECO reserve and decap). The clean build of `4c391c9`
-gave their layouts byte for byte as released.
+Version 1.3 is commit `4c391c9`, release 1.2 with clock gates on the
+registers that seldom change, which lowers the block's estimated power on
+the streaming workload at 880 MHz from 45.0 to 40.3 mW (run record Power
+recovery with clock gates). It is signed off: one `make signoff` from a
+fresh clone of that commit gave SIGNOFF PASS with `--release` at all
+fourteen configurations of releases 1.0 to 1.3, and the project's own
+checks passed on every netlist (run record Release 1.3 build).
+
+The earlier releases stay buildable and signed off exactly as released: the
+frozen design at 850 MHz (version 1.0, commit `395a291`), the 880 MHz
+revision, which one timing ECO round on each routed database reaches (run
+record 880 MHz revision, ECO round 1), release 1.1 (commit `c37cea3`), which
+gives each bank of a channel its own refresh phase by a functional ECO on
+the revision's routed channel (run record Staggered refresh), release 1.2
+(commit `c977daf`), which adds an ECO reserve of spare cells and decap to
+release 1.1's routed levels without moving a cell of them (run record ECO
+reserve and decap), and release 1.3. The clean build of `4c391c9` gave the
+layouts of 1.0 to 1.2 byte for byte as released.
 
 ## Targets and results
 
-Every figure below is from one `make -j4 SIGNOFF_CORES=4 signoff` in a
-fresh clone of commit `4c391c9` with an empty build folder, with sign-off
-run with `--release` at all fourteen configurations and the project's own
-checks after them (run record Release 1.3 build). Report excerpts are in
+The figures of releases 1.0 to 1.3 below are from one `make -j4
+SIGNOFF_CORES=4 signoff` in a fresh clone of commit `4c391c9` with an empty
+build folder, with sign-off run with `--release` at all fourteen
+configurations and the project's own checks after them (run record Release
+1.3 build). Release 1.4's column is from the working build of commit
+`9badfcc`: the whole sign-off of `sch_top_metal` run with `--record`, after
+`sch_channel_power` and `sch_ingress_power` were signed off again on the
+same build, and `make signoff-checks-metal` (run record Metal-only ECO of
+release 1.4). Report excerpts are in
 [runs/](runs/) (`signoff-<configuration>.txt`, written by `make excerpts`).
 The ingress of release 1.1 is the revision's, so its column repeats the
 880 MHz ingress. Power figures are estimates at TT from activity without
 cell delays, with the SRAMs at their Liberty and assumed power.
 
-| Target | Limit | 850 MHz | 880 MHz revision | Release 1.1 (refresh change) | Release 1.2 (ECO reserve) | Release 1.3 (clock gates) | Source | State |
-|---|---|---|---|---|---|---|---|---|
-| Setup at SS with 5% OCV and 35 ps uncertainty | slack at least 0 | channel +29.7 ps, ingress +48.4 ps, top +102.9 ps | channel +14.3 ps, ingress +42.3 ps, top +62.7 ps | channel +15.6 ps, top +62.7 ps | channel +15.1 ps, ingress +42.3 ps, top +62.7 ps | channel +17.3 ps, ingress +32.9 ps, top +82.9 ps | whole sign-off of each level | met |
-| Hold at FF, 8 ps uncertainty | slack at least 0 | channel +8.6 ps, ingress +10.7 ps, top +11.0 ps | channel +16.4 ps, ingress +14.5 ps, top +19.8 ps | channel +16.2 ps, top +19.8 ps | channel +16.3 ps, ingress +14.5 ps, top +19.8 ps | channel +14.6 ps, ingress +14.9 ps, top +18.0 ps | whole sign-off of each level | met |
-| Shift mode, clk 100 MHz and cfg_clk 50 MHz | slack at least 0 | setup +4.36 ns (channel), hold as above | the same | as the revision | as the revision | setup +4.39 ns (ingress), hold as above | whole sign-off of each level | met |
-| Flat timing across the hierarchy, setup at SS and hold at FF | slack at least 0 | func +73.8 and +8.6 ps; shift +460.4 and +8.6 ps | func +33.9 and +14.5 ps; shift +460.4 and +15.3 ps | func +29.8 and +14.5 ps; shift +460.4 and +15.3 ps | func +29.3 and +14.5 ps; shift +460.4 and +15.3 ps | func +32.9 and +14.6 ps; shift +415.0 and +16.0 ps | `make flat-timing`, `make -f timing.mk flat-timing-880`, `make flat-timing-refresh`, `make flat-timing-spares` (run record Flat timing) | met |
-| Clock balance: ingress against channel alone; partitions and cfg_clk against the top's clk registers; SRAMs | 8 ps; 30 ps; SRAM no more than 8 ps early | +7.7 ps; -6.9 to +15.2 ps; SRAMs 16.1 ps or more after | +7.6 ps; -7.0 to +15.2 ps; SRAMs 16.1 ps or more after | +7.5 ps; -7.0 to +15.3 ps; SRAMs 16.1 ps or more after | +7.5 ps; -7.0 to +15.3 ps; SRAMs 16.1 ps or more after | +1.7 ps; -12.9 to +17.8 ps; SRAMs 17.0 ps or more after | `make -f timing.mk clock-tree` (run record Clock tree insertion and skew), at SS and FF | met, (a) by 0.3 ps |
-| Port budgets (request 50%, DFI 40%, completion 45%, AXI 40% of cfg_clk) | as stated | held by the constraints | the same shares of the shorter periods | the revision's | the revision's | the revision's | sign-off sdc and slack checks | met |
-| ECO changes per level | at most 3% of instances, flops, floorplan and pins frozen |  | channel 1.41%, ingress 1.83%, top 2.58% | refresh change: channel 2.90% (483 added, 151 removed, 109 resized) | no cell of 1.1 moved, removed or resized; spares and decap only | a new netlist of every level; its 880 MHz rounds changed 1.51%, 1.94% and 2.73%, without the 3% limit | `eco_1.txt` of each round, `check_targets.py --revision 880`, sign-off frozen check | met |
-| Equivalence of each ECO netlist with the frozen RTL | proved |  | all three equivalent | channel proved equal to the patched RTL; ingress and top unchanged | all three levels proved equal to their RTL | all three proved equal to the gated RTL; each gated unit in lockstep with its released form | `make equiv-eco-<level>`, sign-off equiv and rtl | met |
-| SLVT share of cells | at most 35% | 2.4% channel, 1.1% ingress, 14.3% top | 2.4%, 1.1%, 13.4% | 2.5%, 1.1%, 13.4% | no spare is SLVT | 3.3%, 1.2%, 11.3% | `make check-targets` | met |
-| Outline | about 2:1 | 324.4 x 170.6 um (1.90:1), 55,361 um2 | the same | the same | the same | the same, with 1.2's pins | top layout | met |
-| Partition utilization at the start | 52% | 51.2% channel, 52.3% ingress (56.0% and 56.2% placed) | the same floorplan (56.3% and 56.6% placed) | the same floorplan | the same floorplan (57.5% and 57.3% placed) | 1.2's outline (53.1% and 53.0% at the floorplan, 59.2% and 58.6% placed) | floorplan check | met |
-| Plain channels between partitions | at most 12 um | at most 12 um | the same | the same | the same | the same | `make check-targets` | met |
-| Routing layers, every third M7 track reserved | M1-M6 partitions, M1-M7 top | as stated, no wire on a reserved track | the same | the same | the same | the same | sign-off routing, `make check-targets` | met |
-| Static IR drop (1.5% partition plus 1.5% top) | 3% per rail | channel 1.29%, ingress 0.45%, top 0.60% | channel 1.32%, ingress 0.45%, top 0.61% | channel 1.32%, top 0.61% | channel 1.32%, ingress 0.46%, top 0.61% | channel 1.32%, ingress 0.46%, top 0.56% | whole sign-off of each level | met |
-| DRC and LVS | clean | clean at every level | clean at every level | clean | clean | clean | whole sign-off of each level | met |
-| Hit latency, request port to first DFI command | at most 7 cycles | 5 cycles | 5 cycles | 5 cycles (goal 5) | 5 cycles (goal 5) | 5 cycles (goal 5) | `+test=hit_latency` | met |
-| Streaming throughput per channel, refresh on | at least 27 of 32 | 28.15 (least channel) | the same RTL | 28.40 (goal 28.4) | 28.40 (goal 28.4) | 28.40 (goal 28.4) | `+test=stream_workload` | met |
-| Size | about 116,000 cells | 109,402 cells over all levels; 128,426 placed with buffers and taps | 130,114 placed (4 x 25,624 channel, 17,905 ingress, 9,713 top) | 131,446 placed (4 x 25,957 channel) | 4 x 26,339 channel, 18,289 ingress, 10,048 top placed | 4 x 27,337 channel, 18,646 ingress, 9,996 top placed | sign-off size and placement | within the estimate |
-| Testbench coverage | 90% lines and branches | 100% lines, 98.2% branches | the same RTL | channel 100% lines and branches, top 100% and 98.2% | as 1.1 | channel and ingress 100% lines and branches, top 100% and 98.3% | sign-off coverage | met |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | channel 27, 18; ingress 26, 18; top 27, 17 | the same draws | channel 27, 18; top 27, 17 | channel 27, 18; ingress 26, 18; top 27, 17 | channel 27, 16; ingress 27, 18; top 28, 17 | sign-off mutants | met |
-| Standard-cell power, streaming workload at 880 MHz, TT (estimate) | a tenth below release 1.2 (goals 6.649, 13.847 and 41.484 mW with the SRAMs) | | | | channel 7.255, ingress 14.830, top 45.005 mW (cells 3.55, 4.83 and 20.2 mW) | channel 6.374, ingress 13.662, top 40.334 mW (cells -24.8%, -24.2% and -23.1%) | sign-off power and goals; run record Power recovery with clock gates | met |
-| SIGNOFF PASS at every level | every level | sch_channel, sch_ingress, sch_top | sch_channel_880, sch_ingress_880, sch_top_880 | sch_channel_refresh, sch_top_refresh (ingress: sch_ingress_880) | sch_channel_spares, sch_ingress_spares, sch_top_spares | sch_channel_power, sch_ingress_power, sch_top_power | whole sign-off runs | met |
+| Target | Limit | 850 MHz | 880 MHz revision | Release 1.1 (refresh change) | Release 1.2 (ECO reserve) | Release 1.3 (clock gates) | Release 1.4 (watermark limit, metal only) | Source | State |
+|---|---|---|---|---|---|---|---|---|---|
+| Setup at SS with 5% OCV and 35 ps uncertainty | slack at least 0 | channel +29.7 ps, ingress +48.4 ps, top +102.9 ps | channel +14.3 ps, ingress +42.3 ps, top +62.7 ps | channel +15.6 ps, top +62.7 ps | channel +15.1 ps, ingress +42.3 ps, top +62.7 ps | channel +17.3 ps, ingress +32.9 ps (1.3's), top +82.9 ps | channel +17.3 ps, ingress +32.9 ps, top +82.9 ps | whole sign-off of each level | met |
+| Hold at FF, 8 ps uncertainty | slack at least 0 | channel +8.6 ps, ingress +10.7 ps, top +11.0 ps | channel +16.4 ps, ingress +14.5 ps, top +19.8 ps | channel +16.2 ps, top +19.8 ps | channel +16.3 ps, ingress +14.5 ps, top +19.8 ps | channel +14.6 ps, ingress +14.9 ps (1.3's), top +18.0 ps | channel +14.6 ps, ingress +14.9 ps, top +18.0 ps | whole sign-off of each level | met |
+| Shift mode, clk 100 MHz and cfg_clk 50 MHz | slack at least 0 | setup +4.36 ns (channel), hold as above | the same | as the revision | as the revision | as 1.3 | setup +4.39 ns (ingress), hold as above | whole sign-off of each level | met |
+| Flat timing across the hierarchy, setup at SS and hold at FF | slack at least 0 | func +73.8 and +8.6 ps; shift +460.4 and +8.6 ps | func +33.9 and +14.5 ps; shift +460.4 and +15.3 ps | func +29.8 and +14.5 ps; shift +460.4 and +15.3 ps | func +29.3 and +14.5 ps; shift +460.4 and +15.3 ps | func +32.9 and +14.6 ps; shift +415.0 and +16.0 ps | func +32.9 and +14.6 ps; shift +415.0 and +16.0 ps | `make flat-timing`, `make -f timing.mk flat-timing-880`, `make flat-timing-refresh`, `make flat-timing-spares` (run record Flat timing) | met |
+| Clock balance: ingress against channel alone; partitions and cfg_clk against the top's clk registers; SRAMs | 8 ps; 30 ps; SRAM no more than 8 ps early | +7.7 ps; -6.9 to +15.2 ps; SRAMs 16.1 ps or more after | +7.6 ps; -7.0 to +15.2 ps; SRAMs 16.1 ps or more after | +7.5 ps; -7.0 to +15.3 ps; SRAMs 16.1 ps or more after | +7.5 ps; -7.0 to +15.3 ps; SRAMs 16.1 ps or more after | +1.7 ps; -12.9 to +17.8 ps; SRAMs 17.0 ps or more after, as 1.3 within 0.1 ps | +1.7 ps; -12.9 to +17.8 ps; SRAMs 17.0 ps or more after | `make -f timing.mk clock-tree` (run record Clock tree insertion and skew), at SS and FF | met, (a) by 0.3 ps |
+| Port budgets (request 50%, DFI 40%, completion 45%, AXI 40% of cfg_clk) | as stated | held by the constraints | the same shares of the shorter periods | the revision's | the revision's | the revision's | the revision's | sign-off sdc and slack checks | met |
+| ECO changes per level | at most 3% of instances, flops, floorplan and pins frozen |  | channel 1.41%, ingress 1.83%, top 2.58% | refresh change: channel 2.90% (483 added, 151 removed, 109 resized) | no cell of 1.1 moved, removed or resized; spares and decap only | metal only: 29 spares joined, no cell added, moved, removed or resized, 79 nets routed again; masks V1 to V6 and M2 to M7 change | a new netlist of every level; its 880 MHz rounds changed 1.51%, 1.94% and 2.73%, without the 3% limit | `eco_1.txt` of each round, `check_targets.py --revision 880`, sign-off frozen check | met |
+| Equivalence of each ECO netlist with the frozen RTL | proved |  | all three equivalent | channel proved equal to the patched RTL; ingress and top unchanged | all three levels proved equal to their RTL | top proved equal to the patched RTL; partitions 1.3's | all three proved equal to the gated RTL; each gated unit in lockstep with its released form | `make equiv-eco-<level>`, sign-off equiv and rtl | met |
+| SLVT share of cells | at most 35% | 2.4% channel, 1.1% ingress, 14.3% top | 2.4%, 1.1%, 13.4% | 2.5%, 1.1%, 13.4% | no spare is SLVT | 3.3%, 1.2%, 11.3% | 3.3%, 1.2%, 11.3% | `make check-targets` | met |
+| Outline | about 2:1 | 324.4 x 170.6 um (1.90:1), 55,361 um2 | the same | the same | the same | 1.3's | the same, with 1.2's pins | top layout | met |
+| Partition utilization at the start | 52% | 51.2% channel, 52.3% ingress (56.0% and 56.2% placed) | the same floorplan (56.3% and 56.6% placed) | the same floorplan | the same floorplan (57.5% and 57.3% placed) | 1.3's | 1.2's outline (53.1% and 53.0% at the floorplan, 59.2% and 58.6% placed) | floorplan check | met |
+| Plain channels between partitions | at most 12 um | at most 12 um | the same | the same | the same | the same | the same | `make check-targets` | met |
+| Routing layers, every third M7 track reserved | M1-M6 partitions, M1-M7 top | as stated, no wire on a reserved track | the same | the same | the same | the same | the same | sign-off routing, `make check-targets` | met |
+| Static IR drop (1.5% partition plus 1.5% top) | 3% per rail | channel 1.29%, ingress 0.45%, top 0.60% | channel 1.32%, ingress 0.45%, top 0.61% | channel 1.32%, top 0.61% | channel 1.32%, ingress 0.46%, top 0.61% | channel 1.32%, ingress 0.46%, top 0.56% | channel 1.32%, ingress 0.46%, top 0.56% | whole sign-off of each level | met |
+| DRC and LVS | clean | clean at every level | clean at every level | clean | clean | clean | clean | whole sign-off of each level | met |
+| Hit latency, request port to first DFI command | at most 7 cycles | 5 cycles | 5 cycles | 5 cycles (goal 5) | 5 cycles (goal 5) | 5 cycles (goal 5) | 5 cycles (goal 5) | `+test=hit_latency` | met |
+| Streaming throughput per channel, refresh on | at least 27 of 32 | 28.15 (least channel) | the same RTL | 28.40 (goal 28.4) | 28.40 (goal 28.4) | 28.40 (goal 28.4) | 28.40 (goal 28.4) | `+test=stream_workload` | met |
+| Size | about 116,000 cells | 109,402 cells over all levels; 128,426 placed with buffers and taps | 130,114 placed (4 x 25,624 channel, 17,905 ingress, 9,713 top) | 131,446 placed (4 x 25,957 channel) | 4 x 26,339 channel, 18,289 ingress, 10,048 top placed | 1.3's placed cells | 4 x 27,337 channel, 18,646 ingress, 9,996 top placed | sign-off size and placement | within the estimate |
+| Testbench coverage | 90% lines and branches | 100% lines, 98.2% branches | the same RTL | channel 100% lines and branches, top 100% and 98.2% | as 1.1 | top 100% lines, 98.3% branches | channel and ingress 100% lines and branches, top 100% and 98.3% | sign-off coverage | met |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | channel 27, 18; ingress 26, 18; top 27, 17 | the same draws | channel 27, 18; top 27, 17 | channel 27, 18; ingress 26, 18; top 27, 17 | top 28, 17 (the draw of 1.3) | channel 27, 16; ingress 27, 18; top 28, 17 | sign-off mutants | met |
+| Standard-cell power, streaming workload at 880 MHz, TT (estimate) | a tenth below release 1.2 (goals 6.649, 13.847 and 41.484 mW with the SRAMs) | | | | channel 7.255, ingress 14.830, top 45.005 mW (cells 3.55, 4.83 and 20.2 mW) | top 40.334 mW (goal 41.484), partitions 1.3's | channel 6.374, ingress 13.662, top 40.334 mW (cells -24.8%, -24.2% and -23.1%) | sign-off power and goals; run record Power recovery with clock gates | met |
+| Watermark limit and ID of release 1.4 | min(WM_HIGH, 29), min(WM_LOW, 28), ID 0x5343_4802 | | | | | | every value 24 to 63 and three writes in mid-traffic pass; the test fails on 1.3's RTL and on four wrong limits | `+test=watermarks`, `make metal-bench-cases` | met |
+| SIGNOFF PASS at every level | every level | sch_channel, sch_ingress, sch_top | sch_channel_880, sch_ingress_880, sch_top_880 | sch_channel_refresh, sch_top_refresh (ingress: sch_ingress_880) | sch_channel_spares, sch_ingress_spares, sch_top_spares | sch_top_metal, with sch_channel_power and sch_ingress_power | sch_channel_power, sch_ingress_power, sch_top_power | whole sign-off runs | met |
 
 ## What is closed and what is open
 
@@ -118,7 +132,29 @@ of release 1.2's plan. Each netlist is proved equal to the gated RTL, each
 gated unit runs in lockstep with its released form, and the power goals are
 met with 24% less standard-cell power at every level.
 
+Release 1.4 limits the watermarks that the channels apply to the queue
+depth and sets `ID` to 0x5343_4802 as the first metal-only change made with
+the reserve (run record Metal-only ECO of release 1.4). The rule was
+specified and reviewed first (Design review, W1 to W7), the testbench's new
+test fails on release 1.3's RTL and on four wrong limits, and a stage on
+release 1.3's routed top joins 29 spares found by query and routes only the
+changed nets: no cell moved, only wire and via masks differ (the M1 mask
+is unchanged), the netlist is proved equal to the patched RTL, and setup,
+hold, flat timing, clock balance, IR drop and power are those of release
+1.3. The one `make signoff` from a fresh clone that builds and signs off
+1.0 to 1.4 together was started on commit `9badfcc`; until its record lands,
+release 1.4 is signed off by the working build's whole run, not by a clean
+build.
+
 Open and weak points:
+
+- Release 1.4's frozen table does not hold M1, because sign-off counts each
+  new VIA12 on a cell pin as new M1, although the merged M1 mask is
+  unchanged.
+- Channel survivors 104 and 107 of release 1.3's mutant draw reach the
+  channel's ports, and the testbench misses them; each fails a lockstep case
+  at the bank. Six survivors rest on arguments read from the RTL, and three
+  on proofs that the repository does not keep (run record Mutant survivors).
 
 - The power goals of release 1.3 were derived with the SRAMs' Liberty power
   counted as standard-cell power, so they ask for 17 to 20% rather than a
@@ -184,8 +220,8 @@ The test command, which CI runs, is:
     make ci
 
 It runs the testbench on each level through the sign-off command's bench,
-with coverage and mutants, the benches of the refresh change and of release
-1.3 on their patched copies of the sources (their coverage and mutants run
+with coverage and mutants, the benches of the refresh change and of releases
+1.3 and 1.4 on their patched copies of the sources (their coverage and mutants run
 in `make signoff`), runs each gated unit of 1.3 in lockstep with its released
 form, synthesizes and places the channel and proves the
 placed netlist equal to the RTL, runs the early sign-off on every level, and
@@ -196,17 +232,19 @@ holds the placed channel to the floorplan and scan targets. Other targets:
 | `make synth` | synthesis of every level into `build/<level>/synth/` |
 | `make equiv` | equivalence of each synthesized netlist with its RTL |
 | `make -f tools/layout.mk layout` | floorplan to merged GDS for every level |
-| `make -j4 SIGNOFF_CORES=4 signoff` | every level from a clean checkout to GDS, the 880 MHz ECO round, the refresh change, the ECO reserve and the clock gates, the whole sign-off of all fourteen configurations (four side by side, each on `SIGNOFF_CORES` cores), then the project's own checks on the netlists of 1.0 to 1.3 |
+| `make -j4 SIGNOFF_CORES=4 signoff` | every level from a clean checkout to GDS, the 880 MHz ECO round, the refresh change, the ECO reserve, the clock gates and the metal-only fix, the whole sign-off of all fifteen configurations (four side by side, each on `SIGNOFF_CORES` cores), then the project's own checks on the netlists of 1.0 to 1.4 |
 | `make refresh`, `make equiv-refresh-sch_channel` | the refresh change: the patch on a copy of the sources, its synthesis, the edit of the revision's routed channel, and its proof against the patched RTL |
 | `make refresh-cases`, `make model-refresh` | the seven wrong refresh rules that the change's bench must fail, and the models with the change (outside CI) |
 | `make spares`, `make equiv-spares` | the ECO reserve and decap on release 1.1's routed levels, and the proof of each level's netlist against its RTL |
 | `make spares-cases`, `make signoff-checks-spares` | the five bad layouts that the reserve check must fail and the plan whose reach the kit's tables do not give, and the project's own checks on the 1.2 netlists |
 | `make power`, `make equiv-power`, `make signoff-power` | release 1.3: the gated copy of the sources, every level laid out again on 1.2's floorplan with its round and reserve, the proofs and the sign-off |
-| `make power-lockstep`, `make power-lockstep-cases` | each gated unit against its released form, and the five dropped enable terms that must fail |
+| `make power-lockstep`, `make power-lockstep-cases`, `make power-lockstep-mutants` | each gated unit against its released form, the five dropped enable terms that must fail, and the eight mutant survivors of release 1.3 that must fail it |
+| `make metal`, `make equiv-metal-sch_top`, `make signoff-metal` | release 1.4: the patched copy of the sources, the metal-only stage on 1.3's routed top with its GDS, views and mask list, the proof and the sign-off |
+| `make metal-cases`, `make metal-bench-cases`, `make signoff-checks-metal`, `make spare-map-1.4` | the reserve check without the fix's map and the mask list of a new layout, which must fail; the bench on 1.3's RTL and four wrong limits, which must fail; the project's own checks on the 1.4 netlists; the spare map |
 | `make power-breakdown`, `make power-workloads` | the power of 1.2 and 1.3 by kind, unit and register group, on the streaming, idle and mixed workloads |
 | `make spares-repeat` | release 1.2's reserve stage again, compared byte for byte |
 | `make eco`, `make equiv-eco-<level>` | the 880 MHz ECO round of every level, and equivalence of its netlists |
-| `make handoff` | GDS, LEF, Liberty at three corners, netlists with and without supplies, SPEF, self-contained SDCs, budgets, ECO record and manifest of `rev850`, `rev880`, `rev880_1.1`, `rev880_1.2` and `rev880_1.3` in `build/handoff/` |
+| `make handoff` | GDS, LEF, Liberty at three corners, netlists with and without supplies, SPEF, self-contained SDCs, budgets, ECO record and manifest of `rev850`, `rev880`, `rev880_1.1`, `rev880_1.2`, `rev880_1.3` and `rev880_1.4` in `build/handoff/` |
 | `make check-handoff-sdc` | reads each hand-off SDC on the package's files alone and compares its worst paths with the flow's report |
 | `make -f timing.mk flat-timing clock-tree` | flat timing and the clock-balance check on the sign-off outputs (`-880` for the revision) |
 | `make excerpts` | the report excerpts `runs/signoff-<configuration>.txt` from the reports of the last `make signoff` |
@@ -229,7 +267,7 @@ lists with their versions and the steps that each runs.
 | [doc/scheduling.rst](doc/scheduling.rst) | what a channel may issue, and the channel pipeline |
 | [doc/budgets.rst](doc/budgets.rst) | derivation of the partition port budgets and the revision margin |
 | [doc/integration.rst](doc/integration.rst) | integration notes for the chip |
-| [doc/release_notes.rst](doc/release_notes.rst) | versions 1.3, 1.2, 1.1 and 1.0: what is signed off, the project's own checks, open weaknesses |
+| [doc/release_notes.rst](doc/release_notes.rst) | versions 1.4, 1.3, 1.2, 1.1 and 1.0: what is signed off, the project's own checks, open weaknesses |
 | [doc/design_review.rst](doc/design_review.rst) | faults found in the plan, their fixes and the runs that cover them |
 | [model/README.rst](model/README.rst) | the reference model and the two protocol models |
 | [runs/](runs/) | the run table and a record of each run that decided something |
