@@ -24,12 +24,22 @@ differ from release 1.3 (run record Metal-only ECO of release 1.4). The
 channel and the ingress are release 1.3's. Releases 1.0 to 1.3 are built and
 signed off as released.
 
+One ``make -j4 signoff`` in a fresh clone of ``9badfcc`` with an empty
+build folder, beside the lock, gave SIGNOFF PASS with ``--release`` at all
+fifteen configurations of 1.0 to 1.4 in 2 h 21 min, with every DEF as in the
+earlier builds (run record Release 1.4 build). The project's own checks of
+that build had not finished when it was recorded, so version 1.4 is not yet
+signed off by a clean build. They passed on the working build.
+
 Nothing changes at the block's pins. The chip takes the top's new GDS,
 netlists, SPEF and timing views and release 1.4's spare map (Integration
 notes, Release 1.4). ``make handoff`` also writes the package
 ``rev880_1.4``.
 
 Open in 1.4:
+
+- The clean build's own checks on the netlists of 1.0 to 1.4, and its hand-off
+  package ``rev880_1.4``, are not recorded.
 
 - The frozen table of ``sch_top_metal`` does not hold M1, because the
   sign-off counts the bottom enclosure of each new VIA12 on a cell pin as

@@ -23,10 +23,9 @@ with the watermarks that the channels apply limited to the queue depth and
 `ID` reading 0x5343_4802, made in the top's metal layers alone with 29
 spare cells of the ECO reserve (run record Metal-only ECO of release 1.4).
 The machine's `signoff` command is the project's sign-off, and only its
-SIGNOFF PASS counts. Release 1.4's figures come from the working build of
-commit `9badfcc`, whose whole sign-off of the changed top passed; the clean
-build that signs off every release together is described under What is
-closed and what is open.
+SIGNOFF PASS counts. A clean build of commit `9badfcc` gave SIGNOFF PASS
+at all fifteen configurations of 1.0 to 1.4, and its own checks had not
+finished when it was recorded (What is closed and what is open).
 
 Version 1.3 is commit `4c391c9`, release 1.2 with clock gates on the
 registers that seldom change, which lowers the block's estimated power on
@@ -141,10 +140,13 @@ release 1.3's routed top joins 29 spares found by query and routes only the
 changed nets: no cell moved, only wire and via masks differ (the M1 mask
 is unchanged), the netlist is proved equal to the patched RTL, and setup,
 hold, flat timing, clock balance, IR drop and power are those of release
-1.3. The one `make signoff` from a fresh clone that builds and signs off
-1.0 to 1.4 together was started on commit `9badfcc`; until its record lands,
-release 1.4 is signed off by the working build's whole run, not by a clean
-build.
+1.3. One `make signoff` from a fresh clone of commit `9badfcc` with an
+empty build folder gave SIGNOFF PASS with `--release` at all fifteen
+configurations of 1.0 to 1.4, with every DEF as in the earlier builds (run
+record Release 1.4 build). Its own checks had not finished when that record
+was written, so the clean build does not yet cover them, and release 1.4 is
+not called signed off until a clean build passes them too; in the working
+build they passed.
 
 Open and weak points:
 
