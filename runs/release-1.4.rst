@@ -123,7 +123,8 @@ The project's own checks
 ------------------------
 
 The same ``make`` then runs the project's own checks on the netlists of 1.0
-to 1.4, one release at a time. They had not finished when this record was
-written, so this build's own checks are not recorded here and release 1.4 is
-not yet signed off by it. The same checks passed on release 1.4's netlists
+to 1.4, one release at a time. By 11:50 UTC those of the 850 MHz design, the
+880 MHz revision and release 1.1 had passed (``check_targets.py`` 34, 43 and
+34 items), and those of releases 1.2, 1.3 and 1.4 were still to run. They
+are not recorded here, and release 1.4 is not yet signed off by this build. The same checks passed on release 1.4's netlists
 in the working build (run record Metal-only ECO of release 1.4).
