@@ -14,6 +14,7 @@ include $(sort $(wildcard tools/*.mk))
 -include gating.mk
 -include power.mk
 -include tests/power/lockstep.mk
+-include tests/proofs/proofs.mk
 -include metal.mk
 -include handoff.mk
 -include handoff_sdc.mk

@@ -364,11 +364,12 @@ Channel
        of 7)``
      - Not visible, as for channel survivor 102. A gate stops its counter only
        at 0 with no command to load it, where the ungated counter stays at 0
-       too, so ``act_wait`` is still never below ``refresh_wait``. Shown at
-       the bank by a proof whose miter is not kept (see below), so not proved
-       from the repository. The lockstep bench passes the patch on
-       legal inputs, and its unconstrained run, which sends an ACT to a bank
-       that is not ready, finds ``refresh_ready`` different at cycle 379.
+       too, so ``act_wait`` is still never below ``refresh_wait``. Proved
+       equal to the gated bank under the row picker's two rules by ``make
+       power-bank-proof-bank_refresh_count_5_cleared_at_act`` (see Proofs at
+       the bank below). The lockstep bench passes the patch on legal inputs,
+       and its unconstrained run, which sends an ACT to a bank that is not
+       ready, finds ``refresh_ready`` different at cycle 379.
    * - 104 (control)
      - ``build/power/source/rtl/sch_chan_bank.sv:35: 'cycles == '0' stuck at 0,
        in the logic of g_bank[13].u_bank.act_count``
@@ -383,9 +384,10 @@ Channel
      - Not visible, as for channel survivor 105. In the mutated netlist the
        comparison is that of the REFpb, so a REFpb loads ``rfc_hold`` whatever
        the count. A REFpb needs ``refresh_ready``, so the count is 0 and both
-       forms load ``rfc_hold``. Shown at the bank by a proof whose miter is not
-       kept, so not proved from the repository. The lockstep bench passes
-       the patch on legal inputs, and its unconstrained run finds
+       forms load ``rfc_hold``. Proved equal to the gated bank under the row
+       picker's two rules by ``make
+       power-bank-proof-bank_refresh_wait_rfc_at_refpb``. The lockstep bench
+       passes the patch on legal inputs, and its unconstrained run finds
        ``refresh_ready`` different at cycle 5,610.
    * - 107 (control)
      - ``build/power/source/rtl/sch_chan_bank.sv:69:
@@ -483,7 +485,8 @@ Top
      - ``build/power/source/rtl/sch_chan_bank.sv:39: 'a > b' stuck at 0, in the
        logic of u_channel0.g_bank[10].u_bank.refresh_wait_next``
      - Not visible, as for channel survivor 106, whose change it is in
-       another bank. Shown at the bank by the same proof, not kept.
+       another bank. Proved at the bank by the same proof as channel
+       survivor 106.
 
 Lockstep cases
 ~~~~~~~~~~~~~~
@@ -551,26 +554,97 @@ picker sends neither. An ACT goes to ``act_bank`` only while
 REFpb goes to a bank of ``refresh_allowed``, which contains
 ``bank_refresh_ready``.
 
-Each was proved with SBY (abc pdr) on a miter of the gated bank and its
-mutant, with the two rules as assumptions. The miter takes every input
-freely, resets included, and asserts that all six outputs agree from the
-first reset on, with ``scan_en`` at 0. The model checker takes a single
-clock, so each clock gate of the bank was written as a register enable for
-the proof. The proof for 102 took 108 s, and the one for 106 and 109 took 5
-s. With the ACT rule left out the first fails at step 3, and with the REFpb
-rule left out the second fails at step 5. A miter with the mutation of
-channel survivor 107 fails at step 3. The two rules were read from the row
-picker and not proved. The miter and its scripts are not kept in the
-repository, so these proofs cannot be repeated from a checkout, and the three
-survivors count as not proved.
+Each mutant is proved equal to the gated bank on a miter that takes these
+two rules as assumptions. The rules were read from the row picker and are
+not proved, so the proofs hold for the commands that the picker sends, and
+the claim that the ports never see the change rests on them. The files are
+kept in ``tests/proofs``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``bank_miter.sv``
+     - The gated bank and the mutant on the same inputs, the two rules
+       (parameters ``ACT_RULE`` and ``REFRESH_RULE``) and the comparison of
+       the six outputs.
+   * - ``register_enables.py``
+     - Writes a copy of the bank with each clock gate as a register enable.
+   * - ``bank_refresh_count_5_cleared_at_act.patch``
+     - The mutation of channel survivor 102.
+   * - ``bank_refresh_wait_rfc_at_refpb.patch``
+     - The mutation of channel survivor 106 and top survivor 109.
+   * - ``proofs.mk``
+     - The targets, which also write the job file of each run for SBY.
+
+``make power-bank-proofs`` copies the gated bank from
+``build/power/source/rtl``, applies each patch to a copy of its own and
+proves the miter with SBY (engine abc pdr, one core) in
+``build/power/proofs``. The miter takes every input freely, resets
+included, holds ``scan_en`` at 0 and asserts that all six outputs agree
+from the first reset on. Both banks start in any state. The model checker
+takes a single clock, so each clock gate is written as a register enable
+that is set while the gate's enable or test enable is. A proof passes only
+when the miter is proved. A counterexample, an undecided result, a missing
+tool or a run longer than ``PROOF_TIMEOUT`` (900 s) prints a FAIL line, and
+the target fails once every proof has run. ``make power-bank-proof-cases``
+runs the miter where it must fail, and a case passes only with a
+counterexample. The case of channel survivor 107 uses its lockstep patch
+from ``tests/cases/mutants``. Neither target is part of
+``signoff-checks-power`` or CI, and their results do not enter sign-off's
+figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 18 14 24
+
+   * - Run
+     - Survivor
+     - Rules
+     - Result
+   * - ``bank_refresh_count_5_cleared_at_act``
+     - channel 102
+     - both
+     - proved, 42 to 254 s
+   * - ``bank_refresh_wait_rfc_at_refpb``
+     - channel 106, top 109
+     - both
+     - proved, 18 to 173 s
+   * - ``bank_refresh_count_5_cleared_at_act_without_act_rule``
+     - channel 102
+     - REFpb only
+     - counterexample at step 3
+   * - ``bank_refresh_wait_rfc_at_refpb_without_refresh_rule``
+     - channel 106, top 109
+     - ACT only
+     - counterexample at step 4
+   * - ``bank_column_wait_bit_3_inverted``
+     - channel 107
+     - both
+     - counterexample at step 3
+
+The runs used SBY 0.68 and Yosys 0.69, while a sign-off build ran on the
+same machine with 16 threads. The times are those of four runs of each
+proof and a fifth of the second, and they rose with the load, which
+averaged about 16 on the 15 cores during the slowest run. Every case ends
+within a second. The first proofs, made on the same mutants with a
+miter that was not kept, took 108 s and 5 s, and their REFpb case failed at
+step 5. PDR does not return the shortest counterexample, and a bounded
+check (smtbmc with Yices) finds the REFpb case of either miter at step 3.
+With the patch of channel survivor 107 given in place of that of 102,
+``make power-bank-proofs`` prints the line below and fails after the other
+proof passes::
+
+    FAIL bank_refresh_count_5_cleared_at_act (channel 102): counterexample at step 3, 0 s
 
 Not checked
 ~~~~~~~~~~~
 
 The arguments for channel survivor 21, ingress survivors 16, 93 and 97 and
-top survivors 6 and 96 were made by reading the RTL and were not proved, and
-those for channel survivors 102 and 106 and top survivor 109 rest on proofs
-that are not kept.
+top survivors 6 and 96 were made by reading the RTL and were not proved.
+The proofs of channel survivors 102 and 106 and top survivor 109 hold only
+under the row picker's two rules, which were not proved.
 Channel survivors 104 and 107 are killed at the bank but also reach the
 channel's ports, and the testbench sees neither. A bench run with an odd
 T_RCD and row misses to bank 2 would be expected to catch 107 through tRCD.
@@ -599,7 +673,8 @@ The ingress stays at exactly 26 of 30, the bar, because none of its four
 survivors in the full draw can be shown at the ports. A later change to the
 ingress RTL that moves the draw can leave it below the bar with no test to
 add. The arguments above were made by reading the RTL and the mutated
-netlist, and none was proved. Channel survivors 102 and 105 and top survivor
+netlist, and none was proved apart from the three proofs at the bank of
+release 1.3, which hold under the row picker's two rules. Channel survivors 102 and 105 and top survivor
 104 rest on the invariant that ``act_wait`` is never below ``refresh_wait``,
 which the check's proof of about a minute does not find.
 

@@ -156,7 +156,8 @@ Open and weak points:
 - Channel survivors 104 and 107 of release 1.3's mutant draw reach the
   channel's ports, and the testbench misses them; each fails a lockstep case
   at the bank. Six survivors rest on arguments read from the RTL, and three
-  on proofs that the repository does not keep (run record Mutant survivors).
+  on proofs at the bank (`make power-bank-proofs`) that assume two rules of
+  the row picker, which are not proved (run record Mutant survivors).
 
 - The power goals of release 1.3 were derived with the SRAMs' Liberty power
   counted as standard-cell power, so they ask for 17 to 20% rather than a
@@ -243,6 +244,7 @@ holds the placed channel to the floorplan and scan targets. Other targets:
 | `make power-lockstep`, `make power-lockstep-cases`, `make power-lockstep-mutants` | each gated unit against its released form, the five dropped enable terms that must fail, and the eight mutant survivors of release 1.3 that must fail it |
 | `make metal`, `make equiv-metal-sch_top`, `make signoff-metal` | release 1.4: the patched copy of the sources, the metal-only stage on 1.3's routed top with its GDS, views and mask list, the proof and the sign-off |
 | `make metal-cases`, `make metal-bench-cases`, `make signoff-checks-metal`, `make spare-map-1.4` | the reserve check without the fix's map and the mask list of a new layout, which must fail; the bench on 1.3's RTL and four wrong limits, which must fail; the project's own checks on the 1.4 netlists; the spare map |
+| `make power-bank-proofs`, `make power-bank-proof-cases` | the proofs that channel survivors 102 and 106 and top survivor 109 of release 1.3 leave the gated bank's outputs unchanged under the row picker's two rules, and the three miters that must fail (outside CI) |
 | `make power-breakdown`, `make power-workloads` | the power of 1.2 and 1.3 by kind, unit and register group, on the streaming, idle and mixed workloads |
 | `make spares-repeat` | release 1.2's reserve stage again, compared byte for byte |
 | `make eco`, `make equiv-eco-<level>` | the 880 MHz ECO round of every level, and equivalence of its netlists |
@@ -255,7 +257,8 @@ holds the placed channel to the floorplan and scan targets. Other targets:
 
 `build/` is made as a plain folder when it is missing. The project needs the
 ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Verilator,
-KLayout, ImageMagick (for the README picture), the sign-off command
+KLayout, ImageMagick (for the README picture), SBY with Yosys and
+yosys-abc (for the proofs at the bank), the sign-off command
 `signoff` (version 1.6d), and the synthesis,
 layout, simulation and equivalence tools that [tools/README.rst](tools/README.rst)
 lists with their versions and the steps that each runs.
