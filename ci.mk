@@ -29,9 +29,19 @@ ci-step-$(1):
 endef
 $(foreach step,$(CI_STEPS),$(eval $(call ci_step,$(step))))
 
-.PHONY: ci ci-steps
-.NOTPARALLEL: ci
-ci: $(addprefix ci-step-,$(CI_STEPS))
+# the top's testbench with its mutants takes about as long as every other step together, so it runs
+# in a lane of its own beside the others, which keep their order
+CI_LONG_STEPS := bench-sch_top
+CI_SHORT_STEPS := $(filter-out $(CI_LONG_STEPS),$(CI_STEPS))
+
+.PHONY: ci ci-steps ci-lane-long ci-lane-short
+ci-lane-long:
+	@for step in $(CI_LONG_STEPS); do $(MAKE) --no-print-directory ci-step-$$step; done
+
+ci-lane-short:
+	@for step in $(CI_SHORT_STEPS); do $(MAKE) --no-print-directory ci-step-$$step; done
+
+ci: ci-lane-long ci-lane-short
 	@passed=$$(cat $(addprefix $(CI_DIR)/steps/,$(CI_STEPS)) | grep -c '^passed'); \
 	echo "$$passed passed, $$(($(words $(CI_STEPS)) - passed)) failed"; \
 	[ $$passed -eq $(words $(CI_STEPS)) ]
