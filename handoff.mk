@@ -41,9 +41,12 @@ HANDOFF_SIGNOFF_SUFFIX_rev880_1.3 := _power
 HANDOFF_ECO_RECORDS_rev880_1.3 = $(foreach level,$(LAYOUT_LEVELS),power:$(level):$(POWER_ROUND_DIR)/$(level)/layout/reports/eco_1.txt) \
   $(foreach level,$(LAYOUT_LEVELS),spares:$(level):$(HANDOFF_SOURCE_rev880_1.3)/$(level)/layout/reports/spares.txt)
 
-# release 1.4 changes release 1.3's top in its metal layers; its partitions are release 1.3's, which its
-# folder holds as links, with their own sign-off runs
+# Release 1.4 changes release 1.3's top in its metal layers. Its partitions are release 1.3's, which
+# sign-off judged in release 1.3's folder, so they are taken from there and not through the links in the
+# change's folder.
 HANDOFF_SOURCE_rev880_1.4 ?= $(METAL_DIR)
+HANDOFF_SOURCE_rev880_1.4_sch_channel ?= $(HANDOFF_SOURCE_rev880_1.3)
+HANDOFF_SOURCE_rev880_1.4_sch_ingress ?= $(HANDOFF_SOURCE_rev880_1.3)
 HANDOFF_SPEF_rev880_1.4 := spares
 HANDOFF_SPEF_FILE_rev880_1.4_sch_top = $(HANDOFF_SOURCE_rev880_1.4)/sch_top/layout/reports/metal.spef
 HANDOFF_SIGNOFF_SUFFIX_rev880_1.4 := _power
