@@ -24,23 +24,31 @@ differ from release 1.3 (run record Metal-only ECO of release 1.4). The
 channel and the ingress are release 1.3's. Releases 1.0 to 1.3 are built and
 signed off as released.
 
-One ``make -j4 signoff`` in a fresh clone of ``9badfcc`` with an empty
-build folder, beside the lock, gave SIGNOFF PASS with ``--release`` at all
-fifteen configurations of 1.0 to 1.4 in 2 h 21 min, with every DEF as in the
-earlier builds (run record Release 1.4 build). The project's own checks of
-that build had not finished when it was recorded, so version 1.4 is not yet
-signed off by a clean build. They passed on the working build.
+Version 1.4 is signed off. One ``make -j4 SIGNOFF_CORES=4 signoff`` in a
+fresh clone of ``8a1f117`` with an empty build folder, beside the lock, gave
+SIGNOFF PASS with ``--release`` at all fifteen configurations of 1.0 to 1.4
+in 2 h 11 min, with every DEF as in the earlier builds, and the project's own
+checks then passed on the netlists of every release, 3 h 10 min in all (run
+record Release 1.4 build).
 
 Nothing changes at the block's pins. The chip takes the top's new GDS,
 netlists, SPEF and timing views and release 1.4's spare map (Integration
 notes, Release 1.4). ``make handoff`` also writes the package
-``rev880_1.4``.
+``rev880_1.4``, which takes the partitions of release 1.3 from their own
+folder since ``f041b0b``. The package of the clean build is marked with
+that commit.
+
+The proofs that three survivors of release 1.3's mutant draw (channel 102
+and 106, top 109) leave the gated bank unchanged are kept in
+``tests/proofs`` and run by ``make power-bank-proofs``, and CI runs the
+top's testbench beside its other steps.
 
 Open in 1.4:
 
-- The clean build's own checks on the netlists of 1.0 to 1.4, and its hand-off
-  package ``rev880_1.4``, are not recorded.
-
+- ``make check-handoff-sdc`` fails five pessimistic comparisons in
+  ``rev880_1.4``, as in ``rev880_1.3`` (31 of 144 over all packages).
+- The proofs at the bank assume two rules of the row picker, which are read
+  from its RTL and not proved.
 - The frozen table of ``sch_top_metal`` does not hold M1, because the
   sign-off counts the bottom enclosure of each new VIA12 on a cell pin as
   new M1. The enclosures lie within the pins: the router drew no M1 wire,

@@ -53,4 +53,5 @@ power-recovery,sch_top,final + GDS (new layout),0.0,0.0,18.0,,0,55361.1,1181.1,S
 release-1.3-first,all levels,make signoff from a fresh clone,0.0,0.0,14.6,,0,55361.1,,commit a8f1cc6 with an empty build folder beside the lock: SIGNOFF PASS with --release at all fourteen configurations; own checks of 1.0 to 1.2 passed; on 1.3 check_targets failed the reserve reach at the top (output396 at 35.56 um against 33.0); 3 h 13 min
 release-1.3,all levels,make signoff from a fresh clone,0.0,0.0,14.6,,0,55361.1,,commit 4c391c9 with an empty build folder beside the lock: SIGNOFF PASS with --release at all fourteen configurations; own checks of 1.0 to 1.3 passed (check_targets 58 items on 1.3; reserve reach at the top 29.67 um); 2 h 59 min
 metal-eco,sch_top,final + GDS (metal only),0.0,0.0,18.0,,0,55361.1,1181.1,"release 1.4 on the 1.3 top: 29 spares joined, no cell added, moved, removed or resized, 79 nets routed again, masks V1 to V6 and M2 to M7; SIGNOFF PASS (working build, --record) with setup +82.9 and hold +18.0 ps, power 40.334 mW"
-release-1.4,all levels,make signoff from a fresh clone,0.0,0.0,14.6,,0,55361.1,,"commit 9badfcc with an empty build folder beside the lock: SIGNOFF PASS with --release at all fifteen configurations of 1.0 to 1.4 in 2 h 21 min, every DEF as in the earlier builds; the own checks had not finished when recorded"
+release-1.4-first,all levels,make signoff from a fresh clone,0.0,0.0,14.6,,0,55361.1,,"commit 9badfcc with an empty build folder beside the lock: SIGNOFF PASS with --release at all fifteen configurations of 1.0 to 1.4 in 2 h 21 min, every DEF as in the earlier builds; the own checks had not finished when recorded"
+release-1.4,all levels,make signoff from a fresh clone,0.0,0.0,14.6,,0,55361.1,,"commit 8a1f117 with an empty build folder beside the lock: SIGNOFF PASS with --release at all fifteen configurations of 1.0 to 1.4 in 2 h 11 min, every DEF as in the earlier builds; own checks of 1.0 to 1.4 passed (check_targets 58 items on 1.4, 334 free spares at the top); 3 h 10 min"

@@ -23,9 +23,10 @@ with the watermarks that the channels apply limited to the queue depth and
 `ID` reading 0x5343_4802, made in the top's metal layers alone with 29
 spare cells of the ECO reserve (run record Metal-only ECO of release 1.4).
 The machine's `signoff` command is the project's sign-off, and only its
-SIGNOFF PASS counts. A clean build of commit `9badfcc` gave SIGNOFF PASS
-at all fifteen configurations of 1.0 to 1.4, and its own checks had not
-finished when it was recorded (What is closed and what is open).
+SIGNOFF PASS counts. Version 1.4 is signed off: one `make signoff` from a
+fresh clone of commit `8a1f117` gave SIGNOFF PASS with `--release` at all
+fifteen configurations of releases 1.0 to 1.4, and the project's own
+checks passed on every netlist (run record Release 1.4 build).
 
 Version 1.3 is commit `4c391c9`, release 1.2 with clock gates on the
 registers that seldom change, which lowers the block's estimated power on
@@ -52,12 +53,12 @@ The figures of releases 1.0 to 1.3 below are from one `make -j4
 SIGNOFF_CORES=4 signoff` in a fresh clone of commit `4c391c9` with an empty
 build folder, with sign-off run with `--release` at all fourteen
 configurations and the project's own checks after them (run record Release
-1.3 build). Release 1.4's column is from the working build of commit
-`9badfcc`: the whole sign-off of `sch_top_metal` run with `--record`, after
-`sch_channel_power` and `sch_ingress_power` were signed off again on the
-same build, and `make signoff-checks-metal` (run record Metal-only ECO of
-release 1.4). Report excerpts are in
-[runs/](runs/) (`signoff-<configuration>.txt`, written by `make excerpts`).
+1.3 build). Release 1.4's column is from one `make -j4 SIGNOFF_CORES=4 signoff` in a
+fresh clone of commit `8a1f117` with an empty build folder, which gave the
+same figures and layouts as the working build in which the fix was made
+(run records Release 1.4 build and Metal-only ECO of release 1.4). Report
+excerpts from the build of `8a1f117`, which gave releases 1.0 to 1.3 as the
+build of `4c391c9` did, are in [runs/](runs/) (`signoff-<configuration>.txt`, written by `make excerpts`).
 The ingress of release 1.1 is the revision's, so its column repeats the
 880 MHz ingress. Power figures are estimates at TT from activity without
 cell delays, with the SRAMs at their Liberty and assumed power.
@@ -104,7 +105,7 @@ goals of its sign-off configurations (run record Clock periods of the 880 MHz
 revision). The resets are tested at their minimum lengths in every cycle of
 the register paths between the clocks and from random start states (run
 record Reset tests across the clock domains). `make handoff` builds the
-hand-off package of both revisions and of releases 1.1 and 1.2, and the Integration
+hand-off package of both revisions and of releases 1.1 to 1.4, and the Integration
 notes describe it. Release 1.1 replaces the channel's refresh interval
 counter by per-bank phases as a functional ECO on the revision's routed
 channel: the rule was specified first and reviewed, the testbench's
@@ -140,13 +141,11 @@ release 1.3's routed top joins 29 spares found by query and routes only the
 changed nets: no cell moved, only wire and via masks differ (the M1 mask
 is unchanged), the netlist is proved equal to the patched RTL, and setup,
 hold, flat timing, clock balance, IR drop and power are those of release
-1.3. One `make signoff` from a fresh clone of commit `9badfcc` with an
+1.3. One `make signoff` from a fresh clone of commit `8a1f117` with an
 empty build folder gave SIGNOFF PASS with `--release` at all fifteen
-configurations of 1.0 to 1.4, with every DEF as in the earlier builds (run
-record Release 1.4 build). Its own checks had not finished when that record
-was written, so the clean build does not yet cover them, and release 1.4 is
-not called signed off until a clean build passes them too; in the working
-build they passed.
+configurations of 1.0 to 1.4, with every DEF as in the earlier builds, and
+the project's own checks passed on the netlists of every release (run
+record Release 1.4 build).
 
 Open and weak points:
 
@@ -203,9 +202,9 @@ Open and weak points:
   at FF in the revisions miss the project's constraints by 10.4 to 29.9 ps,
   the spread of the reference register's early and late arrival. All the
   misses are pessimistic. `make check-handoff-sdc` fails on them and lists
-  them, 26 of 120 comparisons in the release 1.3 build, five of them in
-  `rev880_1.3` (run records Self-contained constraints for the hand-off and
-  Release 1.3 build).
+  them, 31 of 144 comparisons in the release 1.4 build, five of them in
+  `rev880_1.4`, with the figures of `rev880_1.3` (run records Self-contained
+  constraints for the hand-off and Release 1.4 build).
 - The pick-pipeline model of the refresh change takes about 3.5 to 4 minutes
   of its 5, and covers one interval of four phases without register writes.
 - The smallest supported `T_REFI` (192 cycles) rests on the row slot taking
