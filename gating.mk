@@ -46,9 +46,9 @@ POWER_VIEWS_sch_top := $(foreach block,$(LAYOUT_PARTITIONS),$(POWER_FINAL_DIR)/$
 POWER_GDS_sch_top := $(foreach block,$(LAYOUT_PARTITIONS),$(POWER_FINAL_DIR)/$(block)/layout/final.gds)
 POWER_CLOCK_REFERENCE_sch_ingress := $(POWER_DIR)/sch_channel/layout/reports/4_cts.tree.txt
 
-# the first build's ingress had a leaf cluster 28 um wide whose far registers saw 69.5 ps of clock slew
-# at TT against the 60 ps limit; a span of 20 um keeps every leaf short
-POWER_CLOCK_TREE_OPTIONS := -sink_clustering_max_diameter 20
+# the trees are built with the frozen design's options. A span of 20 um for the leaf clusters was once
+# given here, after the first build's ingress saw 69.5 ps of clock slew at TT, but the layout hooks
+# replaced it before the tree was built, so release 1.3 was laid out without it
 
 define power_stage_run
 	cd $(CURDIR) && env LEVEL=$(1) RESULTS_DIR=$(POWER_DIR)/$(1)/layout NETLIST=$(POWER_NETLIST_$(1)) \
@@ -82,10 +82,10 @@ $(POWER_DIR)/$(1)/layout/3_place.def: $(POWER_DIR)/$(1)/layout/3_place.sha256
 	cat $(POWER_DIR)/$(1)/layout/reports/3_place.timing.txt
 
 $(POWER_DIR)/$(1)/layout/4_cts.sha256: $(POWER_DIR)/$(1)/layout/3_place.def $(POWER_CLOCK_REFERENCE_$(1)) layout-force
-	$$(call layout_stamp,flow/4_cts.tcl $$< $(POWER_CLOCK_REFERENCE_$(1)) $$(LAYOUT_LEVEL_FILES_$(1)) $(POWER_VIEWS_$(1)),$$(LAYOUT_THREADS) $(POWER_CLOCK_TREE_OPTIONS))
+	$$(call layout_stamp,flow/4_cts.tcl $$< $(POWER_CLOCK_REFERENCE_$(1)) $$(LAYOUT_LEVEL_FILES_$(1)) $(POWER_VIEWS_$(1)),$$(LAYOUT_THREADS))
 
 $(POWER_DIR)/$(1)/layout/4_cts.def: $(POWER_DIR)/$(1)/layout/4_cts.sha256
-	$$(call power_stage_run,$(1),4_cts,CLOCK_TREE_OPTIONS="$(POWER_CLOCK_TREE_OPTIONS)")
+	$$(call power_stage_run,$(1),4_cts)
 
 $(POWER_DIR)/$(1)/layout/reports/4_cts.tree.txt: $(POWER_DIR)/$(1)/layout/4_cts.def
 

@@ -128,9 +128,11 @@ proc net_driver_location {net} {
   return ""
 }
 
-# each detached pin joins the register leaf whose driver is nearest, so that the SRAM
-# is clocked with the registers around it
+# each detached pin joins the register leaf whose driver is nearest, so that the SRAM is clocked with
+# the registers around it. The tree is built without the SRAMs' loads, and two SRAMs on one full leaf
+# broke the clock slew limit at its far registers, so a leaf takes one SRAM at most
 proc attach_macro_clocks {detached} {
+  set taken {}
   foreach entry $detached {
     lassign $entry iterm root_name
     set leaves [register_leaf_nets $root_name]
@@ -141,6 +143,9 @@ proc attach_macro_clocks {detached} {
     set best ""
     set best_distance 1e30
     foreach net $leaves {
+      if {[$net getName] in $taken} {
+        continue
+      }
       set driver [net_driver_location $net]
       if {$driver eq ""} {
         continue
@@ -151,7 +156,11 @@ proc attach_macro_clocks {detached} {
         set best_distance $distance
       }
     }
+    if {$best eq ""} {
+      error "clock: no free register leaf under $root_name for [[$iterm getInst] getName]"
+    }
     $iterm connect $best
+    lappend taken [$best getName]
     puts [format "clock: %s/%s on %s, driver %.1f um away" [[$iterm getInst] getName] \
       [[$iterm getMTerm] getName] [$best getName] $best_distance]
   }
