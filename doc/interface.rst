@@ -125,7 +125,8 @@ request sent without a credit is a protocol error of the sender, and the
 block's behaviour is then undefined, with one exception: a request that is
 valid after the ``clk`` domain has left reset and before its first credit has
 been granted is ignored, so a sender that was not reset leaves no trace. That
-window starts with the request sampled by edge 3.
+window starts with the request sampled by edge 3 and ends with the cycle in
+which ``req_credit`` is first high, a request in that cycle included.
 
 Address map
 ~~~~~~~~~~~
@@ -227,10 +228,11 @@ Once ``cpl_valid`` is high it stays high with the same fields until a cycle
 with ``cpl_ready`` high. Every accepted request completes exactly once while
 no reset intervenes. Completions of different requests may come in any
 order, requests to the same line included: their order holds at the last
-burst, not on this link. While ``cpl_ready`` is high at least every second cycle and no new
-requests arrive, every outstanding completion is delivered within 1,100
-cycles (512 IDs drained round robin at one completion every two cycles, plus
-the pipeline).
+burst, not on this link. While ``cpl_ready`` is high at least every second
+cycle and no new requests arrive, every outstanding completion is delivered
+within 1,100 cycles of the later of its last burst's sideband and the first
+cycle in which both conditions hold (512 IDs drained round robin at one
+completion every two cycles, plus the pipeline).
 
 DFI command interface, channel c
 --------------------------------
@@ -294,9 +296,10 @@ Hit latency
 ~~~~~~~~~~~
 
 When a read or write arrives (``req_valid`` high in cycle 0) for an open row
-in a channel that has no queued request, no refresh due and no turnaround
-pending, its first column command is on ``dfi<c>_col_*`` in cycle 5 at the
-latest. The limit is 7.
+in a channel that has no queued request, no bank forced to refresh from
+cycle 0 to cycle 5 and no turnaround pending, its first column command is on
+``dfi<c>_col_*`` in cycle 5 at the latest, whatever the other channels and
+the ingress's input buffer hold. The limit is 7.
 
 AXI4-Lite register port
 -----------------------
@@ -408,7 +411,8 @@ timing and N the parameter.
      - ``T_RRDL``
      - 3:0
      - 6
-     - ACT or REFpb to ACT or REFpb, same bank group, other bank.
+     - ACT or REFpb to ACT or REFpb, same bank group, the same bank
+       included.
    * - 0x028
      - ``T_FAW``
      - 5:0
@@ -463,7 +467,7 @@ timing and N the parameter.
      - ``REF_POSTPONE``
      - 3:0
      - 8
-     - Most refreshes that a bank may owe (1 to 15).
+     - Refreshes owed at which a bank is forced (1 to 15).
    * - 0x054
      - ``WM_HIGH``
      - 5:0
@@ -480,8 +484,8 @@ timing and N the parameter.
      - ``BATCH_MAX``
      - 7:0
      - 64
-     - Column commands after which a batch ends while the other direction
-       waits.
+     - Column commands of either direction since a phase began, after which
+       the phase turns while a request of the other direction waits.
    * - 0x100 + 0x20 c + 0x00
      - ``CH<c>_RD``
      - 31:0
@@ -570,8 +574,10 @@ finished. Values from 29 to 31 behaved this way in release 1.3 as well.
 
 Settings that break the DRAM's rules or the batching rules are not
 supported: applied watermarks with ``WM_LOW`` at or above ``WM_HIGH``, a
-``REF_POSTPONE`` of 0, and a ``T_REFI`` below 32 times the longer of
-``T_RRDL`` and ``T_FAW``/4.
+``REF_POSTPONE`` of 0, and a ``T_REFI`` below 32 times the longest of
+``T_RRDS``, ``T_RRDL`` and ``T_FAW``/4 or not above ``T_RFCPB``. Every timing field is obeyed as
+written from 1 to its maximum, below the device limit too. A timing of 0 is
+not supported.
 
 The arrival stamp of each request is 14 bits wide, so a latency of 16,384
 cycles or more is recorded modulo 16,384.

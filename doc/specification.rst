@@ -75,7 +75,8 @@ Queue depth is the size lever, and 24 to 48 entries are allowed
    * - ingress
      - input stage
      - Input register at the port, address hash, input buffer of 8 entries
-       (bypassed when empty) and the launch register to the channels.
+       (bypassed for a channel of which it holds no request) and the launch
+       register to the channels.
    * - ingress
      - credits and allocation
      - Credit grant with reservation, request-ID allocation over two banks,
@@ -140,8 +141,9 @@ A request that the sender drives in cycle 0 is captured in the ingress input
 register at edge 1. In the next cycle its address is hashed, a request ID
 and, for a write, a write-buffer slot are allocated, the outstanding-request
 table entry is written, and the request leaves the ingress output register
-for its channel. The input buffer is bypassed when it is empty. A write is
-announced on the allocation link in cycle 2.
+for its channel. The input buffer is bypassed when it holds no request for
+that channel and the channel has a free queue entry. A write is announced on
+the allocation link in cycle 2.
 
 The channel captures the request at edge 3 and evaluates its row hit and its
 dependencies on older requests to the same line. The queue entry is written
@@ -612,16 +614,12 @@ The rules are in the Scheduling rules (Write batching, Refresh). With the
 defaults a write batch starts at 24 queued writes and ends at 8.
 
 The wait of a request of one direction behind a phase of the other is
-bounded. Once it is queued, the phase issues at most ``BATCH_MAX`` (64) more
-column commands, and its own oldest request finishes, before it turns. The
-requests that own their banks at the
-turn then finish, with at most three bursts each. With 16 banks a waiting
-read therefore sees at most 64 + 48 = 112 WR commands on its channel between
-entering the queue and the turn, and a waiting write sees at most 112 RD
-commands. The new phase lasts until a request of its own direction has
-finished, so a single waiting request is served in it. This is measured in
-column commands because a phase's length in cycles depends on the other
-requests' row misses.
+bounded. Once it is queued, the phase issues at most the rest of its
+``BATCH_MAX`` (64) column commands and then continues until its own oldest
+waiting request has finished, before it turns. The requests that own their banks at
+the turn then finish, with at most three bursts each. The new phase lasts
+until a request of its own direction has finished, so a single waiting
+request is served in it.
 
 A request that conflicts with the open row of its bank is not held back by
 younger hits for long. When it is the oldest waiting request of the current
@@ -1678,10 +1676,16 @@ the first, from both resets, because sign-off takes at most twelve runs.
    * - Test
      - Contents
    * - ``stream_workload``
-     - Streaming traffic on all four channels with refresh enabled. Prints
-       ``FIGURE columns_per_32_cycles``, the least channel's column commands
-       per 32 cycles, which must be at least 27.0. Its activity gives the
-       power.
+     - Reads of 3,400 consecutive lines from a random line address with
+       bits 9 to 0 at 0, so all four channels stream, and after the first
+       128 a write of the line 128 behind for half of them (1,636 writes). Every register is at its
+       default, refresh is enabled, a request is sent in every cycle in which
+       a credit is held and ``cpl_ready`` is always high. The window runs
+       from the 600th accepted request to the last one sent and must be at
+       least 2,000 cycles long with a REFpb on every channel. Prints
+       ``FIGURE columns_per_32_cycles``, the least channel's RD and WR
+       commands in the window per 32 cycles, which must be at least 27.0.
+       Its activity gives the power.
    * - ``hit_latency``
      - Row hits in an idle channel. Prints ``FIGURE hit_latency_cycles``.
    * - ``registers``
