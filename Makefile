@@ -16,6 +16,7 @@ include $(sort $(wildcard tools/*.mk))
 -include tests/power/lockstep.mk
 -include tests/proofs/proofs.mk
 -include metal.mk
+-include fixes.mk
 -include handoff.mk
 -include handoff_sdc.mk
 
@@ -42,7 +43,7 @@ bench:
 # the frozen design, release 1.1's refresh change follows the revision (refresh.mk) and release 1.2's
 # reserve follows 1.1 (spares.mk), and release 1.3's clock gates are laid out again from the RTL with
 # 1.2's floorplan and reserve (gating.mk), and release 1.4 changes 1.3's routed top in its metal layers
-# (metal.mk). Independent runs may go side by side (make -j3 signoff), each on
+# (metal.mk), and release 1.5's mended scheduler is laid out again on 1.4's outline (fixes.mk). Independent runs may go side by side (make -j3 signoff), each on
 # SIGNOFF_CORES cores and in about 5 GB for a partition; the project's own checks come last, one
 # revision at a time, because they share scratch folders
 # a release run leaves nothing open, so it is the default; SIGNOFF_FLAGS= runs the working bars
@@ -54,17 +55,19 @@ SIGNOFF_RUNS := signoff-sch_channel signoff-sch_ingress signoff-sch_top \
   signoff-sch_channel_refresh signoff-sch_top_refresh \
   signoff-sch_channel_spares signoff-sch_ingress_spares signoff-sch_top_spares \
   signoff-sch_channel_power signoff-sch_ingress_power signoff-sch_top_power \
-  signoff-sch_top_metal
+  signoff-sch_top_metal \
+  signoff-sch_channel_fixes signoff-sch_ingress_fixes signoff-sch_top_fixes
 
 .PHONY: signoff-runs
 signoff-runs: $(SIGNOFF_RUNS)
 
 signoff: signoff-runs .WAIT signoff-checks .WAIT signoff-checks-refresh .WAIT signoff-checks-spares .WAIT signoff-checks-power \
-  .WAIT signoff-checks-metal
+  .WAIT signoff-checks-metal .WAIT signoff-checks-fixes
 
 # each revision's checks write the same scratch folders as the others', so they take turns; the runs
 # inside one check still go side by side
-.NOTPARALLEL: signoff-checks signoff-checks-refresh signoff-checks-spares signoff-checks-power signoff-checks-metal
+.NOTPARALLEL: signoff-checks signoff-checks-refresh signoff-checks-spares signoff-checks-power signoff-checks-metal \
+  signoff-checks-fixes
 
 signoff-sch_top: signoff-sch_channel signoff-sch_ingress
 signoff-sch_top_880: signoff-sch_channel_880 signoff-sch_ingress_880

@@ -8,7 +8,7 @@ CI_STEP_SECONDS ?= 3600
 CI_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
 CI_STEPS := bench-sch_channel bench-sch_ingress bench-sch_top bench-sch_channel_refresh bench-sch_channel_power \
-  bench-sch_top_metal \
+  bench-sch_top_metal bench-sch_top_fixes \
   flow-sch_channel equiv-placed-sch_channel \
   early-sch_channel early-sch_ingress early-sch_top \
   floorplan-sch_channel cases-floorplan cases-flow cases-own power-lockstep
@@ -69,6 +69,11 @@ ci-bench-sch_channel_power: power-source
 .PHONY: ci-bench-sch_top_metal
 ci-bench-sch_top_metal: metal-source
 	signoff run signoff/sch_top_metal.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_DIR)/sch_top_metal-bench
+
+# release 1.5's testbench, with a test for each mended rule, on the patched copy of release 1.4's RTL
+.PHONY: ci-bench-sch_top_fixes
+ci-bench-sch_top_fixes: fixes-source
+	signoff run signoff/sch_top_fixes.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_DIR)/sch_top_fixes-bench
 
 # each unit that release 1.3 gates, in lockstep with its released form, and the cases that must fail
 .PHONY: ci-power-lockstep

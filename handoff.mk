@@ -3,7 +3,7 @@ HANDOFF_SDC_DIR ?= build/handoff_sdc
 HANDOFF_SDC_TARGET ?= handoff-sdc
 HANDOFF_SIGNOFF_DIR ?= build/signoff
 HANDOFF_SCRIPT := scripts/handoff_manifest.py
-HANDOFF_REVISIONS := rev850 rev880 rev880_1.1 rev880_1.2 rev880_1.3 rev880_1.4
+HANDOFF_REVISIONS := rev850 rev880 rev880_1.1 rev880_1.2 rev880_1.3 rev880_1.4 rev880_1.5
 
 # where each revision's layout and abstracts lie, its SPEF, and its sign-off runs
 HANDOFF_SOURCE_rev850 ?= build
@@ -53,7 +53,14 @@ HANDOFF_SIGNOFF_SUFFIX_rev880_1.4 := _power
 HANDOFF_SIGNOFF_RUN_rev880_1.4_sch_top := sch_top_metal
 HANDOFF_ECO_RECORDS_rev880_1.4 = $(HANDOFF_ECO_RECORDS_rev880_1.3) metal:sch_top:$(HANDOFF_SOURCE_rev880_1.4)/sch_top/layout/reports/metal.txt
 
-HANDOFF_AT_880 := rev880 rev880_1.1 rev880_1.2 rev880_1.3 rev880_1.4
+# release 1.5 is a new netlist of every level again, laid out as release 1.3 was
+HANDOFF_SOURCE_rev880_1.5 ?= $(FIXES_FINAL_DIR)
+HANDOFF_SPEF_rev880_1.5 := spares
+HANDOFF_SIGNOFF_SUFFIX_rev880_1.5 := _fixes
+HANDOFF_ECO_RECORDS_rev880_1.5 = $(foreach level,$(LAYOUT_LEVELS),fixes:$(level):$(FIXES_ROUND_DIR)/$(level)/layout/reports/eco_1.txt) \
+  $(foreach level,$(LAYOUT_LEVELS),spares:$(level):$(HANDOFF_SOURCE_rev880_1.5)/$(level)/layout/reports/spares.txt)
+
+HANDOFF_AT_880 := rev880 rev880_1.1 rev880_1.2 rev880_1.3 rev880_1.4 rev880_1.5
 
 # the top's own views serve only the chip, so sign-off never makes them; their stamps leave a built view as it is
 HANDOFF_VIEWS_rev850 := $(addprefix abstract-,$(LAYOUT_LEVELS))
@@ -65,6 +72,7 @@ HANDOFF_VIEWS_rev880_1.1 := $(REFRESH_DIR)/sch_channel/abstract/sch_channel.lef 
 HANDOFF_VIEWS_rev880_1.2 :=
 HANDOFF_VIEWS_rev880_1.3 :=
 HANDOFF_VIEWS_rev880_1.4 :=
+HANDOFF_VIEWS_rev880_1.5 :=
 
 # a level's folder, SPEF, sign-off run and ECO records at a revision: $(1) revision, $(2) level
 handoff_source = $(or $(HANDOFF_SOURCE_$(1)_$(2)),$(HANDOFF_SOURCE_$(1)))
