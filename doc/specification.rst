@@ -1515,10 +1515,8 @@ round of Margins for 880 MHz and the reserve stage with the plan of release
 1.2 (``eco/reserve.toml``). The top is then implemented from its RTL, which
 does not change, against the new partition views, followed by its own round
 and reserve stage. The round keeps its targets of 15 ps of setup and hold but
-not the revision's limit of 3% of the instances. The clock tree builder is
-held to leaf clusters of at most 20 um at every level of release 1.3,
-because the first build of the ingress left a cluster 28 um wide whose far
-registers saw 69.5 ps of clock slew at TT against the 60 ps limit. Each netlist is proved equivalent to the patched RTL. The
+not the revision's limit of 3% of the instances. The clock trees are built
+with the frozen design's options. Each netlist is proved equivalent to the patched RTL. The
 ingress's insertion delay is matched to the new channel's, and the clock
 balance is measured again.
 

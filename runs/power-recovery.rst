@@ -58,8 +58,12 @@ The ingress's clock slew failed on one leaf::
   fail slew/func/TT: 69.534 ps (at most 60), u_completion.stamp[13]$_SDFF_PP0_/CLK; 6 of 3343 pins over
 
 That leaf buffer drove 20 registers spread over 28 um, six of them at its
-far end. The clock tree builder is now held to leaf clusters of 20 um at
-every level of release 1.3.
+far end. The clock tree builder was then given leaf clusters of 20 um at
+every level of release 1.3. That option never reached the tree builder,
+because the layout hooks replaced the stage's options with the skew limit
+(found while laying out release 1.5, run record Release 1.5). The second
+build's trees, and release 1.3 as released, were therefore built without it,
+and the second build passed the slew check on its own netlists.
 
 The channel missed its goal by 0.107 mW. Its registers' power fell from
 1.979 to 1.415 mW, but the clock network rose from 0.992 to 1.048 mW, since
@@ -74,8 +78,7 @@ Second build
 The patch now gives each row of the dependency matrix a gate of its own.
 A review of the row gates found no functional fault and one gap in their
 verification (Design review, P8), which the queue's lockstep run closes.
-With the pins held, leaf clusters of 20 um and the row gates, every level
-gives SIGNOFF PASS:
+With the pins held and the row gates, every level gives SIGNOFF PASS:
 
 .. list-table::
    :header-rows: 1
@@ -117,8 +120,8 @@ own margin and left the chain in RVT::
   release 1.2 (SL, L)     730.6 ps      229.7 ps       200.5 ps    +329.9 ps
   release 1.3 (R)        1015.1 ps      214.2 ps       184.0 ps     +32.9 ps
 
-The leaf clusters of 20 um moved both clock arrivals by about the same
-amount, so the tree is not what cost the slack. The slack that 1.2 held
+The new tree moved both clock arrivals by about the same amount, so the
+tree is not what cost the slack. The slack that 1.2 held
 above its bar came from the 850 MHz flow's sizing, which 1.3 does not repeat.
 The channel's sign-off groups moved as follows (mW)::
 
