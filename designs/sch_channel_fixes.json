@@ -56,16 +56,16 @@
     "instance": "dut.u_channel0",
     "plusargs": [
       "+test=stream_workload",
-      "+test=hit_latency +then=registers",
+      "+test=hit_latency +then=registers,idle_channel_hit",
       "+test=clk_reset +then=cfg_reset",
       "+test=cfg_reset +clock_ns=1.13636",
-      "+test=min_resets",
+      "+test=min_resets +then=startup_refresh",
       "+test=min_resets +then=reset_paths +verilator+rand+reset+2 +verilator+seed+7",
       "+test=min_resets +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=ownership",
+      "+test=ownership +then=owner_turn,starved_mark",
       "+test=id_exhaust",
-      "+test=ordering",
-      "+test=fairness",
+      "+test=ordering +then=line_successor,input_register_wait",
+      "+test=fairness +then=watermarks,refresh_postpone",
       "+test=random_mix +seed=3"
     ]
   },
