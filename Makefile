@@ -9,13 +9,6 @@ include $(sort $(wildcard tools/*.mk))
 -include ci.mk
 -include timing.mk
 -include eco.mk
--include refresh.mk
--include spares.mk
--include gating.mk
--include power.mk
--include tests/power/lockstep.mk
--include tests/proofs/proofs.mk
--include metal.mk
 -include fixes.mk
 -include handoff.mk
 -include handoff_sdc.mk
@@ -40,34 +33,28 @@ bench:
 	signoff run signoff/sch_top.toml --only design,bench
 
 # the partitions are signed off before the top, which reads their views; the 880 MHz revision follows
-# the frozen design, release 1.1's refresh change follows the revision (refresh.mk) and release 1.2's
-# reserve follows 1.1 (spares.mk), and release 1.3's clock gates are laid out again from the RTL with
-# 1.2's floorplan and reserve (gating.mk), and release 1.4 changes 1.3's routed top in its metal layers
-# (metal.mk), and release 1.5's mended scheduler is laid out again on 1.4's outline (fixes.mk). Independent runs may go side by side (make -j3 signoff), each on
-# SIGNOFF_CORES cores and in about 5 GB for a partition; the project's own checks come last, one
-# revision at a time, because they share scratch folders
+# the frozen design, and release 1.5's mended scheduler is laid out again on the frozen outline
+# (fixes.mk). Releases 1.1 to 1.4 are built and signed off at their own commits, and the make
+# includes of their stages (refresh.mk, spares.mk, gating.mk, power.mk, metal.mk and the lockstep
+# and proof benches of release 1.3) stay in the tree outside this build. Independent runs may go side
+# by side (make -j3 signoff), each on SIGNOFF_CORES cores and in about 5 GB for a partition; the
+# project's own checks come last, one revision at a time, because they share scratch folders
 # a release run leaves nothing open, so it is the default; SIGNOFF_FLAGS= runs the working bars
 SIGNOFF_CORES ?= 5
 SIGNOFF_FLAGS ?= --release -j $(SIGNOFF_CORES)
 
 SIGNOFF_RUNS := signoff-sch_channel signoff-sch_ingress signoff-sch_top \
   signoff-sch_channel_880 signoff-sch_ingress_880 signoff-sch_top_880 \
-  signoff-sch_channel_refresh signoff-sch_top_refresh \
-  signoff-sch_channel_spares signoff-sch_ingress_spares signoff-sch_top_spares \
-  signoff-sch_channel_power signoff-sch_ingress_power signoff-sch_top_power \
-  signoff-sch_top_metal \
   signoff-sch_channel_fixes signoff-sch_ingress_fixes signoff-sch_top_fixes
 
 .PHONY: signoff-runs
 signoff-runs: $(SIGNOFF_RUNS)
 
-signoff: signoff-runs .WAIT signoff-checks .WAIT signoff-checks-refresh .WAIT signoff-checks-spares .WAIT signoff-checks-power \
-  .WAIT signoff-checks-metal .WAIT signoff-checks-fixes
+signoff: signoff-runs .WAIT signoff-checks .WAIT signoff-checks-fixes
 
 # each revision's checks write the same scratch folders as the others', so they take turns; the runs
 # inside one check still go side by side
-.NOTPARALLEL: signoff-checks signoff-checks-refresh signoff-checks-spares signoff-checks-power signoff-checks-metal \
-  signoff-checks-fixes
+.NOTPARALLEL: signoff-checks signoff-checks-fixes
 
 signoff-sch_top: signoff-sch_channel signoff-sch_ingress
 signoff-sch_top_880: signoff-sch_channel_880 signoff-sch_ingress_880
@@ -88,8 +75,9 @@ EXCERPT_ORIGIN ?= make signoff at commit $(shell git rev-parse --short HEAD)
 .PHONY: excerpts
 excerpts:
 	for run in $(SIGNOFF_RUNS:signoff-%=%); do \
+	  case $$run in *_fixes) bars="";; *) bars=" --release";; esac; \
 	  python3 scripts/signoff_excerpt.py build/signoff/$$run/report.json -o runs/signoff-$$run.txt \
-	    --origin "'signoff run signoff/$$run.toml --release' in $(EXCERPT_ORIGIN)" || exit 1; \
+	    --origin "'signoff run signoff/$$run.toml$$bars' in $(EXCERPT_ORIGIN)" || exit 1; \
 	done
 
 # the targets that sign-off does not measure, on both revisions

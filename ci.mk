@@ -7,11 +7,10 @@ CI_STEP_SECONDS ?= 3600
 # and 3 in each partition, and coverage about a minute a level, which keeps CI near 20 minutes
 CI_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
-CI_STEPS := bench-sch_channel bench-sch_ingress bench-sch_top bench-sch_channel_refresh bench-sch_channel_power \
-  bench-sch_top_metal bench-sch_top_fixes \
+CI_STEPS := bench-sch_channel bench-sch_ingress bench-sch_top bench-sch_top_fixes \
   flow-sch_channel equiv-placed-sch_channel \
   early-sch_channel early-sch_ingress early-sch_top \
-  floorplan-sch_channel cases-floorplan cases-flow cases-own power-lockstep
+  floorplan-sch_channel cases-floorplan cases-flow cases-own
 
 # every step records its result and lets the next one run, so that the summary counts them all
 define ci_step
@@ -54,32 +53,10 @@ ci-steps:
 $(addprefix ci-bench-,$(LEVELS)): ci-bench-%:
 	signoff run signoff/$*.toml --only $(CI_BENCH_CHECKS) -j $(CI_JOBS) --out $(CI_DIR)/$*-bench
 
-# the refresh change's testbench on its patched copy of the RTL; its coverage and mutants run with the
-# whole sign-off, to keep CI near its 20 minutes
-.PHONY: ci-bench-sch_channel_refresh
-ci-bench-sch_channel_refresh: refresh-source
-	signoff run signoff/sch_channel_refresh.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_DIR)/sch_channel_refresh-bench
-
-# release 1.3's testbench on the gated copy of the RTL, with the gated channels and ingress together
-.PHONY: ci-bench-sch_channel_power
-ci-bench-sch_channel_power: power-source
-	signoff run signoff/sch_channel_power.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_DIR)/sch_channel_power-bench
-
-# release 1.4's testbench, with the watermark test, on the patched copy of release 1.3's RTL
-.PHONY: ci-bench-sch_top_metal
-ci-bench-sch_top_metal: metal-source
-	signoff run signoff/sch_top_metal.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_DIR)/sch_top_metal-bench
-
 # release 1.5's testbench, with a test for each mended rule, on the patched copy of release 1.4's RTL
 .PHONY: ci-bench-sch_top_fixes
 ci-bench-sch_top_fixes: fixes-source
 	signoff run signoff/sch_top_fixes.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_DIR)/sch_top_fixes-bench
-
-# each unit that release 1.3 gates, in lockstep with its released form, and the cases that must fail
-.PHONY: ci-power-lockstep
-ci-power-lockstep:
-	$(MAKE) power-lockstep
-	$(MAKE) power-lockstep-cases
 
 # channel through global placement, whose stage scripts check the constraints, macros and supplies
 .PHONY: ci-flow-sch_channel

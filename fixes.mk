@@ -1,23 +1,45 @@
 # release 1.5: the scheduler's defects mended, as a patch on a copy of release 1.4's sources, with new
 # tests in a patch on a copy of its bench. The channel and the ingress change, and the top reads a new
-# ID, so every level is laid out again with the frozen design's scripts on release 1.4's outline and
-# pins, then takes the 880 MHz round and the reserve, as release 1.3 did
+# ID, so every level is laid out again with the frozen design's scripts on the frozen outline and pins,
+# which every release has kept, then takes the 880 MHz round and the reserve of release 1.2's plan.
+# Releases 1.1 to 1.4 are built at their own commits; their stages are not part of this build
 FIXES_DIR := build/fixes
 FIXES_ROUND_DIR := build/fixes880
 FIXES_FINAL_DIR := build/fixes_spares
-FIXES_SOURCE := $(FIXES_DIR)/source
-FIXES_PATCH := eco/fixes.patch
-FIXES_BENCH_PATCH := eco/fixes_bench.patch
+FIXES_TREES := rtl tb model models
+FIXES_TREE_FILES := $(foreach tree,$(FIXES_TREES),$(wildcard $(tree)/*))
 
-$(FIXES_SOURCE)/patch.sha256: layout-force $(METAL_SOURCE)/applied
-	$(call layout_stamp,$(FIXES_PATCH) $(FIXES_BENCH_PATCH) $(METAL_PATCH) $(METAL_BENCH_PATCH) $(POWER_PATCH) $(REFRESH_PATCH) $(REFRESH_TREE_FILES),patch)
+# release 1.4's sources are the frozen ones with the patches of releases 1.1, 1.3 and 1.4 in turn
+FIXES_BASE := $(FIXES_DIR)/release_1.4
+FIXES_BASE_PATCHES := eco/refresh.patch eco/power.patch eco/metal.patch eco/metal_bench.patch
+FIXES_SOURCE := $(FIXES_DIR)/source
+FIXES_PATCHES := eco/fixes.patch eco/fixes_bench.patch
+
+$(FIXES_BASE)/patch.sha256: layout-force
+	$(call layout_stamp,$(FIXES_BASE_PATCHES) $(FIXES_TREE_FILES),patch)
+
+$(FIXES_BASE)/applied: $(FIXES_BASE)/patch.sha256
+	rm -rf $(addprefix $(FIXES_BASE)/,$(FIXES_TREES))
+	cp -r $(FIXES_TREES) $(FIXES_BASE)/
+	for patch in $(FIXES_BASE_PATCHES); do patch -p1 --no-backup-if-mismatch -s -d $(FIXES_BASE) < $$patch || exit 1; done
+	touch $@
+
+$(FIXES_SOURCE)/patch.sha256: layout-force $(FIXES_BASE)/applied
+	$(call layout_stamp,$(FIXES_PATCHES) $(FIXES_BASE_PATCHES) $(FIXES_TREE_FILES),patch)
 
 $(FIXES_SOURCE)/applied: $(FIXES_SOURCE)/patch.sha256
-	rm -rf $(addprefix $(FIXES_SOURCE)/,$(METAL_TREES))
-	cp -r $(addprefix $(METAL_SOURCE)/,$(METAL_TREES)) $(FIXES_SOURCE)/
-	patch -p1 --no-backup-if-mismatch -s -d $(FIXES_SOURCE) < $(FIXES_PATCH)
-	patch -p1 --no-backup-if-mismatch -s -d $(FIXES_SOURCE) < $(FIXES_BENCH_PATCH)
+	rm -rf $(addprefix $(FIXES_SOURCE)/,$(FIXES_TREES))
+	cp -r $(addprefix $(FIXES_BASE)/,$(FIXES_TREES)) $(FIXES_SOURCE)/
+	for patch in $(FIXES_PATCHES); do patch -p1 --no-backup-if-mismatch -s -d $(FIXES_SOURCE) < $$patch || exit 1; done
 	touch $@
+
+# the reserve stage and its plan, as release 1.2 defined them
+EDIT_HOOKS ?= tools/edit_hooks.tcl
+FIXES_RESERVE_FILES := eco/spares.tcl eco/settings.tcl $(ECO_HOOKS) $(EDIT_HOOKS)
+FIXES_RESERVE_PLAN := eco/reserve.toml
+PLATFORM_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+FIXES_RESERVE_LEFS := $(foreach flavor,L R SL,$(PLATFORM_LEF_DIR)/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+  $(PLATFORM_LEF_DIR)/fakeram7_64x28.lef $(PLATFORM_LEF_DIR)/fakeram7_256x34.lef
 
 .PHONY: fixes-source
 fixes-source: $(FIXES_SOURCE)/applied
@@ -29,10 +51,8 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval SYNTH_PREREQ_$(level)_fixes := $(FIXES_S
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call synth_level,$(level)_fixes)))
 $(foreach level,$(LAYOUT_LEVELS),$(eval FIXES_NETLIST_$(level) := $(FIXES_DIR)/$(level)/synth/$(level).v))
 
-# the outline and pins are release 1.4's, which the earlier releases kept from the frozen design
-FIXES_OUTLINE_sch_channel := $(POWER_FINAL_DIR)/sch_channel/layout/final.def
-FIXES_OUTLINE_sch_ingress := $(POWER_FINAL_DIR)/sch_ingress/layout/final.def
-FIXES_OUTLINE_sch_top := $(METAL_DIR)/sch_top/layout/final.def
+# the outline and pins are the frozen design's, which every release has kept
+$(foreach level,$(LAYOUT_LEVELS),$(eval FIXES_OUTLINE_$(level) := build/$(level)/layout/final.def))
 
 # the top is laid out against the partitions' final views from its floorplan on
 FIXES_BLOCKS_sch_channel := $(FIXES_DIR)
@@ -118,15 +138,15 @@ $(FIXES_ROUND_DIR)/$(1)/layout/final.def: $(FIXES_ROUND_DIR)/$(1)/layout/final.s
 # the reserve of release 1.2, planned by the same rules on the new layout, with the top's plan trying
 # the allowed centre nearest each cell as in release 1.3
 FIXES_PLAN_OPTIONS_sch_top := --exact-reach
-$(FIXES_FINAL_DIR)/$(1)/layout/plan.tcl: $(FIXES_ROUND_DIR)/$(1)/layout/final.def $(SPARES_PLAN) eco/spare_plan.py $$(filter %.lef,$(FIXES_VIEWS_$(1)))
+$(FIXES_FINAL_DIR)/$(1)/layout/plan.tcl: $(FIXES_ROUND_DIR)/$(1)/layout/final.def $(FIXES_RESERVE_PLAN) eco/spare_plan.py $$(filter %.lef,$(FIXES_VIEWS_$(1)))
 	@mkdir -p $$(@D)
-	python3 eco/spare_plan.py --level $(1) --def $$< --plan $(SPARES_PLAN) --out $$@.new $(FIXES_PLAN_OPTIONS_$(1)) \
-	  $$(addprefix --lef ,$(SPARES_SIZE_LEFS) $$(filter %.lef,$(FIXES_VIEWS_$(1)))) > $$(@D)/spare_plan.log
+	python3 eco/spare_plan.py --level $(1) --def $$< --plan $(FIXES_RESERVE_PLAN) --out $$@.new $(FIXES_PLAN_OPTIONS_$(1)) \
+	  $$(addprefix --lef ,$(FIXES_RESERVE_LEFS) $$(filter %.lef,$(FIXES_VIEWS_$(1)))) > $$(@D)/spare_plan.log
 	cat $$(@D)/spare_plan.log
 	mv $$@.new $$@
 
 $(FIXES_FINAL_DIR)/$(1)/layout/final.sha256: $(FIXES_FINAL_DIR)/$(1)/layout/plan.tcl $(FIXES_ROUND_DIR)/$(1)/layout/final.def layout-force $(FIXES_VIEWS_$(1))
-	$$(call layout_stamp,$(SPARES_FILES) $$< $(FIXES_ROUND_DIR)/$(1)/layout/final.def $$(LAYOUT_LEVEL_FILES_$(1)) $(FIXES_VIEWS_$(1)),$(ECO_THREADS))
+	$$(call layout_stamp,$(FIXES_RESERVE_FILES) $$< $(FIXES_ROUND_DIR)/$(1)/layout/final.def $$(LAYOUT_LEVEL_FILES_$(1)) $(FIXES_VIEWS_$(1)),$(ECO_THREADS))
 
 $(FIXES_FINAL_DIR)/$(1)/layout/final.def: $(FIXES_FINAL_DIR)/$(1)/layout/final.sha256
 	cd $(CURDIR) && env LEVEL=$(1) RESULTS_DIR=$(FIXES_FINAL_DIR)/$(1)/layout SDC_FILE=constraints/$(1)/func.sdc \
@@ -248,11 +268,11 @@ FIXES_BENCH_RTL := sch_pkg sch_sync sch_clock_gate sch_sram_64x28 sch_sram_256x3
   sch_ing_completion sch_ing_credit sch_ing_done_store sch_ing_find_first sch_ing_free_map sch_ing_launch \
   sch_ing_request sch_ing_slots sch_ing_table sch_ingress sch_regs sch_perf sch_top
 
-$(FIXES_BENCH_CASES_DIR)/release_1.4.f: $(FIXES_SOURCE)/applied $(METAL_SOURCE)/applied
+$(FIXES_BENCH_CASES_DIR)/release_1.4.f: $(FIXES_SOURCE)/applied $(FIXES_BASE)/applied
 	@test -f "$(FIXES_BENCH_CELLS)" || { echo "FAIL: no cell models at $(FIXES_BENCH_CELLS)"; exit 1; }
 	@mkdir -p $(@D)
-	@printf '%s\n' $(FIXES_BENCH_CELLS) $(addprefix $(CURDIR)/$(METAL_SOURCE)/rtl/,$(addsuffix .sv,$(FIXES_BENCH_RTL))) \
-	  $(CURDIR)/$(METAL_SOURCE)/models/fakeram7_64x28.sv $(CURDIR)/$(METAL_SOURCE)/models/fakeram7_256x34.sv \
+	@printf '%s\n' $(FIXES_BENCH_CELLS) $(addprefix $(CURDIR)/$(FIXES_BASE)/rtl/,$(addsuffix .sv,$(FIXES_BENCH_RTL))) \
+	  $(CURDIR)/$(FIXES_BASE)/models/fakeram7_64x28.sv $(CURDIR)/$(FIXES_BASE)/models/fakeram7_256x34.sv \
 	  $(addprefix $(CURDIR)/$(FIXES_SOURCE)/tb/,sch_tb_pkg.sv sch_dram_checker.sv sch_tb.sv) > $@
 
 .PHONY: fixes-bench-cases $(addprefix fixes-bench-case-,$(FIXES_BENCH_TESTS))

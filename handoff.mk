@@ -3,7 +3,7 @@ HANDOFF_SDC_DIR ?= build/handoff_sdc
 HANDOFF_SDC_TARGET ?= handoff-sdc
 HANDOFF_SIGNOFF_DIR ?= build/signoff
 HANDOFF_SCRIPT := scripts/handoff_manifest.py
-HANDOFF_REVISIONS := rev850 rev880 rev880_1.1 rev880_1.2 rev880_1.3 rev880_1.4 rev880_1.5
+HANDOFF_REVISIONS := rev850 rev880 rev880_1.5
 
 # where each revision's layout and abstracts lie, its SPEF, and its sign-off runs
 HANDOFF_SOURCE_rev850 ?= build
@@ -14,64 +14,21 @@ HANDOFF_SIGNOFF_SUFFIX_rev850 :=
 HANDOFF_SIGNOFF_SUFFIX_rev880 := _880
 HANDOFF_ECO_RECORDS_rev880 = $(foreach level,$(LAYOUT_LEVELS),1:$(level):$(HANDOFF_SOURCE_rev880)/$(level)/layout/reports/eco_1.txt)
 
-# Release 1.1 holds the refresh change's channel and the top around it, whose own wires are the
-# revision's. Its ingress is the revision's, which sign-off judged in the revision's folder, so the
-# ingress is taken from there and not through the links in the change's folder.
-HANDOFF_SOURCE_rev880_1.1 ?= $(REFRESH_DIR)
-HANDOFF_SOURCE_rev880_1.1_sch_ingress ?= $(HANDOFF_SOURCE_rev880)
-HANDOFF_SPEF_rev880_1.1 := eco_1
-HANDOFF_SPEF_FILE_rev880_1.1_sch_channel = $(HANDOFF_SOURCE_rev880_1.1)/sch_channel/layout/reports/refresh.spef
-HANDOFF_SPEF_FILE_rev880_1.1_sch_top = $(HANDOFF_SOURCE_rev880)/sch_top/layout/reports/eco_1.spef
-HANDOFF_SIGNOFF_SUFFIX_rev880_1.1 := _refresh
-HANDOFF_SIGNOFF_RUN_rev880_1.1_sch_ingress := sch_ingress_880
-HANDOFF_ECO_RECORDS_rev880_1.1 = $(HANDOFF_ECO_RECORDS_rev880) \
-  refresh:sch_channel:$(HANDOFF_SOURCE_rev880_1.1)/sch_channel/layout/reports/refresh.txt
-
-# release 1.2 adds the ECO reserve and decap to every level of release 1.1, each judged by its own run
-HANDOFF_SOURCE_rev880_1.2 ?= $(SPARES_DIR)
-HANDOFF_SPEF_rev880_1.2 := spares
-HANDOFF_SIGNOFF_SUFFIX_rev880_1.2 := _spares
-HANDOFF_ECO_RECORDS_rev880_1.2 = $(HANDOFF_ECO_RECORDS_rev880_1.1) \
-  $(foreach level,$(LAYOUT_LEVELS),spares:$(level):$(HANDOFF_SOURCE_rev880_1.2)/$(level)/layout/reports/spares.txt)
-
-# release 1.3 is a new netlist of every level, each with its own round and reserve stage
-HANDOFF_SOURCE_rev880_1.3 ?= $(POWER_FINAL_DIR)
-HANDOFF_SPEF_rev880_1.3 := spares
-HANDOFF_SIGNOFF_SUFFIX_rev880_1.3 := _power
-HANDOFF_ECO_RECORDS_rev880_1.3 = $(foreach level,$(LAYOUT_LEVELS),power:$(level):$(POWER_ROUND_DIR)/$(level)/layout/reports/eco_1.txt) \
-  $(foreach level,$(LAYOUT_LEVELS),spares:$(level):$(HANDOFF_SOURCE_rev880_1.3)/$(level)/layout/reports/spares.txt)
-
-# Release 1.4 changes release 1.3's top in its metal layers. Its partitions are release 1.3's, which
-# sign-off judged in release 1.3's folder, so they are taken from there and not through the links in the
-# change's folder.
-HANDOFF_SOURCE_rev880_1.4 ?= $(METAL_DIR)
-HANDOFF_SOURCE_rev880_1.4_sch_channel ?= $(HANDOFF_SOURCE_rev880_1.3)
-HANDOFF_SOURCE_rev880_1.4_sch_ingress ?= $(HANDOFF_SOURCE_rev880_1.3)
-HANDOFF_SPEF_rev880_1.4 := spares
-HANDOFF_SPEF_FILE_rev880_1.4_sch_top = $(HANDOFF_SOURCE_rev880_1.4)/sch_top/layout/reports/metal.spef
-HANDOFF_SIGNOFF_SUFFIX_rev880_1.4 := _power
-HANDOFF_SIGNOFF_RUN_rev880_1.4_sch_top := sch_top_metal
-HANDOFF_ECO_RECORDS_rev880_1.4 = $(HANDOFF_ECO_RECORDS_rev880_1.3) metal:sch_top:$(HANDOFF_SOURCE_rev880_1.4)/sch_top/layout/reports/metal.txt
-
-# release 1.5 is a new netlist of every level again, laid out as release 1.3 was
+# The packages of releases 1.1 to 1.4 are written at their own commits, whose builds hold them.
+# Release 1.5 is a new netlist of every level, laid out as release 1.3 was
 HANDOFF_SOURCE_rev880_1.5 ?= $(FIXES_FINAL_DIR)
 HANDOFF_SPEF_rev880_1.5 := spares
 HANDOFF_SIGNOFF_SUFFIX_rev880_1.5 := _fixes
 HANDOFF_ECO_RECORDS_rev880_1.5 = $(foreach level,$(LAYOUT_LEVELS),fixes:$(level):$(FIXES_ROUND_DIR)/$(level)/layout/reports/eco_1.txt) \
   $(foreach level,$(LAYOUT_LEVELS),spares:$(level):$(HANDOFF_SOURCE_rev880_1.5)/$(level)/layout/reports/spares.txt)
 
-HANDOFF_AT_880 := rev880 rev880_1.1 rev880_1.2 rev880_1.3 rev880_1.4 rev880_1.5
+HANDOFF_AT_880 := rev880 rev880_1.5
 
 # the top's own views serve only the chip, so sign-off never makes them; their stamps leave a built view as it is
 HANDOFF_VIEWS_rev850 := $(addprefix abstract-,$(LAYOUT_LEVELS))
 HANDOFF_VIEWS_rev880 := $(addprefix eco-abstract-,$(LAYOUT_LEVELS))
-HANDOFF_VIEWS_rev880_1.1 := $(REFRESH_DIR)/sch_channel/abstract/sch_channel.lef eco-abstract-sch_ingress \
-  $(REFRESH_DIR)/sch_top/abstract/sch_top.lef
 # The reserve's stage makes every level's views, the top's as well, before sign-off reads them. None is
 # named here, so a missing view fails the package instead of starting the stage again.
-HANDOFF_VIEWS_rev880_1.2 :=
-HANDOFF_VIEWS_rev880_1.3 :=
-HANDOFF_VIEWS_rev880_1.4 :=
 HANDOFF_VIEWS_rev880_1.5 :=
 
 # a level's folder, SPEF, sign-off run and ECO records at a revision: $(1) revision, $(2) level
@@ -175,21 +132,16 @@ handoff-cases: handoff-rev850
 	$(call expect_handoff_failure,handoff_signoff_gds,python3 $(HANDOFF_SCRIPT) manifest --revision rev850 --package $(HANDOFF_DIR)/rev850 \
 	  --source build --levels $(LAYOUT_LEVELS) --tables budgets.tsv --inputs $(HANDOFF_CASE_STAMP) \
 	  --signoff-dir tests/cases/handoff/signoff --out $(HANDOFF_CASES_DIR)/manifest.tsv,FAIL sch_channel: sch_channel/sch_channel.gds differs from build/sch_channel/layout/final.gds as sign-off run sch_channel judged it)
-	@mkdir -p $(HANDOFF_CASES_DIR)/signoff/sch_ingress_880 && printf '%s\n' '{"version": "case", "name": "sch_ingress_880", "verdict": "PASS", "inputs": {"$(HANDOFF_SOURCE_rev880)/sch_ingress/layout/final.gds": "", "$(HANDOFF_SOURCE_rev880)/sch_ingress/layout/final.def": ""}}' \
-	  > $(HANDOFF_CASES_DIR)/signoff/sch_ingress_880/report.json
-	$(call expect_handoff_failure,handoff_level_source,python3 $(HANDOFF_SCRIPT) manifest --revision rev880_1.1 --package $(HANDOFF_DIR)/rev880_1.1 \
-	  --source $(HANDOFF_SOURCE_rev880_1.1) --levels $(LAYOUT_LEVELS) --tables budgets.tsv eco_rounds.tsv --inputs $(HANDOFF_CASE_STAMP) \
-	  --signoff-dir $(HANDOFF_CASES_DIR)/signoff --signoff-suffix _refresh $(call handoff_level_options,rev880_1.1) --level-source sch_ingress=$(REFRESH_DIR),FAIL sch_ingress: sign-off run sch_ingress_880 did not read $(REFRESH_DIR)/sch_ingress/layout/final.gds)
 	@rm -rf $(HANDOFF_CASES_DIR)/partial && mkdir -p $(HANDOFF_CASES_DIR)/partial && cp -rl $(HANDOFF_DIR)/rev850/. $(HANDOFF_CASES_DIR)/partial/ \
 	  && rm $(HANDOFF_CASES_DIR)/partial/sch_ingress/sch_ingress_tt.lib
 	$(call expect_handoff_failure,handoff_missing_corner,python3 $(HANDOFF_SCRIPT) manifest --revision rev850 --package $(HANDOFF_CASES_DIR)/partial \
 	  --source build --levels $(LAYOUT_LEVELS) --tables budgets.tsv --inputs $(HANDOFF_CASE_STAMP) --signoff-dir $(HANDOFF_SIGNOFF_DIR),FAIL missing sch_ingress/sch_ingress_tt.lib)
 
-# the README's picture: release 1.3's top floorplan with its partitions, SRAMs, spare clusters and pin
-# groups. The layout is drawn as it stands and never rebuilt here, because it is the signed-off one.
+# the README's picture: release 1.5's top floorplan with its partitions, SRAMs, spare clusters and pin
+# groups. The layout is drawn as it stands and never rebuilt here
 .PHONY: readme-picture
 readme-picture: flow/floorplan_picture.py
-	$(LAYOUT_PYTHON) flow/floorplan_picture.py --top $(POWER_FINAL_DIR)/sch_top --blocks $(POWER_FINAL_DIR) --width 800 doc/images/sch_top_1.3.png
+	$(LAYOUT_PYTHON) flow/floorplan_picture.py --top $(FIXES_FINAL_DIR)/sch_top --blocks $(FIXES_FINAL_DIR) --width 800 doc/images/sch_top_1.5.png
 
 # the picture is refused when its labels collide, as they do at a larger font
 .PHONY: readme-picture-case

@@ -2,7 +2,7 @@ HANDOFF_SDC_DIR ?= build/handoff_sdc
 HANDOFF_SDC_CHECK_DIR ?= build/handoff_sdc_check
 HANDOFF_SDC_THREADS ?= 2
 HANDOFF_SDC_LEVELS := sch_channel sch_ingress sch_top
-HANDOFF_SDC_REVISIONS := rev850 rev880 rev880_1.1 rev880_1.2 rev880_1.3 rev880_1.4
+HANDOFF_SDC_REVISIONS := rev850 rev880 rev880_1.5
 HANDOFF_SDC_MODES := func shift
 HANDOFF_SDC_CORNERS := ss ff
 HANDOFF_SDC_TIMER = sta -no_init -no_splash -threads $(HANDOFF_SDC_THREADS) -exit
@@ -10,26 +10,14 @@ HANDOFF_SDC_TIMER = sta -no_init -no_splash -threads $(HANDOFF_SDC_THREADS) -exi
 # partition views and last round of each revision, whose netlist, wires and reports the files come from
 HANDOFF_SDC_BLOCKS_rev850 := build
 HANDOFF_SDC_BLOCKS_rev880 := build/rev880
-HANDOFF_SDC_BLOCKS_rev880_1.1 := build/refresh
-HANDOFF_SDC_BLOCKS_rev880_1.2 := build/spares
-HANDOFF_SDC_BLOCKS_rev880_1.3 := build/power_spares
-HANDOFF_SDC_BLOCKS_rev880_1.4 := build/metal
+HANDOFF_SDC_BLOCKS_rev880_1.5 := build/fixes_spares
 HANDOFF_SDC_ROUND_rev850 := final
 HANDOFF_SDC_ROUND_rev880 := eco_1
-HANDOFF_SDC_ROUND_rev880_1.1 := refresh
-HANDOFF_SDC_ROUND_rev880_1.2 := spares
-HANDOFF_SDC_ROUND_rev880_1.3 := spares
-HANDOFF_SDC_ROUND_rev880_1.4 := spares
-HANDOFF_SDC_ROUND_rev880_1.4_sch_top := metal
+HANDOFF_SDC_ROUND_rev880_1.5 := spares
 
-# Release 1.1 keeps the revision's ingress, and its top keeps the revision's own wires. The top's
-# round was timed on the revision's channel views, so its reports do not hold for the new ones.
-# Release 1.2's stage timed its top on the new partition views, so the top's reports hold, and so
-# did release 1.3's. Release 1.4's folder holds release 1.3's partitions as links.
-HANDOFF_SDC_BASE_rev880_1.1_sch_ingress := build/rev880/sch_ingress
-HANDOFF_SDC_ROUND_rev880_1.1_sch_ingress := eco_1
-HANDOFF_SDC_SPEF_rev880_1.1_sch_top := build/rev880/sch_top/layout/reports/eco_1.spef
-HANDOFF_SDC_UNREPORTED := rev880_1.1/sch_top
+# Release 1.5's reserve stage timed its top on the new partition views, so the top's reports hold.
+# The packages of releases 1.1 to 1.4 are written at their own commits
+HANDOFF_SDC_UNREPORTED :=
 
 # database, extracted wires and partition views of a level at a revision: $(1) level, $(2) revision
 handoff_sdc_base = $(or $(HANDOFF_SDC_BASE_$(2)_$(1)),$(HANDOFF_SDC_BLOCKS_$(2))/$(1))

@@ -1665,8 +1665,9 @@ ports, which checks each timing in cycles against the registers in force and
 in nanoseconds against the device limits, and which no reset of the design
 clears. Every run also has a scoreboard of completions and a model of the
 data path that checks each allocation, sideband and slot release. Each test
-is selected by ``+test=NAME``, and ``+then=NAME`` runs a second test after
-the first, from both resets, because sign-off takes at most twelve runs.
+is selected by ``+test=NAME``, and ``+then=NAME,NAME`` runs further tests
+after the first, each from both resets, because sign-off takes at most twelve
+runs.
 
 .. list-table::
    :header-rows: 1
@@ -1722,11 +1723,36 @@ the first, from both resets, because sign-off takes at most twelve runs.
    * - ``fairness``
      - ``cpl_ready`` high every second cycle under sustained traffic, against
        the 1,100-cycle bound, a steady write stream with one read queued,
-       against the bound of Write batching and refresh, and the read turn of
-       a write phase (``read_turn``, which can also run alone).
+       which must start before ``BATCH_MAX`` + 50 WR commands have issued,
+       and the read turn of a write phase (``read_turn``, which can also run
+       alone).
    * - ``random_mix``
      - Random requests with ``cpl_ready`` stalled at random, and counter reads
        during the traffic.
+   * - ``refresh_postpone``
+     - ``REF_POSTPONE`` lowered below the owed counts of banks held open, by
+       a write 10 to 70 cycles ahead of a phase end and by ``cfg_rst_n`` alone
+       from 12 and 15. Every refresh must be paid.
+   * - ``startup_refresh``
+     - ``rst_n`` at eleven sets of spacings, at ``T_REFI`` from 32 times the
+       longest spacing S. Each bank's startup REFpb must come by its first
+       phase end and within ``T_RP`` + (2b + 1) x S of the PREab.
+   * - ``owner_turn``
+     - Owners of each direction at a turn, at every ``T_CCDL``, with a stream
+       of the new direction behind them. No first burst of the new direction
+       while the other direction owns a bank.
+   * - ``idle_channel_hit``
+     - A row hit to an idle channel while another channel's queue and the
+       input buffer are full. Five cycles every time.
+   * - ``line_successor``, ``input_register_wait``
+     - A request of the other direction between two requests to one line, 1
+       to 10 cycles apart, and a request in the channel input register around
+       the last burst of the phase's only waiting request, in both phases. No
+       turn that the Write batching rules do not allow.
+   * - ``starved_mark``
+     - A request of the other direction arriving behind a same-line request
+       in each cycle from 1 before to 16 after the owner's last burst. No
+       first burst to the starved bank after that burst.
 
 Every run is repeated on the synthesized and the final netlists from random
 start states. A short four-state simulation checks that no control output is
@@ -1736,7 +1762,9 @@ partition boundaries. In release 1.1 the testbench's refresh model follows
 each bank's phase (Scheduling rules, Refresh), and the DRAM checker fails a
 REFpb to a bank that owes none, a bank more than ``REF_POSTPONE`` behind its
 phase, and a REFpb to a bank with a waiting request that its phase has not
-forced. Sign-off is ``signoff run`` on
+forced. In release 1.5 it follows the owed counts without a cap and fails an
+ACT or REFpb that passes a held forced bank out of the order of Refresh, and
+every run fails a first burst of one direction while the other owns a bank. Sign-off is ``signoff run`` on
 ``signoff/sch_channel.toml``, ``signoff/sch_ingress.toml`` and
 ``signoff/sch_top.toml``, and the design is signed off when each level passes
 together with those checks.

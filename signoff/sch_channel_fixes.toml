@@ -8,11 +8,11 @@ def = "build/fixes_spares/sch_channel/layout/final.def"
 gds = "build/fixes_spares/sch_channel/layout/final.gds"
 
 # release 1.5 lays every level out again from the mended RTL, so only the outline, the ports and the
-# pins with their order are held to release 1.4
+# pins with their order are held, to the frozen design, which every release up to 1.4 has kept
 [frozen]
-start = "build/power_spares/sch_channel/layout/final.def"
+start = "build/sch_channel/layout/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the channel's refresh order and count, its turn and waiting rules are mended in the RTL, so its logic, placement and clock tree are new; the outline, the ports and the pins with their order stay those of release 1.4, so that the chip takes the new views in place"
+reason = "the channel's refresh order and count, its turn and waiting rules are mended in the RTL, so its logic, placement and clock tree are new; the outline, the ports and the pins with their order stay those of the frozen design and of every release since, so that the chip takes the new views in place"
 
 # the streaming workload runs at the revision's period, which sign-off's power and drop are taken at
 [power]

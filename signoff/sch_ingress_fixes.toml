@@ -10,11 +10,11 @@ def = "build/fixes_spares/sch_ingress/layout/final.def"
 gds = "build/fixes_spares/sch_ingress/layout/final.gds"
 
 # release 1.5 lays every level out again from the mended RTL, so only the outline, the ports and the
-# pins with their order are held to release 1.4
+# pins with their order are held, to the frozen design, which every release up to 1.4 has kept
 [frozen]
-start = "build/power_spares/sch_ingress/layout/final.def"
+start = "build/sch_ingress/layout/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the ingress's input buffer launches to each channel independently, so its logic, placement and clock tree are new; the outline, the ports and the pins with their order stay those of release 1.4, so that the chip takes the new views in place"
+reason = "the ingress's input buffer launches to each channel independently, so its logic, placement and clock tree are new; the outline, the ports and the pins with their order stay those of the frozen design and of every release since, so that the chip takes the new views in place"
 
 # the streaming workload runs at the revision's period, which sign-off's power and drop are taken at
 [power]
