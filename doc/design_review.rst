@@ -5,8 +5,9 @@ Each row is a fault found by working a concrete case through the plan, with
 the fix now in the design and the run that covers it. R1 to R17 were found in
 the plan, S1 to S6 in the queue and pipeline rules that followed from it, T1
 to T5 in the staggered refresh of release 1.1, E1 to E7 in the ECO reserve
-of release 1.2, P1 to P8 in the clock gates of release 1.3, and W1 to W7 in
-the watermark limit of release 1.4. A serious finding needs its covering run to pass before the
+of release 1.2, P1 to P8 in the clock gates of release 1.3, W1 to W7 in
+the watermark limit of release 1.4, and F1 to F7 in the mended rules of
+release 1.5. A serious finding needs its covering run to pass before the
 design is called done. Testbench tests are named by their ``+test`` argument,
 or by ``+then`` where a run takes a second test after both resets, and the two
 protocol models run with ``make model``.
@@ -577,3 +578,95 @@ three levels of gates.
        ``ID``, seen to fail on release 1.3's RTL. The channel's port table and
        the channel configuration's reason for its unread bit 5 are reworded.
      - ``+test=watermarks`` and ``+test=registers``
+
+Mended rules (release 1.5)
+--------------------------
+
+A review of the rules of release 1.5 by a reader who had no part in them
+worked the refresh order with its one pass, the derivation of the supported
+``T_REFI``, the owed counts, the hold of a new phase's first bursts, the
+waiting rules with the column and input registers, the ingress's launch and
+credits and the hit latency through a simulation of the rules for one
+channel (reads only, oldest first) and by hand. It found the startup
+derivation right over 1,792 spacing settings, the highest count at
+``REF_POSTPONE`` + 1 in any supported run, no deadlock from the held first
+bursts, and the credits and per-channel order of the ingress right, and the
+rows below in the rules. The rows were settled in the documents; the RTL did
+not change for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - ``T_RFCPB`` 127, ``T_RCD`` 63, ``T_REFI`` 192 (32 x S and above
+       ``T_RFCPB``), one read to bank 15 after ``rst_n``. The queued bank
+       gets no early REFpb and is forced at each phase end; its PRE, REFpb,
+       ACT and ``T_RCD`` take longer than an interval, so the read never
+       starts and its phase never ends.
+     - serious
+     - The supported ``T_REFI`` also starts at ``T_RAS`` + ``T_RP`` +
+       ``T_RFCPB`` + ``T_RCD`` + ``T_FAW`` + 4 x S (156 cycles with the
+       defaults). The bound is derived from one forced bank's sequence and
+       checked in the review's simulation on six settings, and is not
+       proved.
+     - none yet: no testbench run at that bound with the timings at their
+       maximum (listed open)
+   * - F2
+     - ``T_RAS`` 127, ``T_RP`` 63, ``T_REFI`` 192. An ACT in the cycle of
+       bank 4's phase end holds its PRE for ``T_RAS``, and its REFpb comes
+       after the next phase end, so the bank owes ``REF_POSTPONE`` + 1 for
+       three cycles (7 to 12 of 20 random runs).
+     - serious
+     - The bound of F1, below which these settings now fall.
+     - none yet, as F1
+   * - F3
+     - A row hit to an idle channel in cycle 0 and three more requests to
+       that channel in cycles 1 to 3. Each request in the channel input
+       register holds first bursts back, so the hit's RD comes in cycle 8,
+       and with 28 followers in cycle 33.
+     - serious
+     - The Interface's Hit latency now names the condition (no request for
+       the channel in cycle 1) and states the delay of each follower. A
+       stream of requests to one channel is read as not idle; the
+       requirement's own term is not settled by this (listed open).
+     - ``+test=hit_latency``, ``+test=idle_channel_hit``
+   * - F4
+     - After a pass, ``REF_POSTPONE`` is raised or ``CTRL.refresh_enable``
+       set to 0, so the held bank is no longer forced. Read literally, no ACT
+       could go until that bank had a REFpb.
+     - moderate
+     - The hold lasts while the first forced bank stays held, and ends when
+       no forced bank is held, as the RTL does.
+     - the DRAM checker's order rule in every run; no directed test of a
+       register write during a hold
+   * - F5
+     - During a turnaround an idle closed bank owes a refresh and a forced
+       bank is open and ready for its PRE. The turnaround preference and the
+       forced PRE's priority each claim the row slot.
+     - moderate
+     - The turnaround preference ranks above ACTs and the PREs of banks that
+       are not forced only.
+     - the DRAM checker's order rule; no directed test
+   * - F6
+     - A write phase past ``BATCH_MAX`` with one read waiting, and younger
+       writes to the oldest write's row. The rules let each younger write
+       start first, so the phase might never end.
+     - moderate
+     - Bursts and bank ownership now states the column order: first bursts
+       ahead of remaining bursts, the oldest first within each. The bound
+       has no figure.
+     - ``+test=fairness`` (``BATCH_MAX`` + 50 WR commands)
+   * - F7
+     - Older A's last burst is on the port in cycle k and B to its line is
+       in the channel input register. The pipeline table did not say whether
+       B depends on A, which leaves the queue's entries at edge k.
+     - moderate
+     - The table now says that such a request is no dependency, though it
+       still waits in that cycle.
+     - ``+test=line_successor`` (followers 1 to 10 cycles behind)

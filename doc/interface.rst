@@ -297,9 +297,13 @@ Hit latency
 
 When a read or write arrives (``req_valid`` high in cycle 0) for an open row
 in a channel that has no queued request, no bank forced to refresh from
-cycle 0 to cycle 5 and no turnaround pending, its first column command is on
-``dfi<c>_col_*`` in cycle 5 at the latest, whatever the other channels and
-the ingress's input buffer hold. The limit is 7.
+cycle 0 to cycle 5, no turnaround pending and no other request arriving for
+it in cycle 1, its first column command is on ``dfi<c>_col_*`` in cycle 5 at
+the latest, whatever the other channels and the ingress's input buffer hold.
+The limit is 7. A request in the channel input register holds first bursts
+back for its cycle there (Scheduling rules, Pipeline of a channel), so each
+request that follows to the same channel in cycles 1, 2 and so on delays the
+first column command by a cycle.
 
 AXI4-Lite register port
 -----------------------
@@ -575,7 +579,9 @@ finished. Values from 29 to 31 behaved this way in release 1.3 as well.
 Settings that break the DRAM's rules or the batching rules are not
 supported: applied watermarks with ``WM_LOW`` at or above ``WM_HIGH``, a
 ``REF_POSTPONE`` of 0, and a ``T_REFI`` below 32 times the longest of
-``T_RRDS``, ``T_RRDL`` and ``T_FAW``/4 or not above ``T_RFCPB``. Every timing field is obeyed as
+``T_RRDS``, ``T_RRDL`` and ``T_FAW``/4, or below ``T_RAS`` + ``T_RP`` +
+``T_RFCPB`` + ``T_RCD`` + ``T_FAW`` plus four times that spacing (Scheduling
+rules, Refresh). Every timing field is obeyed as
 written from 1 to its maximum, below the device limit too. A timing of 0 is
 not supported.
 

@@ -60,7 +60,9 @@ A request issues four column commands, bursts 0 to 3, in order. Once its
 burst 0 has issued, the request owns its bank until its burst 3 has issued.
 While a bank is owned, no other request issues a column command to it, and
 no PRE, PREab or REFpb goes to it. The sideband of every burst carries the
-tag, write-buffer slot and direction of its own request.
+tag, write-buffer slot and direction of its own request. Of the column
+commands that may go in a cycle, first bursts go ahead of remaining bursts,
+and the oldest request goes first within each.
 
 Write batching
 --------------
@@ -103,7 +105,8 @@ one to its line cannot start, so it does not count.
   uses a written value is given in the Interface (Registers).
 * From the cycle after a turn is registered, while the column slot waits out
   ``T_RTW`` or ``T_WTRS``/``T_WTRL``, an owed REFpb to a bank with no queued
-  request is preferred for the row slot.
+  request is preferred for the row slot over ACTs and the PREs of banks that
+  are not forced.
 
 Refresh
 -------
@@ -140,8 +143,10 @@ forced banks go in the same order. When the first forced bank in that order
 is closed and its own timings (``T_RP`` after its precharge, ``T_RFCPB`` after
 its last REFpb) allow its REFpb, but ``T_RRDS``, ``T_RRDL`` or ``T_FAW`` holds
 it, the next forced bank in that order that the spacing allows may pass it
-once. After that no ACT and no other REFpb issues until a REFpb goes to the
-first forced bank in that order, and an early REFpb never passes it. PREs still go. A forced bank
+once. After that, while the first forced bank in that order stays held, no
+ACT and no other REFpb issues, and an early REFpb never passes it. The hold
+ends when that bank has its REFpb, or when no forced bank is held, for
+example after a higher ``REF_POSTPONE`` or ``CTRL.refresh_enable`` at 0. PREs still go. A forced bank
 that is open, owned or within its own timings does not hold back the banks
 behind it.
 
@@ -181,8 +186,12 @@ b + 1 passes, so it comes at most ``T_RP`` + (2b + 1) x S cycles after the
 PREab, and phase b ends ``T_RP`` + ceil((b + 1) x ``T_REFI`` / 16) cycles
 after it. Every startup REFpb therefore comes by its bank's first phase end
 when ``T_REFI`` is at least 31 x S. ``T_REFI`` is supported from 32 x S (192
-cycles with the defaults) and above ``T_RFCPB``, since a bank cannot be
-refreshed more often than once in ``T_RFCPB`` cycles.
+cycles with the defaults) and from ``T_RAS`` + ``T_RP`` + ``T_RFCPB`` +
+``T_RCD`` + ``T_FAW`` + 4 x S (156 cycles with the defaults). Below the
+second bound a forced bank that a request holds open can fall due again
+before the request starts, or before its REFpb: it then takes a PRE after
+``T_RAS``, its REFpb after ``T_RP`` and an ACT after ``T_RFCPB``, and its
+request a column command after ``T_RCD``, within one interval.
 
 In release 1.0 one interval counter, started when the reset ended, raised
 the count of every bank of a channel at the end of each interval, so all 16
@@ -215,7 +224,9 @@ Pipeline of a channel
    * - 3
      - Request captured in the channel input register; row hit and same-line
        dependencies evaluated against the bank state and the queue, including
-       the row command picked in this cycle.
+       the row command picked in this cycle. A request whose last burst is
+       on the port in this cycle has left the queue's entries and is no
+       dependency, though it still waits in this cycle.
    * - 4
      - Queue entry written, payload written to its SRAM at the next edge.
    * - 5
