@@ -18,7 +18,7 @@ FIGURES = [
     "bench_hit_latency_cycles",
 ]
 
-LABELS = {"pass": "PASS", "fail": "FAIL", "n/a": "N/A", "open": "OPEN"}
+LABELS = {"pass": "PASS", "fail": "FAIL", "error": "ERROR", "n/a": "N/A", "open": "OPEN"}
 
 
 def figure_text(value):
@@ -28,7 +28,7 @@ def figure_text(value):
 
 
 # a path that leaves the checkout, such as the folder that build/ links to, is written from build/
-OUTSIDE_PATH = re.compile(r"(?:\.\./)+[^\s:,()]+|/[^\s:,()]+")
+OUTSIDE_PATH = re.compile(r"(?:\.\./)+[^\s:,()]+|(?<![\w.])/[^\s:,()]+")
 
 
 def checkout_paths(text, build_root):
@@ -47,6 +47,7 @@ def excerpt(report, source, origin, build_root):
     passed = []
     not_applicable = []
     failed = []
+    still_open = []
     for name, check in report["checks"].items():
         status = check["status"]
         if status not in LABELS:
@@ -61,7 +62,7 @@ def excerpt(report, source, origin, build_root):
             items = check["items"]
             good = sum(1 for item in items if item["status"] == "pass")
             lines.append(f"{label:<6}{name:<13}{good} of {len(items)} items passed, {check['seconds']:.0f} s")
-            (passed if status == "pass" else failed).append(name)
+            (passed if status == "pass" else still_open if status == "open" else failed).append(name)
             for item in items:
                 if item["status"] != "pass":
                     text = checkout_paths(item.get("text", ""), build_root)
@@ -76,6 +77,8 @@ def excerpt(report, source, origin, build_root):
     summary = f"{len(passed)} passed"
     if failed:
         summary += "; failed: " + ", ".join(failed)
+    if still_open:
+        summary += "; open: " + ", ".join(still_open)
     if not_applicable:
         summary += "; not applicable: " + ", ".join(not_applicable)
     lines.append(f"SIGNOFF {verdict} {report['name']}: {summary}")
@@ -87,10 +90,12 @@ def main():
     parser.add_argument("report", type=pathlib.Path)
     parser.add_argument("--origin", required=True, help="the run that made the report, for the first line")
     parser.add_argument("-o", "--output", type=pathlib.Path, required=True)
+    parser.add_argument("--working-bars", action="store_true",
+                        help="take a run under the working bars, whose open items the pending list names")
     args = parser.parse_args()
 
     report = json.loads(args.report.read_text())
-    if not report.get("release"):
+    if not report.get("release") and not args.working_bars:
         sys.exit(f"signoff_excerpt: {args.report} is not from a --release run")
     if report.get("not_run"):
         sys.exit(f"signoff_excerpt: {args.report} left checks out: {', '.join(report['not_run'])}")
