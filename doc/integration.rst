@@ -13,8 +13,9 @@ only in the cells and wires that the revision's timing ECO changed. Release
 1.1 (``rev880_1.1``) is the 880 MHz revision with staggered refresh in its
 channels, and what it changes for the chip is given in Release 1.1. Release
 1.2 adds a reserve of spare cells for later metal-only changes, given in
-Release 1.2, and release 1.3 lowers the block's power with clock gates, given
-in Release 1.3.
+Release 1.2, release 1.3 lowers the block's power with clock gates, given
+in Release 1.3, release 1.4 limits the watermarks, given in Release 1.4, and
+release 1.5 mends seven defects of the scheduler, given in Release 1.5.
 
 Figures marked as estimates rest on the SRAM macros ``fakeram7_64x28`` (one
 in each channel) and ``fakeram7_256x34`` (two in the ingress). The platform
@@ -660,49 +661,72 @@ steps of Release 1.2.
 .. include:: spare_map_1.4.rst
    :start-after: .. part: left
 
+Release 1.5
+-----------
+
+Release 1.5 mends seven defects of the scheduler (Release notes, Version
+1.5) and sets ``ID`` to 0x5343_4803, so that firmware can tell the die. The
+ports, the register map and the register fields are those of release 1.4.
+What changes at the ports is the order of commands and completions where
+the rules changed: forced REFpbs and PREs go in the order in which the banks
+fall due, a new phase waits for the other direction's owners, the phases
+turn as the Scheduling rules state, and a request to a channel no longer
+waits behind requests for another channel in the ingress. ``T_REFI`` is
+supported from 32 times the longest of ``T_RRDS``, ``T_RRDL`` and
+``T_FAW``/4 and above ``T_RFCPB``, so firmware must not write a smaller
+value.
+
+Every level is laid out again from the RTL, with its own 880 MHz round and
+ECO reserve. At the pins nothing changes: the outline, the pin positions and
+their order, the supply pins and straps and the reserved M7 tracks are the
+frozen design's, which every release has kept and each level's sign-off
+holds in its frozen check, so the LEF of every level equals release 1.4's.
+The chip must take every file of release 1.5 for all three levels: GDS,
+netlists with and without supplies, SPEF and timing views. The mean clock
+arrival at the port registers, from each level's sign-off run at SS, TT and
+FF, is:
+
+.. list-table:: ps
+   :header-rows: 1
+
+   * - Level
+     - Release 1.4
+     - Release 1.5
+   * - channel
+     - 214.4, 155.5, 121.7
+     - 202.6, 146.8, 114.9
+   * - ingress
+     - 204.0, 148.2, 116.4
+     - 186.7, 135.0, 105.5
+   * - top
+     - 345.8, 254.9, 203.7
+     - 337.3, 249.6, 199.9
+
+The chains keep their number and ports, and their lengths follow from the
+new netlists. The block's estimated power on the streaming workload at
+880 MHz and TT is 40.08 mW against 40.33 mW in release 1.4. A metal-only
+fix on release 1.5 takes the spare map below, with the steps of Release 1.2.
+
+.. include:: spare_map_1.5.rst
+   :start-after: .. part: summary
+   :end-before: .. part: clusters
+
 Hand-off package
 ----------------
 
 ``make handoff`` collects the package of each revision in
-``build/handoff/rev850/``, ``build/handoff/rev880/``,
-``build/handoff/rev880_1.1/``, ``build/handoff/rev880_1.2/``,
-``build/handoff/rev880_1.3/`` and ``build/handoff/rev880_1.4/``, from the
-layout and sign-off outputs as they stand. It fails when an input is missing, and it fails when the GDS or DEF of
+``build/handoff/rev850/``, ``build/handoff/rev880/`` and
+``build/handoff/rev880_1.5/``, from the layout and sign-off outputs as they
+stand. The packages of releases 1.1 to 1.4 are written by ``make handoff``
+at their own commits (README). It fails when an input is missing, and it fails when the GDS or DEF of
 a level, or a partition view that the top read, differs from the one that
 the level's whole sign-off run passed.
 
-Each level of ``rev880_1.1`` is tied to the sign-off run that judged it, and
-its files are compared with those that this run read:
-
-.. list-table:: Levels of ``rev880_1.1``
-   :header-rows: 1
-
-   * - Level
-     - Layout, netlists and views
-     - SPEF
-     - Sign-off run
-   * - ``sch_channel``
-     - the refresh change, in ``build/refresh/sch_channel/``
-     - the change's final extraction
-     - ``sch_channel_refresh``
-   * - ``sch_ingress``
-     - the 880 MHz revision, in ``build/rev880/sch_ingress/``
-     - the revision's ECO round
-     - ``sch_ingress_880``
-   * - ``sch_top``
-     - ``build/refresh/sch_top/``, with the revision's netlist and DEF and
-       its own GDS and views
-     - the revision's ECO round
-     - ``sch_top_refresh``
-
-Every level of ``rev880_1.2`` comes from ``build/spares/<level>/``, with the
-extraction at the end of the reserve stage as its SPEF, and is tied to its
-own run, ``sch_channel_spares``, ``sch_ingress_spares`` or
-``sch_top_spares``. ``rev880_1.4`` takes its partitions from release 1.3,
-with their runs ``sch_channel_power`` and ``sch_ingress_power``, and its top
-from ``build/metal/sch_top/``, with the stage's extraction as its SPEF and
-the run ``sch_top_metal``. Its ``eco_rounds.tsv`` adds a row with the round
-``metal``: spares used and left, cells moved and nets rerouted.
+Every level of ``rev880_1.5`` comes from ``build/fixes_spares/<level>/``,
+with the extraction at the end of the reserve stage as its SPEF, and is tied
+to its own run, ``sch_channel_fixes``, ``sch_ingress_fixes`` or
+``sch_top_fixes``. Its ``eco_rounds.tsv`` has a row for each level's 880 MHz
+round and one for its reserve stage.
 
 .. list-table:: Files of each revision
    :header-rows: 1

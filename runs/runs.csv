@@ -55,3 +55,5 @@ release-1.3,all levels,make signoff from a fresh clone,0.0,0.0,14.6,,0,55361.1,,
 metal-eco,sch_top,final + GDS (metal only),0.0,0.0,18.0,,0,55361.1,1181.1,"release 1.4 on the 1.3 top: 29 spares joined, no cell added, moved, removed or resized, 79 nets routed again, masks V1 to V6 and M2 to M7; SIGNOFF PASS (working build, --record) with setup +82.9 and hold +18.0 ps, power 40.334 mW"
 release-1.4-first,all levels,make signoff from a fresh clone,0.0,0.0,14.6,,0,55361.1,,"commit 9badfcc with an empty build folder beside the lock: SIGNOFF PASS with --release at all fifteen configurations of 1.0 to 1.4 in 2 h 21 min, every DEF as in the earlier builds; the own checks had not finished when recorded"
 release-1.4,all levels,make signoff from a fresh clone,0.0,0.0,14.6,,0,55361.1,,"commit 8a1f117 with an empty build folder beside the lock: SIGNOFF PASS with --release at all fifteen configurations of 1.0 to 1.4 in 2 h 11 min, every DEF as in the earlier builds; own checks of 1.0 to 1.4 passed (check_targets 58 items on 1.4, 334 free spares at the top); 3 h 10 min"
+release-1.5-first,sch_ingress,signoff,0.0,0.0,14.3,,0,6592.5,,"first sign-off of the mended ingress failed the clock slew at TT, 75.5 ps on 7 pins: both ORT SRAMs on one register leaf; then 62.2 ps on 2 pins with a leaf spread over 47 um; the stage's span limit had never reached the tree builder"
+release-1.5,all levels,make signoff-fixes from a fresh clone,0.0,0.0,14.3,,0,55361.1,,"commit ba6ba3b with an empty build folder: every check passed at all three levels but record (no row yet), the top's gatesim (its Verilator build killed for memory beside two record runs) and levels; streaming goal 28.37 against 28.4 open; setup +19.4/+36.3/+81.5 ps, hold +15.3/+14.3/+17.6 ps, power 6.314/13.702/40.079 mW"

@@ -111,6 +111,22 @@ sch_ingress_880,setup_slack_ns,0.042341
 sch_ingress_880,synth_cells,14953
 sch_ingress_880,timed_endpoints,15168
 sch_ingress_880,wire_length_um,104432
+sch_ingress_fixes,bench_columns_per_32_cycles,28.37
+sch_ingress_fixes,bench_hit_latency_cycles,5
+sch_ingress_fixes,bench_workload_end_ns,6917.8
+sch_ingress_fixes,bench_workload_start_ns,1066.7
+sch_ingress_fixes,cell_area_um2,2957.1
+sch_ingress_fixes,core_area_um2,6199.18
+sch_ingress_fixes,die_area_um2,6592.49
+sch_ingress_fixes,excepted_endpoints,0
+sch_ingress_fixes,exceptions,2
+sch_ingress_fixes,hold_slack_ns,0.014284
+sch_ingress_fixes,period_ns,1.13636
+sch_ingress_fixes,power_mw,13.7018
+sch_ingress_fixes,setup_slack_ns,0.036303
+sch_ingress_fixes,synth_cells,16408
+sch_ingress_fixes,timed_endpoints,15362
+sch_ingress_fixes,wire_length_um,127187
 sch_ingress_power,bench_columns_per_32_cycles,28.4
 sch_ingress_power,bench_hit_latency_cycles,5
 sch_ingress_power,bench_workload_end_ns,6948.4
