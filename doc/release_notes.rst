@@ -1,6 +1,94 @@
 Release notes
 =============
 
+Version 1.5
+-----------
+
+Version 1.5 is release 1.4 with seven defects of the scheduler mended:
+
+1. A refresh was lost when ``REF_POSTPONE`` was lowered, by a write or by
+   ``cfg_rst_n`` alone from 9 to 15, or when a forced bank fell due again
+   before its REFpb.
+2. A request that owned its bank at a turn could wait for as long as the
+   other direction kept coming, when ``T_CCDL`` was at or above ``T_WTRS``
+   (``T_RTW`` for a read), and the oldest request of the new phase with it.
+3. After ``rst_n``, startup REFpbs could miss their banks' first phase ends
+   at a supported ``T_REFI``.
+4. A row hit to an idle channel waited behind requests for a channel whose
+   queue was full, for hundreds of cycles.
+5. A request that followed a just-finished request to its line did not count
+   as waiting for a cycle, and the phase turned.
+6. A phase turned while a request of its direction waited in the channel
+   input register.
+7. A request of the other direction entering behind a same-line request
+   lifted the starved mark for a cycle, so that a hit went ahead of the miss.
+
+The rules as they now hold are in the Interface and the Scheduling rules:
+owed counts rise above ``REF_POSTPONE`` rather than drop a refresh, forced
+REFpbs and PREs go in the order in which the banks fall due, a new phase
+waits for the other direction's owners, a request counts as waiting until
+the cycle after its last burst, and the ingress sends each channel its own
+oldest request. ``T_REFI`` is supported from 32 times the longest of
+``T_RRDS``, ``T_RRDL`` and ``T_FAW``/4 and above ``T_RFCPB``. ``ID`` reads
+0x5343_4803. The RTL change is ``eco/fixes.patch`` on a copy of release 1.4's
+sources, and the testbench has a test for each defect
+(``eco/fixes_bench.patch``), each failing on release 1.4's RTL with its own
+message (``make fixes-bench-cases``). Every level is laid out again with the
+frozen design's scripts on release 1.4's outline and pins, with its own
+880 MHz round and ECO reserve (``make fixes``, run record Release 1.5).
+
+Version 1.5 is not signed off. One ``make -j3 SIGNOFF_CORES=5
+signoff-fixes`` in a fresh clone of ``ba6ba3b`` with an empty build folder,
+beside the lock, ran every check of the three configurations: all passed
+but ``record``, whose rows did not exist yet, the top's gate-level
+simulation, whose build was killed for memory while two other runs shared
+the machine and which passed when run again alone, and the top's
+``levels``, which reads the partitions' verdicts. ``--record`` runs on the
+working build, whose layouts are the clean build's, then wrote the rows
+with SIGNOFF OPEN, the streaming goal alone open at the channel and
+the ingress. The top's ``--record`` run had not ended when these notes were
+written. The project's own checks passed but the ingress's utilization at
+the floorplan, 55.2% against the check's 49 to 55%, which stands in
+``signoff/pending``.
+The streaming goal stands open in ``signoff/pending``. Setup at SS is
++19.4, +36.3 and +81.5 ps and hold at FF +15.3, +14.3 and +17.6 ps for the
+channel, the ingress and the top, and the top's estimated power is 40.08 mW
+(run record Release 1.5).
+
+Nothing changes at the block's pins. The chip takes every file of all three
+levels and release 1.5's spare map (Integration notes, Release 1.5), and
+firmware may tell the die by its ``ID``. ``make handoff`` also writes the
+package ``rev880_1.5``.
+
+Also in 1.5:
+
+- The layout hooks replaced the tree options of a release's stage, so
+  release 1.3's span limit for leaf clusters never applied. The hooks keep
+  them now, 1.3's option is removed, and every earlier layout is rebuilt as
+  released. An SRAM now takes a register leaf of its own.
+- The write-batching bound of 112 WR commands in the Specification did not
+  hold and is replaced by the rule without a figure, and twelve rules that
+  a tester had to guess are stated.
+
+Open in 1.5:
+
+- The streaming figure is 28.37 against the goal of 28.4 kept from release
+  1.1 (the specification asks 27). The workload finishes sooner than in 1.4
+  and the channels' mean is higher, but with the channels no longer held
+  together by the ingress, one runs ahead before the figure's window opens
+  (run record Release 1.5). It stands in ``signoff/pending``, so release
+  1.5 is not signed off.
+- The testbench's turn checks catch turns that the rules do not allow, not
+  a due turn that fails to come, and need ``BATCH_MAX`` at 255.
+  ``starved_mark`` fails on release 1.4 only when the late request arrives
+  1 to 16 cycles after the owner's last burst. The ``fairness`` test holds a
+  waiting read to ``BATCH_MAX`` + 50 WR commands, one above the 113 that
+  the defaults can give.
+- The pick-pipeline Murphi model keeps release 1.1's refresh order and the
+  FIFO input buffer is not in the link model; the reference model follows
+  release 1.5.
+- The open points of 1.4 stay.
+
 Version 1.4
 -----------
 
@@ -45,6 +133,7 @@ top's testbench beside its other steps.
 
 Open in 1.4:
 
+- Keeps defects 1 to 7 of Version 1.5.
 - ``make check-handoff-sdc`` fails five pessimistic comparisons in
   ``rev880_1.4``, as in ``rev880_1.3`` (31 of 144 over all packages).
 - The proofs at the bank assume two rules of the row picker, which are read
@@ -128,6 +217,7 @@ Also in 1.3:
 
 Open in 1.3:
 
+- Keeps defects 1 to 7 of Version 1.5.
 - The power goals of 6.649, 13.847 and 41.484 mW were derived with the
   SRAMs' Liberty power counted as standard-cell power. Sign-off's
   ``power_mw`` holds both the SRAMs' Liberty power and their assumed figure,
@@ -201,6 +291,7 @@ Also in 1.2:
 
 Open in 1.2:
 
+- Keeps defects 1 to 7 of Version 1.5.
 - At the top, 1,919 cells lie where no cluster may stand within reach: port
   and hold buffers along the south edge and above the ingress, and repeaters
   in the plain channel under it. A fix there is timed with a longer detour.
@@ -286,6 +377,7 @@ Also in 1.1:
 
 Open in 1.1:
 
+- Keeps defects 1 to 7 of Version 1.5.
 - The channel's setup at 880 MHz stays bound by the ``cfg_*`` input paths
   through hold buffers, and the ingress's clock arrival stays 7.7 ps after the
   channel's against 8 ps, as in 1.0.
@@ -416,6 +508,9 @@ describe every file and what the chip must provide.
 Open weaknesses
 ---------------
 
+- Keeps defects 1, 2 and 4 to 7 of Version 1.5. With one interval for all
+  16 banks, the first defect loses a refresh of up to nine banks of each
+  channel at once.
 - Refresh of all 16 banks of a channel falls due at one interval end, which
   costs about 2% of the streaming workload (28.15 column commands in 32
   cycles against the target of 27).

@@ -1,0 +1,292 @@
+Release 1.5
+===========
+
+Release 1.5 mends seven defects of the scheduler that simulation at the top's
+ports found with legal input on release 1.4, and on release 1.0 for all but
+the third. The RTL change is ``eco/fixes.patch`` on a copy of release 1.4's
+sources, the tests are ``eco/fixes_bench.patch`` on a copy of its bench, and
+every level is laid out again with the frozen design's scripts on release
+1.4's outline and pins, then takes the 880 MHz round and the ECO reserve, as
+release 1.3 did (``make fixes``). ``ID`` reads 0x5343_4803.
+
+The defects
+-----------
+
+Each test below runs alone on release 1.4's RTL in ``make fixes-bench-cases``
+and fails there with the message shown. On release 1.5's RTL every test
+passes in the sign-off bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Defect
+     - Cause in release 1.4
+     - Mend
+     - Test, and its failure on 1.4
+   * - A refresh is lost when ``REF_POSTPONE`` is lowered, or returned to 8
+       by ``cfg_rst_n`` alone, or when a forced bank falls due again
+     - The owed count rose only below ``postpone``, and forced banks were
+       taken lowest number first
+     - Five-bit counts that rise at every phase end and saturate at 31;
+       forced REFpbs and PREs in the order the banks fall due
+     - ``refresh_postpone``: bank 15 closed and idle still owes 1 refresh
+       2,215 cycles after ``REF_POSTPONE`` 1
+   * - A write that owns its bank at a turn to reads starves, and the oldest
+       read with it
+     - First bursts of the new phase went ahead of the remaining bursts of
+       the other direction, each restarting ``T_RTW``
+     - No first burst of the new direction while the other direction owns a
+       bank
+     - ``owner_turn``: a first read burst while a write owns bank 0 with a
+       burst to go
+   * - After ``rst_n``, startup REFpbs miss first phase ends at a supported
+       ``T_REFI``
+     - Other groups passed a held bank again and again, and a bank that fell
+       due again went ahead of banks that still owed their startup REFpb
+     - Due order; a forced bank held only by the activate spacing may be
+       passed once, then no ACT or REFpb takes its slot
+     - ``startup_refresh``: bank 2 is 9 refreshes behind its phase with
+       ``REF_POSTPONE`` 8
+   * - A row hit to an idle channel waits hundreds of cycles behind another
+       channel's full queue
+     - The input buffer was one FIFO that launched its head only
+     - The buffer keeps an age order and sends each channel with room its
+       oldest request, one a channel a cycle
+     - ``idle_channel_hit``: 324 cycles
+   * - A request behind a just-finished request to its line does not count
+       as waiting, and the phase turns
+     - ``entry_valid`` cleared at the last burst's pick, a cycle before the
+       successor was freed
+     - The last burst in the column register counts as waiting; a request
+       entering behind a last burst picked in the same cycle depends on it
+     - ``line_successor``: the phase turned to writes with no cycle that
+       allowed the turn
+   * - A phase turns while a request of its direction waits in the channel
+       input register
+     - The same cause
+     - The same mend
+     - ``input_register_wait``: the phase turned to writes two cycles after
+       the only waiting read's last burst
+   * - A request of the other direction entering behind a same-line request
+       lifts the starved mark
+     - The channel input register counted as waiting without its same-line
+       dependency, so the write phase turned to reads for a cycle
+     - The input register counts only without an older request to its line
+     - ``starved_mark``: a first burst to the starved bank 6 cycles after
+       the owner's last burst
+
+The rules were written first in the Interface and the Scheduling rules. The
+derivation of the supported ``T_REFI`` was checked by a simulation of the
+rules with no traffic over every ``T_RRDS`` and ``T_RRDL`` from 1 to 15 and
+``T_FAW`` from 1 to 63: at ``T_REFI`` of 32 times the longest spacing S no
+startup refresh was late, and the only late ones at 24 x S and above came
+with ``T_REFI`` at or below ``T_RFCPB``, which the Interface now excludes.
+Held strictly in bank order with no pass, the same sweep was clean too, but
+see the streaming figure below. Without the hold, 578 of the settings at
+32 x S lost a refresh.
+
+Streaming throughput
+--------------------
+
+The streaming figure of releases 1.1 to 1.4 is 28.40, exactly the goal of
+28.4 that they keep from release 1.1. Release 1.5's first build gave 28.13.
+A test of each mend alone showed that the queue's mends change no command
+of the workload, that the refresh order alone gives 28.37 with no pass and
+28.40 with one pass, and that the ingress alone gives 28.37. Three forms were
+tried, each with a reason:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Form
+     - Reason
+     - Least channel
+   * - Refresh strictly in due order, no pass
+     - The simplest order that meets the startup bound (T_RP + b x S)
+     - 28.13
+   * - One pass for each hold (released form)
+     - The bound of the Scheduling rules before 1.5 (passed at most once,
+       about 2b spacings), which the same sweep meets at 32 x S; the startup
+       refresh interleaves the groups again
+     - 28.37
+   * - One launch from the buffer a cycle, with the arrival straight to an
+       idle channel
+     - One payload multiplexer in place of four, with the same hit latency
+     - 28.21
+
+In the released form the workload is faster than in release 1.4. Its window
+is 4,967 cycles against 4,993 and the mean of the four channels is 28.51
+against 28.44 (simulator, seed 1)::
+
+                 release 1.4                 release 1.5
+  channel 0   4440 columns (28.46)        4424 columns (28.50)
+  channel 1   4444 columns (28.48)        4437 columns (28.59)
+  channel 2   4431 columns (28.40)        4435 columns (28.57)
+  channel 3   4436 columns (28.43)        4404 columns (28.37)
+
+The figure counts each channel's commands from the 600th accepted request.
+Since the ingress no longer holds every channel behind a full one, channel 3
+issues 32 more commands before the window opens and 32 fewer inside it.
+With the strict order, a probe in a scratch copy of the RTL counted about 80
+held cycles a channel, all at the startup before the traffic, and one ACT a
+channel held by them, so the order costs the workload only through the
+state that the startup leaves. The miss stands in ``signoff/pending`` with
+this reason.
+
+Ingress clock slew
+------------------
+
+The first sign-off of the ingress failed the clock slew at TT::
+
+  fail slew/func/TT: 75.482 ps (at most 60), u_request.arrival_write$_DFF_P_/CLK; 7 of 3373 pins over
+
+Both ORT SRAMs had joined one register leaf that already drove 18 registers
+over 22 um, because each SRAM takes the nearest leaf once the tree is built
+without them. A leaf now takes one SRAM at most, which leaves every earlier
+layout as it was. The next sign-off still failed, at 62.2 ps on 2 pins,
+where a leaf spread around the SRAMs over 47 um. A span limit of 20 um had
+no effect, and the cause was found in the layout hooks, which replaced the
+options of a release's tree stage with the skew limit, so release 1.3's own
+span limit had never applied either (run record Power recovery with clock
+gates). The hooks now keep the stage's options, release 1.3's option is
+removed so that its layouts stay as released, and release 1.5's ingress is
+built with leaf clusters of 20 um: 284 clock buffers against 190, the SRAMs
+on leaves 10.7 and 15.8 um away, and the slew check passes.
+
+Every DEF, LEF and Liberty view of releases 1.0 to 1.4 was rebuilt after
+these changes and compared by sha256 with the views before them: all 96 are
+the same. Three GDS files written again carry new time stamps.
+
+Working build
+-------------
+
+.. list-table:: 880 MHz round of the final working build, flow figures (ps)
+   :header-rows: 1
+
+   * - Level
+     - Setup before the round
+     - After the round
+     - Hold
+     - Instances changed
+   * - channel
+     - +15.2
+     - +15.8
+     - +15.4
+     - 1.38%
+   * - ingress
+     - +24.1
+     - +23.2
+     - +15.2
+     - 1.83%
+   * - top
+     - +75.5
+     - +76.7
+     - +18.1
+     - 2.45%
+
+Every netlist is proved equal to the patched RTL (``make equiv-fixes``).
+The channel's sign-off on the working build passed every check but its goals
+(28.37) and its mutants, 25 of 30 with the bench before the new tests. With
+the new tests, the mutant draws of the channel and the ingress pass.
+
+Release build
+-------------
+
+One ``make -j3 SIGNOFF_CORES=5 signoff-fixes`` in a fresh clone of commit
+``ba6ba3b`` with an empty build folder, beside the lock, started at 05:06
+UTC. It built the frozen design's layouts, release 1.4's sources from the
+patches and every level of release 1.5, and ran the partitions' sign-off
+side by side from 05:10:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Wall time (min:s)
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - IR drop
+     - Power (goal), mW
+     - Verdict
+   * - ``sch_channel_fixes``
+     - 33:30
+     - +19.4
+     - +15.3
+     - 1.32%
+     - 6.314 (6.649)
+     - SIGNOFF FAIL: ``record``; ``goals`` open
+   * - ``sch_ingress_fixes``
+     - 29:51
+     - +36.3
+     - +14.3
+     - 0.46%
+     - 13.702 (13.847)
+     - SIGNOFF FAIL: ``record``; ``goals`` open
+   * - ``sch_top_fixes`` (by hand)
+     - 41:40
+     - +81.5
+     - +17.6
+     - 0.56%
+     - 40.079 (41.484)
+     - SIGNOFF FAIL: ``gatesim``, ``levels``, ``record``; ``goals`` open
+
+Every other check passed at each level: lock, design, bench, coverage (100%
+of lines and branches at both partitions), mutants (channel 26 of 30 and 16
+of 20, ingress 27 of 30 and 18 of 20), gate-level simulation, equivalence,
+frozen outline, ports and pins against the frozen design, placement, grid,
+routing, DRC, LVS, timing in both modes, clocks, electrical, IR drop and
+power. ``record`` failed because ``runs/signoff.csv`` held no row for the new
+configurations::
+
+  error run: runs/signoff.csv has no row for sch_ingress_fixes: run once with --record, and commit it
+
+Because the partitions failed, ``make`` did not start the top, which was
+then run by hand in the same clone (``signoff run signoff/sch_top_fixes.toml
+-j 5``), followed by ``make signoff-checks-fixes``. The rows of
+``runs/signoff.csv`` were then written by ``--record`` runs of the three
+configurations on the working build, whose release 1.5 layouts are those of
+the clean build byte for byte (27 DEFs of the chain compared), and committed; the clean build
+was not run again with them.
+
+The top passed every other check: coverage 100% of lines and 98.4% of
+branches, mutants 27 of 30 and 17 of 20, timing, clocks, IR drop, DRC and
+LVS. Its ``gatesim`` failed to build the synthesized netlist's bench::
+
+  error synth/build: the bench does not build: %Error: Verilator threw signal 9.
+
+The machine had run out of memory while two ``--record`` runs of the
+partitions shared it, and the kernel's log shows four Verilator processes
+killed. ``levels`` fails because the partitions' reports say FAIL, for their
+``record``. The gate-level check was started again alone in the same clone
+(``--only gatesim``), where its 24 items passed in 540 s.
+
+The project's own checks then ran in the clone (``make
+signoff-checks-fixes``): the four-state reset simulation found no unknown
+sample on 59 control outputs over 500 cycles, every scan chain shifted
+(4, 4 and 24 chains), and flat timing of the functional mode at SS gave the
+worst setup of +36.3 ps (ingress) and hold of +39.8 ps.In the shift mode flat timing gave
++455.9 ps of setup and +16.0 ps of hold. The clock balance passed: the
+ingress's registers 5.2 ps before the channel's at SS (limit 8 ps), every
+partition within -5.4 to +8.1 ps of the top's registers, and the SRAMs 15.1
+ps or more after the earliest register. Each new test failed on release
+1.4's RTL with its own message (7 of 7). ``check_targets.py --revision
+fixes`` passed 57 items, SLVT at 2.6%, 1.1% and 12.0% and the reserve
+included, and failed one::
+
+  sch_ingress: 135.65 x 48.60 um, utilization 55.2% at the floorplan, 60.4% placed
+  FAIL sch_ingress: floorplan utilization 55.2% outside (49.0, 55.0)
+
+The frozen outline holds an ingress about 1,100 instances larger than
+release 1.4's, so it starts above the bound. The miss stands in
+``signoff/pending``.
+
+The channel's ``--record`` run gave SIGNOFF OPEN (the streaming goal), as
+did the ingress's, and their rows are committed. The top's ``--record`` run
+had not ended when this record was written.
+
+Channel survivors 22 and 99 of the new draw change bit 4 of the five-bit
+owed count, which no test drives to 16 or more, and survivor 23 the phase
+test of ``current_miss``. Survivors 15, 21, 103, 105 and 107 of the channel
+and 14, 16, 17, 93 and 97 of the ingress are of the kinds argued for
+release 1.3 (reset values behind gates, free orders of the done store). No
+argument for the new draw is written yet.

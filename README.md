@@ -11,22 +11,40 @@ path when its last burst has issued. The block is built in the ASAP7 PDK at
 level with the AXI4-Lite register block and performance counters, with six
 SRAM macros.
 
-![Floorplan of the release 1.3 top: the ingress and top logic above the row of four channels, with the spare clusters](doc/images/sch_top_1.3.png)
+![Floorplan of the release 1.5 top: the ingress and top logic above the row of four channels, with the spare clusters](doc/images/sch_top_1.5.png)
 
 The picture is drawn by `flow/floorplan_picture.py` (`make readme-picture`)
-from the DEFs of release 1.3, whose cells release 1.4 keeps in place. SRAMs are orange, the top's own cells grey,
+from the DEFs of release 1.5. SRAMs are orange, the top's own cells grey,
 the spare clusters of the ECO reserve magenta, and pins red ticks grouped by
 edge.
 
-This is version 1.4 ([release notes](doc/release_notes.rst)), release 1.3
-with the watermarks that the channels apply limited to the queue depth and
-`ID` reading 0x5343_4802, made in the top's metal layers alone with 29
-spare cells of the ECO reserve (run record Metal-only ECO of release 1.4).
-The machine's `signoff` command is the project's sign-off, and only its
-SIGNOFF PASS counts. Version 1.4 is signed off: one `make signoff` from a
-fresh clone of commit `8a1f117` gave SIGNOFF PASS with `--release` at all
-fifteen configurations of releases 1.0 to 1.4, and the project's own
-checks passed on every netlist (run record Release 1.4 build).
+This is version 1.5 ([release notes](doc/release_notes.rst)), release 1.4
+with seven defects of the scheduler mended: lost refreshes, a starved bank
+owner at a turn, late startup refreshes, head-of-line blocking in the
+ingress, two early phase turns and a lifted starved mark. `ID` reads
+0x5343_4803, and every level is laid out again on release 1.4's outline and
+pins (run record Release 1.5). The machine's `signoff` command is the
+project's sign-off, and only its SIGNOFF PASS counts. Version 1.5 is not
+signed off: its streaming figure of 28.37 misses the goal of 28.4 that it
+keeps from release 1.1. In a clean build of `ba6ba3b` every other check
+passed but `record`, for which the new configurations had no rows yet, and
+the top's gate-level simulation, whose build ran out of memory beside two
+other runs and passed when run again alone. `--record` runs on the working
+build, whose layouts are the clean build's byte for byte, then wrote the
+rows, with SIGNOFF OPEN and the streaming goal alone open
+at the channel and the ingress; the top's `--record` run had not ended when
+this was written, so `runs/signoff.csv` has no row for `sch_top_fixes` yet
+(run record Release 1.5).
+
+Version 1.4 is commit `ff2b4fa`, release 1.3 with the watermarks that the
+channels apply limited to the queue depth and `ID` reading 0x5343_4802, made
+in the top's metal layers alone with 29 spare cells of the ECO reserve (run
+record Metal-only ECO of release 1.4). It is signed off: one `make signoff`
+from a fresh clone of commit `8a1f117` gave SIGNOFF PASS with `--release`
+at all fifteen configurations of releases 1.0 to 1.4, and the project's own
+checks passed on every netlist (run record Release 1.4 build). Its scripts
+and patches still build it, and release 1.5 does not use its metal-only
+stage.
 
 Version 1.3 is commit `4c391c9`, release 1.2 with clock gates on the
 registers that seldom change, which lowers the block's estimated power on
@@ -59,35 +77,38 @@ same figures and layouts as the working build in which the fix was made
 (run records Release 1.4 build and Metal-only ECO of release 1.4). Report
 excerpts from the build of `8a1f117`, which gave releases 1.0 to 1.3 as the
 build of `4c391c9` did, are in [runs/](runs/) (`signoff-<configuration>.txt`, written by `make excerpts`).
-The ingress of release 1.1 is the revision's, so its column repeats the
+Release 1.5's column is from the sign-off runs of one `make -j3
+SIGNOFF_CORES=5 signoff-fixes` in a fresh clone of commit `ba6ba3b` with an
+empty build folder, and from the project's own checks that followed in the
+same clone (run record Release 1.5). The ingress of release 1.1 is the revision's, so its column repeats the
 880 MHz ingress. Power figures are estimates at TT from activity without
 cell delays, with the SRAMs at their Liberty and assumed power.
 
-| Target | Limit | 850 MHz | 880 MHz revision | Release 1.1 (refresh change) | Release 1.2 (ECO reserve) | Release 1.3 (clock gates) | Release 1.4 (watermark limit, metal only) | Source | State |
-|---|---|---|---|---|---|---|---|---|---|
-| Setup at SS with 5% OCV and 35 ps uncertainty | slack at least 0 | channel +29.7 ps, ingress +48.4 ps, top +102.9 ps | channel +14.3 ps, ingress +42.3 ps, top +62.7 ps | channel +15.6 ps, top +62.7 ps | channel +15.1 ps, ingress +42.3 ps, top +62.7 ps | channel +17.3 ps, ingress +32.9 ps (1.3's), top +82.9 ps | channel +17.3 ps, ingress +32.9 ps, top +82.9 ps | whole sign-off of each level | met |
-| Hold at FF, 8 ps uncertainty | slack at least 0 | channel +8.6 ps, ingress +10.7 ps, top +11.0 ps | channel +16.4 ps, ingress +14.5 ps, top +19.8 ps | channel +16.2 ps, top +19.8 ps | channel +16.3 ps, ingress +14.5 ps, top +19.8 ps | channel +14.6 ps, ingress +14.9 ps (1.3's), top +18.0 ps | channel +14.6 ps, ingress +14.9 ps, top +18.0 ps | whole sign-off of each level | met |
-| Shift mode, clk 100 MHz and cfg_clk 50 MHz | slack at least 0 | setup +4.36 ns (channel), hold as above | the same | as the revision | as the revision | as 1.3 | setup +4.39 ns (ingress), hold as above | whole sign-off of each level | met |
-| Flat timing across the hierarchy, setup at SS and hold at FF | slack at least 0 | func +73.8 and +8.6 ps; shift +460.4 and +8.6 ps | func +33.9 and +14.5 ps; shift +460.4 and +15.3 ps | func +29.8 and +14.5 ps; shift +460.4 and +15.3 ps | func +29.3 and +14.5 ps; shift +460.4 and +15.3 ps | func +32.9 and +14.6 ps; shift +415.0 and +16.0 ps | func +32.9 and +14.6 ps; shift +415.0 and +16.0 ps | `make flat-timing`, `make -f timing.mk flat-timing-880`, `make flat-timing-refresh`, `make flat-timing-spares` (run record Flat timing) | met |
-| Clock balance: ingress against channel alone; partitions and cfg_clk against the top's clk registers; SRAMs | 8 ps; 30 ps; SRAM no more than 8 ps early | +7.7 ps; -6.9 to +15.2 ps; SRAMs 16.1 ps or more after | +7.6 ps; -7.0 to +15.2 ps; SRAMs 16.1 ps or more after | +7.5 ps; -7.0 to +15.3 ps; SRAMs 16.1 ps or more after | +7.5 ps; -7.0 to +15.3 ps; SRAMs 16.1 ps or more after | +1.7 ps; -12.9 to +17.8 ps; SRAMs 17.0 ps or more after, as 1.3 within 0.1 ps | +1.7 ps; -12.9 to +17.8 ps; SRAMs 17.0 ps or more after | `make -f timing.mk clock-tree` (run record Clock tree insertion and skew), at SS and FF | met, (a) by 0.3 ps |
-| Port budgets (request 50%, DFI 40%, completion 45%, AXI 40% of cfg_clk) | as stated | held by the constraints | the same shares of the shorter periods | the revision's | the revision's | the revision's | the revision's | sign-off sdc and slack checks | met |
-| ECO changes per level | at most 3% of instances, flops, floorplan and pins frozen |  | channel 1.41%, ingress 1.83%, top 2.58% | refresh change: channel 2.90% (483 added, 151 removed, 109 resized) | no cell of 1.1 moved, removed or resized; spares and decap only | metal only: 29 spares joined, no cell added, moved, removed or resized, 79 nets routed again; masks V1 to V6 and M2 to M7 change | a new netlist of every level; its 880 MHz rounds changed 1.51%, 1.94% and 2.73%, without the 3% limit | `eco_1.txt` of each round, `check_targets.py --revision 880`, sign-off frozen check | met |
-| Equivalence of each ECO netlist with the frozen RTL | proved |  | all three equivalent | channel proved equal to the patched RTL; ingress and top unchanged | all three levels proved equal to their RTL | top proved equal to the patched RTL; partitions 1.3's | all three proved equal to the gated RTL; each gated unit in lockstep with its released form | `make equiv-eco-<level>`, sign-off equiv and rtl | met |
-| SLVT share of cells | at most 35% | 2.4% channel, 1.1% ingress, 14.3% top | 2.4%, 1.1%, 13.4% | 2.5%, 1.1%, 13.4% | no spare is SLVT | 3.3%, 1.2%, 11.3% | 3.3%, 1.2%, 11.3% | `make check-targets` | met |
-| Outline | about 2:1 | 324.4 x 170.6 um (1.90:1), 55,361 um2 | the same | the same | the same | 1.3's | the same, with 1.2's pins | top layout | met |
-| Partition utilization at the start | 52% | 51.2% channel, 52.3% ingress (56.0% and 56.2% placed) | the same floorplan (56.3% and 56.6% placed) | the same floorplan | the same floorplan (57.5% and 57.3% placed) | 1.3's | 1.2's outline (53.1% and 53.0% at the floorplan, 59.2% and 58.6% placed) | floorplan check | met |
-| Plain channels between partitions | at most 12 um | at most 12 um | the same | the same | the same | the same | the same | `make check-targets` | met |
-| Routing layers, every third M7 track reserved | M1-M6 partitions, M1-M7 top | as stated, no wire on a reserved track | the same | the same | the same | the same | the same | sign-off routing, `make check-targets` | met |
-| Static IR drop (1.5% partition plus 1.5% top) | 3% per rail | channel 1.29%, ingress 0.45%, top 0.60% | channel 1.32%, ingress 0.45%, top 0.61% | channel 1.32%, top 0.61% | channel 1.32%, ingress 0.46%, top 0.61% | channel 1.32%, ingress 0.46%, top 0.56% | channel 1.32%, ingress 0.46%, top 0.56% | whole sign-off of each level | met |
-| DRC and LVS | clean | clean at every level | clean at every level | clean | clean | clean | clean | whole sign-off of each level | met |
-| Hit latency, request port to first DFI command | at most 7 cycles | 5 cycles | 5 cycles | 5 cycles (goal 5) | 5 cycles (goal 5) | 5 cycles (goal 5) | 5 cycles (goal 5) | `+test=hit_latency` | met |
-| Streaming throughput per channel, refresh on | at least 27 of 32 | 28.15 (least channel) | the same RTL | 28.40 (goal 28.4) | 28.40 (goal 28.4) | 28.40 (goal 28.4) | 28.40 (goal 28.4) | `+test=stream_workload` | met |
-| Size | about 116,000 cells | 109,402 cells over all levels; 128,426 placed with buffers and taps | 130,114 placed (4 x 25,624 channel, 17,905 ingress, 9,713 top) | 131,446 placed (4 x 25,957 channel) | 4 x 26,339 channel, 18,289 ingress, 10,048 top placed | 1.3's placed cells | 4 x 27,337 channel, 18,646 ingress, 9,996 top placed | sign-off size and placement | within the estimate |
-| Testbench coverage | 90% lines and branches | 100% lines, 98.2% branches | the same RTL | channel 100% lines and branches, top 100% and 98.2% | as 1.1 | top 100% lines, 98.3% branches | channel and ingress 100% lines and branches, top 100% and 98.3% | sign-off coverage | met |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | channel 27, 18; ingress 26, 18; top 27, 17 | the same draws | channel 27, 18; top 27, 17 | channel 27, 18; ingress 26, 18; top 27, 17 | top 28, 17 (the draw of 1.3) | channel 27, 16; ingress 27, 18; top 28, 17 | sign-off mutants | met |
-| Standard-cell power, streaming workload at 880 MHz, TT (estimate) | a tenth below release 1.2 (goals 6.649, 13.847 and 41.484 mW with the SRAMs) | | | | channel 7.255, ingress 14.830, top 45.005 mW (cells 3.55, 4.83 and 20.2 mW) | top 40.334 mW (goal 41.484), partitions 1.3's | channel 6.374, ingress 13.662, top 40.334 mW (cells -24.8%, -24.2% and -23.1%) | sign-off power and goals; run record Power recovery with clock gates | met |
-| Watermark limit and ID of release 1.4 | min(WM_HIGH, 29), min(WM_LOW, 28), ID 0x5343_4802 | | | | | | every value 24 to 63 and three writes in mid-traffic pass; the test fails on 1.3's RTL and on four wrong limits | `+test=watermarks`, `make metal-bench-cases` | met |
-| SIGNOFF PASS at every level | every level | sch_channel, sch_ingress, sch_top | sch_channel_880, sch_ingress_880, sch_top_880 | sch_channel_refresh, sch_top_refresh (ingress: sch_ingress_880) | sch_channel_spares, sch_ingress_spares, sch_top_spares | sch_top_metal, with sch_channel_power and sch_ingress_power | sch_channel_power, sch_ingress_power, sch_top_power | whole sign-off runs | met |
+| Target | Limit | 850 MHz | 880 MHz revision | Release 1.1 (refresh change) | Release 1.2 (ECO reserve) | Release 1.3 (clock gates) | Release 1.4 (watermark limit, metal only) | Release 1.5 (mended scheduler) | Source | State |
+|---|---|---|---|---|---|---|---|---|---|---|
+| Setup at SS with 5% OCV and 35 ps uncertainty | slack at least 0 | channel +29.7 ps, ingress +48.4 ps, top +102.9 ps | channel +14.3 ps, ingress +42.3 ps, top +62.7 ps | channel +15.6 ps, top +62.7 ps | channel +15.1 ps, ingress +42.3 ps, top +62.7 ps | channel +17.3 ps, ingress +32.9 ps (1.3's), top +82.9 ps | channel +17.3 ps, ingress +32.9 ps, top +82.9 ps | channel +19.4 ps, ingress +36.3 ps, top +81.5 ps | whole sign-off of each level | met |
+| Hold at FF, 8 ps uncertainty | slack at least 0 | channel +8.6 ps, ingress +10.7 ps, top +11.0 ps | channel +16.4 ps, ingress +14.5 ps, top +19.8 ps | channel +16.2 ps, top +19.8 ps | channel +16.3 ps, ingress +14.5 ps, top +19.8 ps | channel +14.6 ps, ingress +14.9 ps (1.3's), top +18.0 ps | channel +14.6 ps, ingress +14.9 ps, top +18.0 ps | channel +15.3 ps, ingress +14.3 ps, top +17.6 ps | whole sign-off of each level | met |
+| Shift mode, clk 100 MHz and cfg_clk 50 MHz | slack at least 0 | setup +4.36 ns (channel), hold as above | the same | as the revision | as the revision | as 1.3 | setup +4.39 ns (ingress), hold as above | setup +4.38 ns (channel), hold as above | whole sign-off of each level | met |
+| Flat timing across the hierarchy, setup at SS and hold at FF | slack at least 0 | func +73.8 and +8.6 ps; shift +460.4 and +8.6 ps | func +33.9 and +14.5 ps; shift +460.4 and +15.3 ps | func +29.8 and +14.5 ps; shift +460.4 and +15.3 ps | func +29.3 and +14.5 ps; shift +460.4 and +15.3 ps | func +32.9 and +14.6 ps; shift +415.0 and +16.0 ps | func +32.9 and +14.6 ps; shift +415.0 and +16.0 ps | func +36.3 and +14.3 ps; shift +455.9 and +16.0 ps | `make flat-timing`, `make -f timing.mk flat-timing-880`, `make flat-timing-refresh`, `make flat-timing-spares` (run record Flat timing) | met |
+| Clock balance: ingress against channel alone; partitions and cfg_clk against the top's clk registers; SRAMs | 8 ps; 30 ps; SRAM no more than 8 ps early | +7.7 ps; -6.9 to +15.2 ps; SRAMs 16.1 ps or more after | +7.6 ps; -7.0 to +15.2 ps; SRAMs 16.1 ps or more after | +7.5 ps; -7.0 to +15.3 ps; SRAMs 16.1 ps or more after | +7.5 ps; -7.0 to +15.3 ps; SRAMs 16.1 ps or more after | +1.7 ps; -12.9 to +17.8 ps; SRAMs 17.0 ps or more after, as 1.3 within 0.1 ps | +1.7 ps; -12.9 to +17.8 ps; SRAMs 17.0 ps or more after | -5.2 ps; -1.0 to +8.1 ps; SRAMs 15.1 ps or more after | `make -f timing.mk clock-tree` (run record Clock tree insertion and skew), at SS and FF | met, (a) by 0.3 ps |
+| Port budgets (request 50%, DFI 40%, completion 45%, AXI 40% of cfg_clk) | as stated | held by the constraints | the same shares of the shorter periods | the revision's | the revision's | the revision's | the revision's | the revision's | sign-off sdc and slack checks | met |
+| ECO changes per level | at most 3% of instances, flops, floorplan and pins frozen |  | channel 1.41%, ingress 1.83%, top 2.58% | refresh change: channel 2.90% (483 added, 151 removed, 109 resized) | no cell of 1.1 moved, removed or resized; spares and decap only | metal only: 29 spares joined, no cell added, moved, removed or resized, 79 nets routed again; masks V1 to V6 and M2 to M7 change | a new netlist of every level; its 880 MHz rounds changed 1.51%, 1.94% and 2.73%, without the 3% limit | a new netlist of every level; its 880 MHz rounds changed 1.38%, 1.83% and 2.45%, without the 3% limit | `eco_1.txt` of each round, `check_targets.py --revision 880`, sign-off frozen check | met |
+| Equivalence of each ECO netlist with the frozen RTL | proved |  | all three equivalent | channel proved equal to the patched RTL; ingress and top unchanged | all three levels proved equal to their RTL | top proved equal to the patched RTL; partitions 1.3's | all three proved equal to the gated RTL; each gated unit in lockstep with its released form | all three proved equal to the mended RTL | `make equiv-eco-<level>`, sign-off equiv and rtl | met |
+| SLVT share of cells | at most 35% | 2.4% channel, 1.1% ingress, 14.3% top | 2.4%, 1.1%, 13.4% | 2.5%, 1.1%, 13.4% | no spare is SLVT | 3.3%, 1.2%, 11.3% | 3.3%, 1.2%, 11.3% | 2.6%, 1.1%, 12.0% | `make check-targets` | met |
+| Outline | about 2:1 | 324.4 x 170.6 um (1.90:1), 55,361 um2 | the same | the same | the same | 1.3's | the same, with 1.2's pins | the frozen outline | top layout | met |
+| Partition utilization at the start | 52% | 51.2% channel, 52.3% ingress (56.0% and 56.2% placed) | the same floorplan (56.3% and 56.6% placed) | the same floorplan | the same floorplan (57.5% and 57.3% placed) | 1.3's | 1.2's outline (53.1% and 53.0% at the floorplan, 59.2% and 58.6% placed) | the frozen outline (54.5% and 55.2% at the floorplan, over the check's 55% at the ingress; 60.7% and 60.4% placed) | floorplan check | met to release 1.4; release 1.5's ingress starts at 55.2%, over the check's bound of 55% |
+| Plain channels between partitions | at most 12 um | at most 12 um | the same | the same | the same | the same | the same | the same | `make check-targets` | met |
+| Routing layers, every third M7 track reserved | M1-M6 partitions, M1-M7 top | as stated, no wire on a reserved track | the same | the same | the same | the same | the same | the same | sign-off routing, `make check-targets` | met |
+| Static IR drop (1.5% partition plus 1.5% top) | 3% per rail | channel 1.29%, ingress 0.45%, top 0.60% | channel 1.32%, ingress 0.45%, top 0.61% | channel 1.32%, top 0.61% | channel 1.32%, ingress 0.46%, top 0.61% | channel 1.32%, ingress 0.46%, top 0.56% | channel 1.32%, ingress 0.46%, top 0.56% | channel 1.32%, ingress 0.46%, top 0.56% | whole sign-off of each level | met |
+| DRC and LVS | clean | clean at every level | clean at every level | clean | clean | clean | clean | clean | whole sign-off of each level | met |
+| Hit latency, request port to first DFI command | at most 7 cycles | 5 cycles | 5 cycles | 5 cycles (goal 5) | 5 cycles (goal 5) | 5 cycles (goal 5) | 5 cycles (goal 5) | 5 cycles (goal 5), also beside a full channel; each request that follows to the channel adds a cycle | `+test=hit_latency` | met |
+| Streaming throughput per channel, refresh on | at least 27 of 32 | 28.15 (least channel) | the same RTL | 28.40 (goal 28.4) | 28.40 (goal 28.4) | 28.40 (goal 28.4) | 28.40 (goal 28.4) | 28.37 (goal 28.4, missed) | `+test=stream_workload` | met (27); release 1.5 misses its own goal of 28.4 |
+| Size | about 116,000 cells | 109,402 cells over all levels; 128,426 placed with buffers and taps | 130,114 placed (4 x 25,624 channel, 17,905 ingress, 9,713 top) | 131,446 placed (4 x 25,957 channel) | 4 x 26,339 channel, 18,289 ingress, 10,048 top placed | 1.3's placed cells | 4 x 27,337 channel, 18,646 ingress, 9,996 top placed | 4 x 28,359 channel, 19,521 ingress, 10,051 top placed | sign-off size and placement | within the estimate |
+| Testbench coverage | 90% lines and branches | 100% lines, 98.2% branches | the same RTL | channel 100% lines and branches, top 100% and 98.2% | as 1.1 | top 100% lines, 98.3% branches | channel and ingress 100% lines and branches, top 100% and 98.3% | channel and ingress 100% lines and branches, top 100% lines, 98.4% branches | sign-off coverage | met |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | channel 27, 18; ingress 26, 18; top 27, 17 | the same draws | channel 27, 18; top 27, 17 | channel 27, 18; ingress 26, 18; top 27, 17 | top 28, 17 (the draw of 1.3) | channel 27, 16; ingress 27, 18; top 28, 17 | channel 26, 16; ingress 27, 18; top 27, 17 | sign-off mutants | met |
+| Standard-cell power, streaming workload at 880 MHz, TT (estimate) | a tenth below release 1.2 (goals 6.649, 13.847 and 41.484 mW with the SRAMs) | | | | channel 7.255, ingress 14.830, top 45.005 mW (cells 3.55, 4.83 and 20.2 mW) | top 40.334 mW (goal 41.484), partitions 1.3's | channel 6.374, ingress 13.662, top 40.334 mW (cells -24.8%, -24.2% and -23.1%) | channel 6.314, ingress 13.702, top 40.079 mW | sign-off power and goals; run record Power recovery with clock gates | met |
+| Watermark limit and ID of release 1.4 | min(WM_HIGH, 29), min(WM_LOW, 28), ID 0x5343_4802 | | | | | | every value 24 to 63 and three writes in mid-traffic pass; the test fails on 1.3's RTL and on four wrong limits | limit kept; ID 0x5343_4803 | `+test=watermarks`, `make metal-bench-cases` | met |
+| SIGNOFF PASS at every level | every level | sch_channel, sch_ingress, sch_top | sch_channel_880, sch_ingress_880, sch_top_880 | sch_channel_refresh, sch_top_refresh (ingress: sch_ingress_880) | sch_channel_spares, sch_ingress_spares, sch_top_spares | sch_top_metal, with sch_channel_power and sch_ingress_power | sch_channel_power, sch_ingress_power, sch_top_power | not signed off: in the clean build of `ba6ba3b` every check passed at every level but `record` (no row yet), the top's `gatesim` (its build was killed for memory) and `levels`, with the streaming goal open | whole sign-off runs | met to release 1.4; open for release 1.5 |
 
 ## What is closed and what is open
 
@@ -105,8 +126,8 @@ goals of its sign-off configurations (run record Clock periods of the 880 MHz
 revision). The resets are tested at their minimum lengths in every cycle of
 the register paths between the clocks and from random start states (run
 record Reset tests across the clock domains). `make handoff` builds the
-hand-off package of both revisions and of releases 1.1 to 1.4, and the Integration
-notes describe it. Release 1.1 replaces the channel's refresh interval
+hand-off package of both revisions and of release 1.5 (those of releases 1.1
+to 1.4 at their commits), and the Integration notes describe it. Release 1.1 replaces the channel's refresh interval
 counter by per-bank phases as a functional ECO on the revision's routed
 channel: the rule was specified first and reviewed, the testbench's
 refresh checks were rewritten from it and each was seen to fail on a wrong
@@ -147,7 +168,62 @@ configurations of 1.0 to 1.4, with every DEF as in the earlier builds, and
 the project's own checks passed on the netlists of every release (run
 record Release 1.4 build).
 
+Release 1.5 mends seven defects of the scheduler, each with a test that
+fails on release 1.4's RTL with its own message and passes on 1.5's (run
+record Release 1.5): lost refreshes, a starved owner at a turn, late startup
+refreshes, head-of-line blocking in the ingress, two early turns and a
+lifted starved mark. The rules were stated first in the Interface and the
+Scheduling rules, with twelve more that a tester had to guess, and a review
+found seven faults in them (Design review, F1 to F7), settled in the
+documents. Every level is laid out again on the frozen outline and pins with
+its own 880 MHz round and reserve, and each netlist is proved equal to the
+patched RTL.
+In the clean build of `ba6ba3b` the three configurations gave setup at SS
+of +19.4, +36.3 and +81.5 ps, hold at FF of +15.3, +14.3 and +17.6 ps and
+40.08 mW at the top, and flat timing across the hierarchy +36.3 ps of setup
+and +14.3 ps of hold in the functional mode.The project's own checks passed in
+the same clone (four-state reset, scan shift through every chain, flat
+timing, clock balance, and each new test failing on release 1.4's RTL) but
+the ingress's utilization at the floorplan, 55.2% against the check's 49 to
+55%, because the frozen outline holds the larger ingress; it stands in
+`signoff/pending`.
+
 Open and weak points:
+
+- Release 1.5 is not signed off. Its streaming figure is 28.37 against the
+  goal of 28.4 that it keeps from release 1.1 (the specification asks 27),
+  after three forms of the change (run record Release 1.5). The workload
+  ends sooner than in 1.4 and the channels' mean is 28.51 against 28.44, but
+  with the ingress no longer holding every channel behind a full one, one
+  channel runs ahead before the figure's window opens. It stands in
+  `signoff/pending`, and release 1.5's runs take the working bars.
+- Release 1.5's ingress starts at 55.2% utilization on the frozen outline,
+  over the floorplan check's bound of 55% around the specification's 52%,
+  because the mended input buffer adds about 1,100 instances; it stands in
+  `signoff/pending`.
+- Release 1.5's supported `T_REFI` also rests on a second bound, `T_RAS` +
+  `T_RP` + `T_RFCPB` + `T_RCD` + `T_FAW` + 4 x S (Design review, F1 and F2),
+  derived from one forced bank's sequence and not proved; no testbench run
+  sets the timings at their maximum at that bound, and the DRAM checker still
+  takes 32 x S alone as the supported range.
+- The hit latency of 5 cycles holds with no other request for the channel
+  in cycle 1; each request that follows to the same channel delays it a
+  cycle (Design review, F3). Whether a channel so fed is idle in the
+  requirement's sense is not settled.
+- Channel survivors 22 and 99 of release 1.5's draw change bit 4 of the
+  five-bit owed count, which no test drives to 16 or more; the other
+  survivors of the new draws are not argued yet.
+- No directed test writes `REF_POSTPONE` or `CTRL.refresh_enable` during a
+  refresh hold (F4) or meets a forced PRE with a turnaround's early REFpb
+  (F5); the DRAM checker's order rule covers both in every run.
+- The testbench's turn checks catch turns that the rules do not allow, not a
+  due turn that fails to come, and need `BATCH_MAX` at 255; the `fairness`
+  test holds a waiting read to `BATCH_MAX` + 50 WR commands, one above the
+  113 that the defaults can give.
+- The pick-pipeline Murphi model keeps release 1.1's refresh order, and the
+  link model has no input buffer; the reference model follows release 1.5.
+- Releases 1.1 to 1.4 keep the seven defects (1.0 and the revision all but
+  the late startup refresh), as their release notes say.
 
 - Release 1.4's frozen table does not hold M1, because sign-off counts each
   new VIA12 on a cell pin as new M1, although the merged M1 mask is
@@ -211,9 +287,10 @@ Open and weak points:
   forced banks lowest number first, and no run goes below 200 cycles.
 - SRAM timing and power rest on typical-only views and are estimates.
 
-No sign-off item is pending in `signoff/pending`. The hand-off
-SDC comparison is a check of the hand-off package, not a sign-off target, and
-its misses are listed above and in the release notes.
+`signoff/pending` lists two items of release 1.5: its streaming goal and
+the ingress's utilization at the floorplan. Releases 1.0 to 1.4 have none.
+The hand-off SDC comparison is a check of the hand-off package, not a
+sign-off target, and its misses are listed above and in the release notes.
 
 ## Building and testing
 
@@ -222,42 +299,42 @@ The test command, which CI runs, is:
     make ci
 
 It runs the testbench on each level through the sign-off command's bench,
-with coverage and mutants, the benches of the refresh change and of releases
-1.3 and 1.4 on their patched copies of the sources (their coverage and mutants run
-in `make signoff`), runs each gated unit of 1.3 in lockstep with its released
-form, synthesizes and places the channel and proves the
-placed netlist equal to the RTL, runs the early sign-off on every level, and
-holds the placed channel to the floorplan and scan targets. Other targets:
+with coverage and mutants, release 1.5's bench on its patched copy of the
+sources (its coverage and mutants run in `make signoff`), synthesizes and
+places the channel and proves the placed netlist equal to the RTL, runs the
+early sign-off on every level, and holds the placed channel to the floorplan
+and scan targets. Other targets:
 
 | Command | What it does |
 |---|---|
 | `make synth` | synthesis of every level into `build/<level>/synth/` |
 | `make equiv` | equivalence of each synthesized netlist with its RTL |
 | `make -f tools/layout.mk layout` | floorplan to merged GDS for every level |
-| `make -j4 SIGNOFF_CORES=4 signoff` | every level from a clean checkout to GDS, the 880 MHz ECO round, the refresh change, the ECO reserve, the clock gates and the metal-only fix, the whole sign-off of all fifteen configurations (four side by side, each on `SIGNOFF_CORES` cores), then the project's own checks on the netlists of 1.0 to 1.4 |
-| `make refresh`, `make equiv-refresh-sch_channel` | the refresh change: the patch on a copy of the sources, its synthesis, the edit of the revision's routed channel, and its proof against the patched RTL |
-| `make refresh-cases`, `make model-refresh` | the seven wrong refresh rules that the change's bench must fail, and the models with the change (outside CI) |
-| `make spares`, `make equiv-spares` | the ECO reserve and decap on release 1.1's routed levels, and the proof of each level's netlist against its RTL |
-| `make spares-cases`, `make signoff-checks-spares` | the five bad layouts that the reserve check must fail and the plan whose reach the kit's tables do not give, and the project's own checks on the 1.2 netlists |
-| `make power`, `make equiv-power`, `make signoff-power` | release 1.3: the gated copy of the sources, every level laid out again on 1.2's floorplan with its round and reserve, the proofs and the sign-off |
-| `make power-lockstep`, `make power-lockstep-cases`, `make power-lockstep-mutants` | each gated unit against its released form, the five dropped enable terms that must fail, and the eight mutant survivors of release 1.3 that must fail it |
-| `make metal`, `make equiv-metal-sch_top`, `make signoff-metal` | release 1.4: the patched copy of the sources, the metal-only stage on 1.3's routed top with its GDS, views and mask list, the proof and the sign-off |
-| `make metal-cases`, `make metal-bench-cases`, `make signoff-checks-metal`, `make spare-map-1.4` | the reserve check without the fix's map and the mask list of a new layout, which must fail; the bench on 1.3's RTL and four wrong limits, which must fail; the project's own checks on the 1.4 netlists; the spare map |
-| `make power-bank-proofs`, `make power-bank-proof-cases` | the proofs that channel survivors 102 and 106 and top survivor 109 of release 1.3 leave the gated bank's outputs unchanged under the row picker's two rules, and the three miters that must fail (outside CI) |
-| `make power-breakdown`, `make power-workloads` | the power of 1.2 and 1.3 by kind, unit and register group, on the streaming, idle and mixed workloads |
-| `make spares-repeat` | release 1.2's reserve stage again, compared byte for byte |
+| `make -j3 SIGNOFF_CORES=5 signoff` | every level from a clean checkout to GDS, the 880 MHz ECO round and release 1.5, the whole sign-off of all nine configurations (three side by side, each on `SIGNOFF_CORES` cores), then the project's own checks on the netlists of 1.0, the revision and 1.5 |
 | `make eco`, `make equiv-eco-<level>` | the 880 MHz ECO round of every level, and equivalence of its netlists |
-| `make handoff` | GDS, LEF, Liberty at three corners, netlists with and without supplies, SPEF, self-contained SDCs, budgets, ECO record and manifest of `rev850`, `rev880`, `rev880_1.1`, `rev880_1.2`, `rev880_1.3` and `rev880_1.4` in `build/handoff/` |
+| `make fixes`, `make equiv-fixes`, `make signoff-fixes` | release 1.5: release 1.4's sources with the mending patch, every level laid out again on the frozen outline with its round and reserve, the proofs and the sign-off |
+| `make fixes-bench-cases`, `make signoff-checks-fixes`, `make spare-map-1.5` | each new test of release 1.5 on release 1.4's RTL, where it must fail; the project's own checks on the 1.5 netlists; the spare map |
+| `make handoff` | GDS, LEF, Liberty at three corners, netlists with and without supplies, SPEF, self-contained SDCs, budgets, ECO record and manifest of `rev850`, `rev880` and `rev880_1.5` in `build/handoff/` |
 | `make check-handoff-sdc` | reads each hand-off SDC on the package's files alone and compares its worst paths with the flow's report |
 | `make -f timing.mk flat-timing clock-tree` | flat timing and the clock-balance check on the sign-off outputs (`-880` for the revision) |
 | `make excerpts` | the report excerpts `runs/signoff-<configuration>.txt` from the reports of the last `make signoff` |
 | `make model` | the reference model and the two protocol models (outside CI) |
 | `make xprop`, `make scan-shift`, `make check-targets` | the project's own checks |
 
+Releases 1.1 to 1.4 are built, signed off and packaged at their own commits,
+and none of their stages is part of this build or of CI: release 1.1 at
+`c37cea3`, 1.2 at `c977daf`, 1.3 at `4c391c9` and 1.4 at `ff2b4fa`, where
+`make -j4 SIGNOFF_CORES=4 signoff` and `make handoff` rebuild them. Their
+make includes (`refresh.mk`, `spares.mk`, `gating.mk`, `power.mk`,
+`metal.mk`, `tests/power/lockstep.mk`, `tests/proofs/proofs.mk`) and their
+stage scripts (`eco/refresh.tcl`, `eco/metal.tcl`, `eco/metal_fix.tcl`)
+stay in the tree for that purpose. Release 1.5 still applies their patches
+to reach release 1.4's sources, and still uses the 880 MHz round and the
+reserve stage of 1.2.
+
 `build/` is made as a plain folder when it is missing. The project needs the
 ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Verilator,
-KLayout, ImageMagick (for the README picture), SBY with Yosys and
-yosys-abc (for the proofs at the bank), the sign-off command
+KLayout, ImageMagick (for the README picture), the sign-off command
 `signoff` (version 1.6d), and the synthesis,
 layout, simulation and equivalence tools that [tools/README.rst](tools/README.rst)
 lists with their versions and the steps that each runs.
