@@ -253,7 +253,7 @@ signoff-checks-fixes: xprop-fixes scan-shift-fixes flat-timing-fixes clock-tree-
 # that the tests were written for, with the test's own message. Each test runs alone in the simulator on
 # 1.4's sources with 1.5's bench
 FIXES_BENCH_TESTS := refresh_postpone owner_turn startup_refresh idle_channel_hit line_successor \
-  input_register_wait starved_mark
+  input_register_wait starved_mark hit_followers
 FIXES_BENCH_MESSAGE_refresh_postpone := still owes
 FIXES_BENCH_MESSAGE_owner_turn := owns bank
 FIXES_BENCH_MESSAGE_startup_refresh := refreshes behind its phase
@@ -261,6 +261,7 @@ FIXES_BENCH_MESSAGE_idle_channel_hit := row hit to idle channel
 FIXES_BENCH_MESSAGE_line_successor := turned to
 FIXES_BENCH_MESSAGE_input_register_wait := the first one's last burst
 FIXES_BENCH_MESSAGE_starved_mark := reaching the input register
+FIXES_BENCH_MESSAGE_hit_followers := row hit followed by
 FIXES_BENCH_CASES_DIR := $(FIXES_DIR)/bench_cases
 FIXES_BENCH_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 FIXES_BENCH_RTL := sch_pkg sch_sync sch_clock_gate sch_sram_64x28 sch_sram_256x34 sch_chan_bank sch_chan_batch \
@@ -290,3 +291,36 @@ $(addprefix fixes-bench-case-,$(FIXES_BENCH_TESTS)): fixes-bench-case-%: $(FIXES
 spare-map-1.5: $(foreach level,$(LAYOUT_LEVELS),$(FIXES_FINAL_DIR)/$(level)/layout/final.def)
 	python3 scripts/spare_map.py --release 1.5 --out doc/spare_map_1.5.rst \
 	  $(foreach level,$(LAYOUT_LEVELS),$(FIXES_FINAL_DIR)/$(level)/layout)
+
+# the reference model and the pick-pipeline models of release 1.5, run from its patched copy. each
+# planted fault of the payload model must be reported with its own message
+FIXES_MODEL_BUILD := $(FIXES_DIR)/model
+FIXES_MODEL_FAULT_hold := s/^  return inputValid & (writeCount = 2 | (writeCount = 1 & pickValid & pick.first));/  return inputValid \& writeCount = 2;/
+FIXES_MODEL_MESSAGE_hold := payload read finds two waiting writes
+FIXES_MODEL_FAULT_bypass := s/^    if writeCount = 1 & writeWord\[0\].slot = pick.word.slot then/    if false then/
+FIXES_MODEL_MESSAGE_bypass := payload read of an empty word
+
+.PHONY: model-fixes
+model-fixes: $(FIXES_SOURCE)/applied $(MODEL_BUILD)/rumur.stamp
+	python3 $(FIXES_SOURCE)/model/sch_model.py selftest
+	python3 $(FIXES_SOURCE)/model/sch_model.py stream
+	mkdir -p $(FIXES_MODEL_BUILD)
+	cp $(FIXES_SOURCE)/model/pick.m $(FIXES_SOURCE)/model/payload.m $(FIXES_MODEL_BUILD)/
+	sed '$(FIXES_MODEL_FAULT_hold)' $(FIXES_SOURCE)/model/payload.m > $(FIXES_MODEL_BUILD)/payload_hold.m
+	sed '$(FIXES_MODEL_FAULT_bypass)' $(FIXES_SOURCE)/model/payload.m > $(FIXES_MODEL_BUILD)/payload_bypass.m
+	@for model in pick payload payload_hold payload_bypass; do \
+	  rumur $(RUMUR_FLAGS) $(FIXES_MODEL_BUILD)/$$model.m -o $(FIXES_MODEL_BUILD)/$$model.c && \
+	  gcc $(MODEL_CFLAGS) -o $(FIXES_MODEL_BUILD)/$$model $(FIXES_MODEL_BUILD)/$$model.c -lpthread || exit 1; \
+	done
+	@for model in pick payload; do \
+	  timeout $(MODEL_TIMEOUT) $(FIXES_MODEL_BUILD)/$$model > $(FIXES_MODEL_BUILD)/$$model.log 2>&1 || \
+	    { tail -40 $(FIXES_MODEL_BUILD)/$$model.log; echo "FAIL model $$model"; exit 1; }; \
+	  echo "PASS model $$model: $$(grep -A2 '^State Space Explored' $(FIXES_MODEL_BUILD)/$$model.log | tail -1)"; \
+	done
+	@for fault in hold bypass; do \
+	  if timeout $(MODEL_TIMEOUT) $(FIXES_MODEL_BUILD)/payload_$$fault > $(FIXES_MODEL_BUILD)/payload_$$fault.log 2>&1; then \
+	    echo "FAIL planted fault $$fault: the payload model passed"; exit 1; fi; \
+	  if [ "$$fault" = hold ]; then message='$(FIXES_MODEL_MESSAGE_hold)'; else message='$(FIXES_MODEL_MESSAGE_bypass)'; fi; \
+	  grep -qF -- "$$message" $(FIXES_MODEL_BUILD)/payload_$$fault.log || { echo "FAIL planted fault $$fault: no '$$message'"; exit 1; }; \
+	  echo "PASS planted fault $$fault: $$message"; \
+	done

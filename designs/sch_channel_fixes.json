@@ -56,7 +56,7 @@
     "instance": "dut.u_channel0",
     "plusargs": [
       "+test=stream_workload",
-      "+test=hit_latency +then=registers,idle_channel_hit",
+      "+test=hit_latency +then=registers,idle_channel_hit,hit_followers",
       "+test=clk_reset +then=cfg_reset",
       "+test=cfg_reset +clock_ns=1.13636",
       "+test=min_resets +then=startup_refresh",

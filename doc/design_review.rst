@@ -6,7 +6,7 @@ the fix now in the design and the run that covers it. R1 to R17 were found in
 the plan, S1 to S6 in the queue and pipeline rules that followed from it, T1
 to T5 in the staggered refresh of release 1.1, E1 to E7 in the ECO reserve
 of release 1.2, P1 to P8 in the clock gates of release 1.3, W1 to W7 in
-the watermark limit of release 1.4, and F1 to F7 in the mended rules of
+the watermark limit of release 1.4, and F1 to F8 in the mended rules of
 release 1.5. A serious finding needs its covering run to pass before the
 design is called done. Testbench tests are named by their ``+test`` argument,
 or by ``+then`` where a run takes a second test after both resets, and the two
@@ -103,7 +103,8 @@ Plan
      - moderate
      - The sideband trails its command by two cycles, with the SRAM read from
        the registered pick. The port conflict is settled by S1, which
-       replaced the planned one-entry write buffer.
+       replaced the planned one-entry write buffer. Release 1.5 gives the
+       read priority, with two waiting writes (F8).
      - ``ordering`` (an enqueue and a first burst on one channel in one cycle)
    * - R9
      - Counted from port to port, the first pipeline gave a hit latency of 7
@@ -191,7 +192,8 @@ Queue and pipeline rules
      - serious
      - No buffer. The enqueue write has priority on the payload SRAM, and no
        first burst is picked in a cycle in which the channel input register
-       holds a request, so a read never meets a write.
+       holds a request, so a read never meets a write. Replaced in release
+       1.5 (F8).
      - ``ordering`` (an enqueue and a first burst on one channel in one cycle),
        ``stream_workload``
    * - S2
@@ -631,11 +633,12 @@ not change for them.
        register holds first bursts back, so the hit's RD comes in cycle 8,
        and with 28 followers in cycle 33.
      - serious
-     - The Interface's Hit latency now names the condition (no request for
-       the channel in cycle 1) and states the delay of each follower. A
-       stream of requests to one channel is read as not idle; the
-       requirement's own term is not settled by this (listed open).
-     - ``+test=hit_latency``, ``+test=idle_channel_hit``
+     - First settled in the Interface's Hit latency with the condition (no
+       request for the channel in cycle 1) and each follower's delay. Since
+       F8 a follower holds no first burst of an idle channel, and the
+       condition is gone.
+     - ``+test=hit_latency``, ``+test=idle_channel_hit``,
+       ``+test=hit_followers``
    * - F4
      - After a pass, ``REF_POSTPONE`` is raised or ``CTRL.refresh_enable``
        set to 0, so the held bank is no longer forced. Read literally, no ACT
@@ -670,3 +673,16 @@ not change for them.
      - The table now says that such a request is no dependency, though it
        still waits in that cycle.
      - ``+test=line_successor`` (followers 1 to 10 cycles behind)
+   * - F8
+     - The streaming workload with the mended rules. From cycle 4,000 the
+       queue of channel 3 stays full and its figure is 28.37 against the
+       28.4 kept from release 1.1, because each enqueue holds every first
+       burst of its channel for a cycle, about one cycle in five. S1's case
+       still stands against a plain one-entry buffer.
+     - moderate
+     - The first burst's read goes ahead of payload writes, which wait in
+       two registers, and a first burst is held only when a third write
+       could wait. In S1's case the second first burst is held. A read of
+       a waiting write's slot takes that write's word.
+     - ``+test=stream_workload`` (28.69), ``+test=hit_followers``, the
+       payload model and its two planted faults (``make model-fixes``)

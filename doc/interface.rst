@@ -297,13 +297,10 @@ Hit latency
 
 When a read or write arrives (``req_valid`` high in cycle 0) for an open row
 in a channel that has no queued request, no bank forced to refresh from
-cycle 0 to cycle 5, no turnaround pending and no other request arriving for
-it in cycle 1, its first column command is on ``dfi<c>_col_*`` in cycle 5 at
-the latest, whatever the other channels and the ingress's input buffer hold.
-The limit is 7. A request in the channel input register holds first bursts
-back for its cycle there (Scheduling rules, Pipeline of a channel), so each
-request that follows to the same channel in cycles 1, 2 and so on delays the
-first column command by a cycle.
+cycle 0 to cycle 5 and no turnaround pending, its first column command is on
+``dfi<c>_col_*`` in cycle 5 at the latest, whatever the other channels and
+the ingress's input buffer hold and whatever requests follow it to the same
+channel. The limit is 7.
 
 AXI4-Lite register port
 -----------------------

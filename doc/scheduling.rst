@@ -228,14 +228,18 @@ Pipeline of a channel
        on the port in this cycle has left the queue's entries and is no
        dependency, though it still waits in this cycle.
    * - 4
-     - Queue entry written, payload written to its SRAM at the next edge.
+     - Queue entry written; its payload write waits for the SRAM's port.
    * - 5
      - Column command picked into the DFI output register.
    * - 6
-     - First burst only: payload read from the SRAM at the registered pick.
+     - First burst only: payload read from the SRAM at the registered pick,
+       or taken from the waiting write of its slot.
    * - 7
      - Sideband registered and driven; ``done_valid`` for a last burst.
 
-The payload SRAM has one port. The enqueue write has priority: no first burst
-is picked in a cycle in which the channel input register holds a request, so
-a first burst's read never meets a write.
+The payload SRAM has one port, and the read for a first burst goes ahead of
+payload writes. Writes wait oldest first and are made in the first cycles
+without a read, and at most two wait. A first burst is therefore not picked
+in a cycle in which the channel input register holds a request while two
+writes wait, or while one waits and the column register holds a first burst.
+A read of the slot whose write still waits takes that write's word.

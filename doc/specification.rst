@@ -229,14 +229,18 @@ the ``fakeram7_64x28`` at the word of its queue slot.
    * - write-buffer slot
      - 7
 
-The payload is written once, at the edge after the queue entry, and read
-once, for burst 0. The SRAM has one port and the enqueue write has priority.
-No burst 0 is picked in a cycle in which the channel input register holds a
-request, because that request's payload write falls on the same edge as the
-read for such a pick (Scheduling rules, Pipeline of a channel). A read never
-meets a write, so no write buffer or bypass is needed. The cost is that a
-first burst can be held back one cycle by an enqueue. Bursts 1 to 3 do not
-read the SRAM and are never held back.
+The payload is written once and read once, for burst 0. The read has the
+SRAM's one port whenever the column register holds a burst 0, so a write can
+wait (Scheduling rules, Pipeline of a channel). Two write registers hold the
+waiting writes, oldest first. The hold on first bursts keeps a third write
+from arriving: a burst 0 is picked only when at most one write will wait
+after the cycle's write and enqueue, so a read never finds two, and the
+enqueue of the next cycle always has a register. A read whose slot matches
+the older register takes the word from it in the next cycle. The register
+still holds the word then, because no write is made in a read's cycle. A
+waiting write is always made before its request's burst 1 leaves the column
+register, since bursts 1 to 3 make no read, so no write outlives its
+request. Bursts 1 to 3 are never held back.
 
 Holding registers and the sideband
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1659,6 +1663,17 @@ three queue entries), with bank ownership, refresh forcing and write-batch
 turns. Both check ownership, data, order and deadlock. ``make model`` runs
 them outside CI.
 
+From release 1.5 a payload model checks the channel's payload path alone:
+three queue entries on two banks, the channel input register, the two
+waiting writes, the registered pick and the holding registers, with every
+legal choice of column pick in every cycle. Each payload word names the
+request that wrote it, so a stale word is caught. The pick model at its size
+never has a read meet a waiting write, because neither of its two requests
+can be a row hit when it enters. ``make model-fixes`` runs the reference
+model, the pick model and the payload model of release 1.5, and shows that
+the payload model fails with its own message when the hold or the read of a
+waiting write is taken out.
+
 The self-checking testbench of ``sch_top`` is written from the Interface and
 the Scheduling rules. Every run has a GDDR6 protocol checker on all four DFI
 ports, which checks each timing in cycles against the registers in force and
@@ -1753,6 +1768,11 @@ runs.
      - A request of the other direction arriving behind a same-line request
        in each cycle from 1 before to 16 after the owner's last burst. No
        first burst to the starved bank after that burst.
+   * - ``hit_followers``
+     - Trains of 2 to 8 row hits to an idle channel, in consecutive cycles
+       and to other bank groups. The first starts in cycle 5 whatever
+       follows it, and the second of a pair in its own cycle 5, reading the
+       payload from the write that its read overtook.
 
 Every run is repeated on the synthesized and the final netlists from random
 start states. A short four-state simulation checks that no control output is

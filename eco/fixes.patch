@@ -1,7 +1,160 @@
+diff -ruN a/rtl/sch_chan_output.sv b/rtl/sch_chan_output.sv
+--- a/rtl/sch_chan_output.sv
++++ b/rtl/sch_chan_output.sv
+@@ -11,6 +11,7 @@
+   input  logic [TAG_BITS-1:0] in_tag,
+   input  logic [SOURCE_BITS-1:0] in_source,
+   input  logic [WBUF_BITS-1:0] in_wbuf,
++  output logic first_hold,
+ 
+   // column register
+   input  logic col_valid,
+@@ -40,42 +41,74 @@
+ 
+   localparam logic [BEAT_BITS-1:0] LAST_BEAT = '1;
+ 
+-  // payload write, one edge after the queue entry
+-  logic write_pending;
+-  logic [SLOT_BITS-1:0] write_slot;
+-  logic [PAYLOAD_BITS-1:0] write_data;
+-  logic write_clk;
++  // payload writes wait in two registers, older first, and the read for a first burst goes ahead of them.
++  // a first burst is picked only when at most one write will be waiting, so a read never finds two
++  logic [1:0] write_valid;
++  logic [1:0][SLOT_BITS-1:0] write_slot;
++  logic [1:0][PAYLOAD_BITS-1:0] write_data;
++  logic read_first;
++  logic write_now;
++
++  assign read_first = col_valid && (col_beat == '0);
++  assign write_now = write_valid[0] && !read_first;
++  assign first_hold = in_valid && (write_valid[1] || (write_valid[0] && read_first));
++
++  logic [1:0] valid_next;
++  logic [1:0][SLOT_BITS-1:0] slot_next;
++  logic [1:0][PAYLOAD_BITS-1:0] data_next;
++
++  always_comb begin
++    valid_next = write_valid;
++    slot_next = write_slot;
++    data_next = write_data;
++    if (write_now) begin
++      valid_next = {1'b0, write_valid[1]};
++      slot_next[0] = write_slot[1];
++      data_next[0] = write_data[1];
++    end
++    if (in_valid && valid_next[0]) begin
++      valid_next[1] = 1'b1;
++      slot_next[1] = in_slot;
++      data_next[1] = {in_tag, in_source, in_wbuf};
++    end else if (in_valid) begin
++      valid_next[0] = 1'b1;
++      slot_next[0] = in_slot;
++      data_next[0] = {in_tag, in_source, in_wbuf};
++    end
++  end
+ 
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+-      write_pending <= 1'b0;
++      write_valid <= '0;
+     end else begin
+-      write_pending <= in_valid;
++      write_valid <= valid_next;
+     end
+   end
+ 
++  logic write_clk;
++
+   sch_clock_gate u_write_gate (
+     .clk(clk),
+-    .enable(in_valid | ~rst_n),
++    .enable(in_valid | write_now | ~rst_n),
+     .test_enable(scan_en),
+     .gated_clk(write_clk)
+   );
+ 
+   always_ff @(posedge write_clk) begin
+-    write_slot <= in_slot;
+-    write_data <= {in_tag, in_source, in_wbuf};
++    write_slot <= slot_next;
++    write_data <= data_next;
+   end
+ 
+-  // payload read for a first burst, from the column register
+-  logic read_first;
+-
+-  assign read_first = col_valid && (col_beat == '0);
+-
+-  // the queue picks no first burst while the input register is full, so a read never meets a write
+-  assign ram_ce = write_pending | read_first;
+-  assign ram_we = write_pending;
+-  assign ram_addr = 6'(write_pending ? write_slot : col_slot);
+-  assign ram_wdata = write_data;
++  // a read of the slot whose write is waiting takes the word from the register, which holds it for
++  // one more cycle because nothing is written while reading
++  logic bypass_next;
++
++  assign bypass_next = read_first && write_valid[0] && (write_slot[0] == col_slot);
++
++  assign ram_ce = write_valid[0] | read_first;
++  assign ram_we = write_now;
++  assign ram_addr = 6'(read_first ? col_slot : write_slot[0]);
++  assign ram_wdata = write_data[0];
+ 
+   // stage 6
+   logic read_valid;
+@@ -84,6 +117,8 @@
+   logic read_last;
+   logic [BANK_BITS-1:0] read_bank;
+   logic [BEAT_BITS-1:0] read_beat;
++  logic read_bypass;
++  logic [PAYLOAD_BITS-1:0] first_payload;
+ 
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+@@ -99,8 +134,11 @@
+     read_last <= (col_beat == LAST_BEAT);
+     read_bank <= col_bank;
+     read_beat <= col_beat;
++    read_bypass <= bypass_next;
+   end
+ 
++  assign first_payload = read_bypass ? write_data[0] : ram_rdata;
++
+   // holding register of each bank, loaded by its owner's first burst
+   logic [BANKS-1:0][PAYLOAD_BITS-1:0] holding;
+ 
+@@ -120,7 +158,7 @@
+     logic [PAYLOAD_BITS-1:0] held;
+ 
+     always_ff @(posedge holding_clk) begin
+-      held <= ram_rdata;
++      held <= first_payload;
+     end
+ 
+     assign holding[bank] = held;
+@@ -132,7 +170,7 @@
+   logic [SOURCE_BITS-1:0] payload_source;
+   logic [WBUF_BITS-1:0] payload_wbuf;
+ 
+-  assign payload = read_from_ram ? ram_rdata : holding[read_bank];
++  assign payload = read_from_ram ? first_payload : holding[read_bank];
+   assign {payload_tag, payload_source, payload_wbuf} = payload;
+ 
+   always_ff @(posedge clk) begin
 diff -ruN a/rtl/sch_chan_queue.sv b/rtl/sch_chan_queue.sv
 --- a/rtl/sch_chan_queue.sv
 +++ b/rtl/sch_chan_queue.sv
-@@ -105,6 +105,17 @@
+@@ -23,6 +23,7 @@
+   input  logic [BANKS-1:0] forcing,
+ 
+   // column timing and write batching
++  input  logic first_hold,
+   input  logic [BANK_GROUPS-1:0] read_ready,
+   input  logic [BANK_GROUPS-1:0] write_ready,
+   input  logic write_phase,
+@@ -105,6 +106,17 @@
  
    assign first_ready = bank_column_ready & ~owned & ~forced & ~starved;
  
@@ -19,16 +172,24 @@ diff -ruN a/rtl/sch_chan_queue.sv b/rtl/sch_chan_queue.sv
    for (genvar entry = 0; entry < DEPTH; entry++) begin : g_ready
      logic [1:0] group;
      logic spacing_ready;
-@@ -113,7 +124,7 @@
+@@ -113,14 +125,14 @@
  
      assign group = entry_bank[entry][BANK_BITS-1 -: 2];
      assign spacing_ready = entry_write[entry] ? write_ready[group] : read_ready[group];
 -    assign start_ready = first_ready[entry_bank[entry]] && !in_valid && !urgent && (entry_write[entry] == write_phase);
-+    assign start_ready = first_ready[entry_bank[entry]] && !in_valid && !urgent && !other_owned && (entry_write[entry] == write_phase);
++    assign start_ready = first_ready[entry_bank[entry]] && !first_hold && !urgent && !other_owned && (entry_write[entry] == write_phase);
      assign continue_ready = !urgent || forced[entry_bank[entry]];
      assign ready[entry] = entry_valid[entry] && entry_hit[entry] && entry_free[entry] && spacing_ready
                            && (entry_owner[entry] ? continue_ready : start_ready);
-@@ -260,18 +271,24 @@
+   end
+ 
+   // first bursts go ahead of remaining bursts, then the oldest. starting requests early keeps owners in flight
+-  // for the cycles in which an enqueue holds off first bursts, and fits more requests into each phase
++  // for the cycles in which waiting payload writes hold off first bursts, and fits more requests into each phase
+   logic [DEPTH-1:0][DEPTH-1:0] column_older;
+ 
+   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_column_rank
+@@ -260,18 +272,24 @@
      end
    end
  
@@ -57,7 +218,7 @@ diff -ruN a/rtl/sch_chan_queue.sv b/rtl/sch_chan_queue.sv
    // entries
    logic age_clk;
  
-@@ -473,8 +490,8 @@
+@@ -473,8 +491,8 @@
      queued = '0;
      current_hit = '0;
      current_miss = '0;
@@ -210,7 +371,17 @@ diff -ruN a/rtl/sch_chan_row_pick.sv b/rtl/sch_chan_row_pick.sv
 diff -ruN a/rtl/sch_channel.sv b/rtl/sch_channel.sv
 --- a/rtl/sch_channel.sv
 +++ b/rtl/sch_channel.sv
-@@ -178,6 +178,7 @@
+@@ -120,6 +120,9 @@
+     batch_max <= cfg_batch_max;
+   end
+ 
++  // first bursts held back while payload writes wait
++  logic first_hold;
++
+   // channel input register
+   logic in_valid;
+   logic in_write;
+@@ -178,6 +181,7 @@
    logic [BANKS-1:0] owed;
    logic [BANKS-1:0] forced;
    logic [BANKS-1:0] forcing;
@@ -218,7 +389,7 @@ diff -ruN a/rtl/sch_channel.sv b/rtl/sch_channel.sv
    logic [BANK_GROUPS-1:0] activate_ready;
    logic [BANK_GROUPS-1:0] read_ready;
    logic [BANK_GROUPS-1:0] write_ready;
-@@ -205,6 +206,7 @@
+@@ -205,6 +209,7 @@
      .owned(owned),
      .owed(owed),
      .forced(forced),
@@ -226,7 +397,15 @@ diff -ruN a/rtl/sch_channel.sv b/rtl/sch_channel.sv
      .activate_ready(activate_ready),
      .queued(queued),
      .current_hit(current_hit),
-@@ -381,7 +383,8 @@
+@@ -259,6 +264,7 @@
+     .bank_column_ready(bank_column_ready),
+     .forced(forced),
+     .forcing(forcing),
++    .first_hold(first_hold),
+     .read_ready(read_ready),
+     .write_ready(write_ready),
+     .write_phase(write_phase),
+@@ -381,7 +387,8 @@
      .refresh(refresh_picked),
      .owed(owed),
      .forced(forced),
@@ -236,6 +415,14 @@ diff -ruN a/rtl/sch_channel.sv b/rtl/sch_channel.sv
    );
  
    // write batching
+@@ -426,6 +433,7 @@
+     .in_tag(in_tag),
+     .in_source(in_source),
+     .in_wbuf(in_wbuf),
++    .first_hold(first_hold),
+     .col_valid(col_valid),
+     .col_write(col_write),
+     .col_bank(col_bank),
 diff -ruN a/rtl/sch_ing_launch.sv b/rtl/sch_ing_launch.sv
 --- a/rtl/sch_ing_launch.sv
 +++ b/rtl/sch_ing_launch.sv
