@@ -63,7 +63,7 @@
       "+test=min_resets +then=reset_paths +verilator+rand+reset+2 +verilator+seed+7",
       "+test=min_resets +verilator+rand+reset+2 +verilator+seed+11",
       "+test=ownership +then=owner_turn,starved_mark",
-      "+test=id_exhaust",
+      "+test=id_exhaust +then=forced_owner",
       "+test=ordering +then=line_successor,input_register_wait",
       "+test=fairness +then=watermarks,refresh_postpone",
       "+test=random_mix +seed=3"

@@ -130,8 +130,9 @@ bank falls due exactly once in every interval.
 A REFpb pays one refresh back. A bank is refreshed early while it is closed
 and has no queued request and no owner. An idle open bank is not precharged
 for it. A bank that owes ``REF_POSTPONE`` or more is forced: no ACT or first
-burst goes to it, its owner's remaining bursts go ahead of every other column
-command, and it is precharged when its timings allow. Its PRE goes ahead of
+burst goes to it, and while its owner has bursts left no other column command
+goes but the remaining bursts of other forced banks' owners. It is precharged
+when its timings allow. Its PRE goes ahead of
 every row command but the REFpbs of forced banks. With the defaults the
 forced refresh has a whole ``T_REFI`` before the bank would owe one more than
 ``REF_POSTPONE``, which never happens.

@@ -1773,6 +1773,11 @@ runs.
        and to other bank groups. The first starts in cycle 5 whatever
        follows it, and the second of a pair in its own cycle 5, reading the
        payload from the write that its read overtook.
+   * - ``forced_owner``
+     - One bank in each bank group of every channel kept busy with row hits
+       at ``T_REFI`` 192 and ``T_CCDL`` 7, so that banks are forced while
+       their owners have bursts left, at least 16 times. The DRAM checker's
+       rule on forced owners must hold.
 
 Every run is repeated on the synthesized and the final netlists from random
 start states. A short four-state simulation checks that no control output is
@@ -1783,8 +1788,11 @@ each bank's phase (Scheduling rules, Refresh), and the DRAM checker fails a
 REFpb to a bank that owes none, a bank more than ``REF_POSTPONE`` behind its
 phase, and a REFpb to a bank with a waiting request that its phase has not
 forced. In release 1.5 it follows the owed counts without a cap and fails an
-ACT or REFpb that passes a held forced bank out of the order of Refresh, and
-every run fails a first burst of one direction while the other owns a bank. Sign-off is ``signoff run`` on
+ACT or REFpb that passes a held forced bank out of the order of Refresh, and a
+column command to another bank while a forced bank's owner has bursts left,
+from the third cycle in which the checker's count shows that bank forced and
+owned. Every run fails a first burst of one direction while the other owns a
+bank. Sign-off is ``signoff run`` on
 ``signoff/sch_channel.toml``, ``signoff/sch_ingress.toml`` and
 ``signoff/sch_top.toml``, and the design is signed off when each level passes
 together with those checks.
