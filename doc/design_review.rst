@@ -6,7 +6,7 @@ the fix now in the design and the run that covers it. R1 to R17 were found in
 the plan, S1 to S6 in the queue and pipeline rules that followed from it, T1
 to T5 in the staggered refresh of release 1.1, E1 to E7 in the ECO reserve
 of release 1.2, P1 to P8 in the clock gates of release 1.3, W1 to W7 in
-the watermark limit of release 1.4, and F1 to F8 in the mended rules of
+the watermark limit of release 1.4, and F1 to F12 in the mended rules of
 release 1.5. A serious finding needs its covering run to pass before the
 design is called done. Testbench tests are named by their ``+test`` argument,
 or by ``+then`` where a run takes a second test after both resets, and the two
@@ -686,3 +686,56 @@ not change for them.
        a waiting write's slot takes that write's word.
      - ``+test=stream_workload`` (28.69), ``+test=hit_followers``, the
        payload model and its two planted faults (``make model-fixes``)
+
+The payload path of F8 was reviewed in the same way, from its rules alone,
+with a cycle model of one channel, an exhaustive search of the payload path
+at three and at three by three entries with any pick, arrival and reset, and
+600,000 random cycles at eight entries. No payload was lost, wrong or stale,
+no third write waited, and every write was made before its request's burst
+1 left the column register. It found the rows below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F9
+     - Requests to one channel valid in cycles -1, or -3 and -2, then a hit A
+       in cycle 0 and requests in every cycle after. Nothing is queued in
+       cycle 0, but two writes wait while each follower enters, so A starts
+       in cycle 8, and with 25 followers in cycle 30. The second of a train
+       to an idle channel starts 8 cycles after it was sent.
+     - serious
+     - The Interface's Hit latency now asks for no request queued or on its
+       way (none valid in cycles -3 to -1, none in the input buffer), under
+       which the hit is never held, and says that the followers' first
+       bursts are not bound while requests keep entering.
+     - ``+test=hit_followers`` (trains after an idle channel),
+       ``+test=idle_channel_hit``
+   * - F10
+     - After ``rst_n``, a pair of hits one cycle apart. The second's first
+       burst reads its word from the waiting write, but the SRAM was still
+       read at that slot, which had not been written since the reset, against
+       the Resets section.
+     - moderate
+     - The SRAM is left idle in a cycle whose read takes the waiting write.
+     - ``+test=hit_followers``, the payload model (a read of an unwritten
+       word fails it)
+   * - F11
+     - The data flow and the holding registers still said that the payload
+       is written at edge 5 and that burst 0's word comes from the SRAM.
+     - moderate
+     - Both now name the waiting write.
+     - none needed (text)
+   * - F12
+     - The Verification section said that the pick model never has a read
+       meet a waiting write. A request opened after it entered and picked
+       while another is in the input register does so.
+     - moderate
+     - The section states what the model's size rules out: two waiting
+       writes, and a read of its own slot's waiting write.
+     - none needed (text)

@@ -296,11 +296,15 @@ Hit latency
 ~~~~~~~~~~~
 
 When a read or write arrives (``req_valid`` high in cycle 0) for an open row
-in a channel that has no queued request, no bank forced to refresh from
-cycle 0 to cycle 5 and no turnaround pending, its first column command is on
-``dfi<c>_col_*`` in cycle 5 at the latest, whatever the other channels and
-the ingress's input buffer hold and whatever requests follow it to the same
-channel. The limit is 7.
+in a channel that has no request queued or on its way (none valid for it on
+the link in cycles -3 to -1 and none in the ingress's input buffer), no bank
+forced to refresh from cycle 0 to cycle 5 and no turnaround pending, its
+first column command is on ``dfi<c>_col_*`` in cycle 5 at the latest,
+whatever the other channels and the input buffer hold and whatever requests
+follow it to the same channel. The limit is 7. The requests that follow it
+are not bound by this: while a request enters the channel in every cycle,
+their first bursts can wait until the entries stop (Scheduling rules,
+Pipeline of a channel).
 
 AXI4-Lite register port
 -----------------------

@@ -147,12 +147,14 @@ the allocation link in cycle 2.
 
 The channel captures the request at edge 3 and evaluates its row hit and its
 dependencies on older requests to the same line. The queue entry is written
-at edge 4 and the payload (tag, source and slot) at edge 5. The request then
+at edge 4 and the payload (tag, source and slot) at edge 5, or at the first
+later edge without a payload read. The request then
 waits until its bank is open on its row, which the row picker arranges with
 an ACT, or with a PRE and an ACT where another row is open.
 
 The column picker issues the four bursts in order. At burst 0 the payload is
-read from the SRAM into the bank's holding register, which supplies the
+read from the SRAM, or taken from its waiting write, into the bank's holding
+register, which supplies the
 sideband of the later bursts. Every sideband follows its command by two
 cycles. With the sideband of burst 3 the channel raises ``done_valid`` with
 the source, and for a write it raises ``wfree_valid`` 16 cycles later.
@@ -236,8 +238,10 @@ waiting writes, oldest first. The hold on first bursts keeps a third write
 from arriving: a burst 0 is picked only when at most one write will wait
 after the cycle's write and enqueue, so a read never finds two, and the
 enqueue of the next cycle always has a register. A read whose slot matches
-the older register takes the word from it in the next cycle. The register
-still holds the word then, because no write is made in a read's cycle. A
+the older register takes the word from it in the next cycle, and the SRAM is
+left idle in that cycle, so no word is read before it has been written. The
+register still holds the word then, because no write is made in a read's
+cycle. A
 waiting write is always made before its request's burst 1 leaves the column
 register, since bursts 1 to 3 make no read, so no write outlives its
 request. Bursts 1 to 3 are never held back.
@@ -245,8 +249,8 @@ request. Bursts 1 to 3 are never held back.
 Holding registers and the sideband
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each channel has 16 holding registers of 28 bits, one a bank. The SRAM word
-read for burst 0 is loaded into the holding register of that burst's bank,
+Each channel has 16 holding registers of 28 bits, one a bank. The payload
+word of burst 0 is loaded into the holding register of that burst's bank,
 and bursts 1 to 3 take their sideband from it. Bank ownership keeps any other
 request from starting on that bank before the owner's burst 3, so the
 register is never overwritten while it is in use.
@@ -254,8 +258,8 @@ register is never overwritten while it is in use.
 Every sideband leaves two cycles after its command. The command is picked
 into the DFI output register at one edge, the SRAM is read from that
 registered pick at the next, and the sideband register is loaded at the edge
-after that, from the SRAM output for burst 0 or from the holding register for
-the other bursts. The offset is the same for every burst, so the data path
+after that, from the SRAM output or the waiting write for burst 0 and from
+the holding register for the other bursts. The offset is the same for every burst, so the data path
 needs no knowledge of which burst read the SRAM.
 
 Write-buffer slots
@@ -1667,9 +1671,10 @@ From release 1.5 a payload model checks the channel's payload path alone:
 three queue entries on two banks, the channel input register, the two
 waiting writes, the registered pick and the holding registers, with every
 legal choice of column pick in every cycle. Each payload word names the
-request that wrote it, so a stale word is caught. The pick model at its size
-never has a read meet a waiting write, because neither of its two requests
-can be a row hit when it enters. ``make model-fixes`` runs the reference
+request that wrote it, so a stale word is caught. The pick model follows the
+same payload path, but a run of it carries two requests, so two writes never
+wait, and neither request can be a row hit when it enters, so no read finds
+its own slot's write waiting. ``make model-fixes`` runs the reference
 model, the pick model and the payload model of release 1.5, and shows that
 the payload model fails with its own message when the hold or the read of a
 waiting write is taken out.
