@@ -722,9 +722,13 @@ no third write waited, and every write was made before its request's burst
        read at that slot, which had not been written since the reset, against
        the Resets section.
      - moderate
-     - The SRAM is left idle in a cycle whose read takes the waiting write.
-     - ``+test=hit_followers``, the payload model (a read of an unwritten
-       word fails it)
+     - The Resets section now says that no word read from an address not
+       written since reset is used, and the Payload SRAM section that such a
+       read's output is not used. Leaving the SRAM idle in that cycle was
+       tried and dropped: it changed the channel's synthesis by 134 cells and
+       put its utilization at the floorplan over the check's 55%.
+     - ``+test=hit_followers`` (every sideband checked), the payload model
+       (a used word that was never written fails it)
    * - F11
      - The data flow and the holding registers still said that the payload
        is written at edge 5 and that burst 0's word comes from the SRAM.

@@ -238,10 +238,9 @@ waiting writes, oldest first. The hold on first bursts keeps a third write
 from arriving: a burst 0 is picked only when at most one write will wait
 after the cycle's write and enqueue, so a read never finds two, and the
 enqueue of the next cycle always has a register. A read whose slot matches
-the older register takes the word from it in the next cycle, and the SRAM is
-left idle in that cycle, so no word is read before it has been written. The
-register still holds the word then, because no write is made in a read's
-cycle. A
+the older register takes the word from it in the next cycle, and the SRAM's
+output of that read is not used. The register still holds the word then,
+because no write is made in a read's cycle. A
 waiting write is always made before its request's burst 1 leaves the column
 register, since bursts 1 to 3 make no read, so no write outlives its
 request. Bursts 1 to 3 are never held back.
@@ -353,8 +352,9 @@ flops of their own clock. The ``clk``-domain reset then passes one pipeline
 register, so every partition sees a synchronous ``rst_n``. Every flop has a
 synchronous reset or none, because no ASAP7 scan flop has an asynchronous
 one. Data registers whose contents are qualified by a valid bit carry no
-reset, and neither SRAM is read at an address that has not been written since
-reset.
+reset, and no word that an SRAM returns from an address not written since
+reset is used. The payload SRAM can be read at such an address when a first
+burst's word is taken from its waiting write (Payload SRAM).
 
 .. list-table::
    :header-rows: 1

@@ -9,7 +9,7 @@ diff -ruN a/rtl/sch_chan_output.sv b/rtl/sch_chan_output.sv
  
    // column register
    input  logic col_valid,
-@@ -40,42 +41,75 @@
+@@ -40,42 +41,74 @@
  
    localparam logic [BEAT_BITS-1:0] LAST_BEAT = '1;
  
@@ -92,20 +92,19 @@ diff -ruN a/rtl/sch_chan_output.sv b/rtl/sch_chan_output.sv
 -  assign ram_addr = 6'(write_pending ? write_slot : col_slot);
 -  assign ram_wdata = write_data;
 +  // a read of the slot whose write is waiting takes the word from the register, which holds it for
-+  // one more cycle because nothing is written while reading. the SRAM is then left idle, so that no
-+  // word is read before it has been written
++  // one more cycle because nothing is written while reading
 +  logic bypass_next;
 +
 +  assign bypass_next = read_first && write_valid[0] && (write_slot[0] == col_slot);
 +
-+  assign ram_ce = write_now | (read_first & ~bypass_next);
++  assign ram_ce = write_valid[0] | read_first;
 +  assign ram_we = write_now;
 +  assign ram_addr = 6'(read_first ? col_slot : write_slot[0]);
 +  assign ram_wdata = write_data[0];
  
    // stage 6
    logic read_valid;
-@@ -84,6 +118,8 @@
+@@ -84,6 +117,8 @@
    logic read_last;
    logic [BANK_BITS-1:0] read_bank;
    logic [BEAT_BITS-1:0] read_beat;
@@ -114,7 +113,7 @@ diff -ruN a/rtl/sch_chan_output.sv b/rtl/sch_chan_output.sv
  
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-@@ -99,8 +135,11 @@
+@@ -99,8 +134,11 @@
      read_last <= (col_beat == LAST_BEAT);
      read_bank <= col_bank;
      read_beat <= col_beat;
@@ -126,7 +125,7 @@ diff -ruN a/rtl/sch_chan_output.sv b/rtl/sch_chan_output.sv
    // holding register of each bank, loaded by its owner's first burst
    logic [BANKS-1:0][PAYLOAD_BITS-1:0] holding;
  
-@@ -120,7 +159,7 @@
+@@ -120,7 +158,7 @@
      logic [PAYLOAD_BITS-1:0] held;
  
      always_ff @(posedge holding_clk) begin
@@ -135,7 +134,7 @@ diff -ruN a/rtl/sch_chan_output.sv b/rtl/sch_chan_output.sv
      end
  
      assign holding[bank] = held;
-@@ -132,7 +171,7 @@
+@@ -132,7 +170,7 @@
    logic [SOURCE_BITS-1:0] payload_source;
    logic [WBUF_BITS-1:0] payload_wbuf;
  
