@@ -125,13 +125,56 @@ against 28.44 (simulator, seed 1)::
   channel 3   4436 columns (28.43)        4404 columns (28.37)
 
 The figure counts each channel's commands from the 600th accepted request.
-Since the ingress no longer holds every channel behind a full one, channel 3
-issues 32 more commands before the window opens and 32 fewer inside it.
 With the strict order, a probe in a scratch copy of the RTL counted about 80
 held cycles a channel, all at the startup before the traffic, and one ACT a
 channel held by them, so the order costs the workload only through the
-state that the startup leaves. The miss stands in ``signoff/pending`` with
-this reason.
+state that the startup leaves.
+
+The first reading of the miss, that channel 3 ran ahead before the window,
+was wrong. A trace of the queued bursts of each channel (a scratch copy of
+the testbench) shows every channel's backlog at the window's start equal to
+release 1.4's, 94 to 103 bursts, and each channel given 1,109 or 1,110
+requests inside the window. At the end channel 3 holds 130 bursts against
+98 in release 1.4::
+
+                 start    cycle 4,000 (1.5)   end (1.4)   end (1.5)
+  channel 0        94         100                90          106
+  channel 1       103         111                91           98
+  channel 2        98         101               103           99
+  channel 3        94         127                98          130
+
+With the ingress no longer holding every channel behind a full one, the
+link runs faster (the sender waits for a credit in 531 cycles against 557),
+and from cycle 4,000 channel 3's queue stays full. Its figure is then its
+own rate. Of its idle column slots, the turnarounds take about 370 and
+spacing within a bank group about 140, as in release 1.4, and each enqueue
+held every first burst of its channel for a cycle (Specification, Payload
+SRAM, before this change), about one cycle in five.
+
+A scratch copy without that hold (and so with wrong payloads) gave 28.62,
+so the hold is the largest cost that the rules leave open. The fourth form
+gives the first burst's read the SRAM's port and lets the enqueue's write
+wait, as the plan's finding R8 first proposed, with a hold only when a third
+write could wait (Design review, F8). It keeps every mended rule:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Form
+     - Reason
+     - Least channel
+   * - Payload reads ahead of waiting writes (released form)
+     - The enqueue's hold on first bursts was the largest cost left on a full
+       channel
+     - 28.69
+
+The figure at each channel is 28.62 to 28.74 (simulator, RTL, seed 1), and
+the hit latency stays 5 cycles, now also with requests following the hit to
+its channel (``+test=hit_followers``). The payload model checks every pick
+order at three entries and fails on the two planted faults (``make
+model-fixes``). The watermark test's ``WM_LOW`` case sent its read behind the
+last of its 29 writes once the oldest write finished sooner, so the case now
+waits for the sender to be idle before it writes the register.
 
 Ingress clock slew
 ------------------
