@@ -670,8 +670,9 @@ ports, the register map and the register fields are those of release 1.4.
 What changes at the ports is the order of commands and completions where
 the rules changed: forced REFpbs and PREs go in the order in which the banks
 fall due, a new phase waits for the other direction's owners, the phases
-turn as the Scheduling rules state, and a request to a channel no longer
-waits behind requests for another channel in the ingress. ``T_REFI`` is
+turn as the Scheduling rules state, a request to a channel no longer
+waits behind requests for another channel in the ingress, and an enqueue no
+longer holds every first burst of its channel for a cycle. ``T_REFI`` is
 supported from 32 times the longest of ``T_RRDS``, ``T_RRDL`` and
 ``T_FAW``/4 and above ``T_RFCPB``, so firmware must not write a smaller
 value.

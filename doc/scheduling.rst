@@ -229,7 +229,7 @@ Pipeline of a channel
        on the port in this cycle has left the queue's entries and is no
        dependency, though it still waits in this cycle.
    * - 4
-     - Queue entry written; its payload write waits for the SRAM's port.
+     - Queue entry written. Its payload write waits for the SRAM's port.
    * - 5
      - Column command picked into the DFI output register.
    * - 6

@@ -31,22 +31,22 @@ sch_channel_880,setup_slack_ns,0.014338
 sch_channel_880,synth_cells,22403
 sch_channel_880,timed_endpoints,16370
 sch_channel_880,wire_length_um,154763
-sch_channel_fixes,bench_columns_per_32_cycles,28.37
+sch_channel_fixes,bench_columns_per_32_cycles,28.69
 sch_channel_fixes,bench_hit_latency_cycles,5
-sch_channel_fixes,bench_workload_end_ns,6917.8
+sch_channel_fixes,bench_workload_end_ns,6876.6
 sch_channel_fixes,bench_workload_start_ns,1066.7
-sch_channel_fixes,cell_area_um2,4019.43
+sch_channel_fixes,cell_area_um2,4032.97
 sch_channel_fixes,core_area_um2,6824.84
 sch_channel_fixes,die_area_um2,7192.49
 sch_channel_fixes,excepted_endpoints,0
 sch_channel_fixes,exceptions,2
-sch_channel_fixes,hold_slack_ns,0.01532
+sch_channel_fixes,hold_slack_ns,0.014228
 sch_channel_fixes,period_ns,1.13636
-sch_channel_fixes,power_mw,6.31434
-sch_channel_fixes,setup_slack_ns,0.01939
-sch_channel_fixes,synth_cells,24251
-sch_channel_fixes,timed_endpoints,16766
-sch_channel_fixes,wire_length_um,172279
+sch_channel_fixes,power_mw,6.40842
+sch_channel_fixes,setup_slack_ns,0.019211
+sch_channel_fixes,synth_cells,24290
+sch_channel_fixes,timed_endpoints,16906
+sch_channel_fixes,wire_length_um,170586
 sch_channel_power,bench_columns_per_32_cycles,28.4
 sch_channel_power,bench_hit_latency_cycles,5
 sch_channel_power,bench_workload_end_ns,6948.4
@@ -127,22 +127,22 @@ sch_ingress_880,setup_slack_ns,0.042341
 sch_ingress_880,synth_cells,14953
 sch_ingress_880,timed_endpoints,15168
 sch_ingress_880,wire_length_um,104432
-sch_ingress_fixes,bench_columns_per_32_cycles,28.37
+sch_ingress_fixes,bench_columns_per_32_cycles,28.69
 sch_ingress_fixes,bench_hit_latency_cycles,5
-sch_ingress_fixes,bench_workload_end_ns,6917.8
+sch_ingress_fixes,bench_workload_end_ns,6876.6
 sch_ingress_fixes,bench_workload_start_ns,1066.7
-sch_ingress_fixes,cell_area_um2,2957.1
+sch_ingress_fixes,cell_area_um2,2976.49
 sch_ingress_fixes,core_area_um2,6199.18
 sch_ingress_fixes,die_area_um2,6592.49
 sch_ingress_fixes,excepted_endpoints,0
 sch_ingress_fixes,exceptions,2
-sch_ingress_fixes,hold_slack_ns,0.014284
+sch_ingress_fixes,hold_slack_ns,0.016313
 sch_ingress_fixes,period_ns,1.13636
-sch_ingress_fixes,power_mw,13.7018
-sch_ingress_fixes,setup_slack_ns,0.036303
+sch_ingress_fixes,power_mw,13.7549
+sch_ingress_fixes,setup_slack_ns,0.036621
 sch_ingress_fixes,synth_cells,16408
 sch_ingress_fixes,timed_endpoints,15362
-sch_ingress_fixes,wire_length_um,127187
+sch_ingress_fixes,wire_length_um,127722
 sch_ingress_power,bench_columns_per_32_cycles,28.4
 sch_ingress_power,bench_hit_latency_cycles,5
 sch_ingress_power,bench_workload_end_ns,6948.4
