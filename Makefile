@@ -75,9 +75,8 @@ EXCERPT_ORIGIN ?= make signoff at commit $(shell git rev-parse --short HEAD)
 .PHONY: excerpts
 excerpts:
 	for run in $(SIGNOFF_RUNS:signoff-%=%); do \
-	  case $$run in *_fixes) bars=""; working=--working-bars;; *) bars=" --release"; working=;; esac; \
-	  python3 scripts/signoff_excerpt.py build/signoff/$$run/report.json -o runs/signoff-$$run.txt $$working \
-	    --origin "'signoff run signoff/$$run.toml$$bars' in $(EXCERPT_ORIGIN)" || exit 1; \
+	  python3 scripts/signoff_excerpt.py build/signoff/$$run/report.json -o runs/signoff-$$run.txt \
+	    --origin "'signoff run signoff/$$run.toml --release' in $(EXCERPT_ORIGIN)" || exit 1; \
 	done
 
 # the targets that sign-off does not measure, on both revisions

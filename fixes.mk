@@ -208,9 +208,7 @@ signoff-sch_channel_fixes: fixes-sch_channel equiv-fixes-sch_channel
 signoff-sch_ingress_fixes: fixes-sch_ingress equiv-fixes-sch_ingress
 signoff-sch_top_fixes: fixes-sch_top equiv-fixes-sch_top signoff-sch_channel_fixes signoff-sch_ingress_fixes
 
-# release 1.5 misses the streaming goal that it keeps from release 1.1 (signoff/pending), so its runs
-# take the working bars, under which that miss leaves them open rather than failed
-FIXES_SIGNOFF_FLAGS ?= -j $(SIGNOFF_CORES)
+FIXES_SIGNOFF_FLAGS ?= --release -j $(SIGNOFF_CORES)
 
 $(addprefix signoff-,$(addsuffix _fixes,$(LEVELS))):
 	@date -u '+%F %T $@ starts'
