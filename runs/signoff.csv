@@ -209,6 +209,23 @@ sch_top_880,setup_slack_ns,0.062733
 sch_top_880,synth_cells,4870
 sch_top_880,timed_endpoints,6204
 sch_top_880,wire_length_um,97278.1
+sch_top_fixes,bench_columns_per_32_cycles,28.69
+sch_top_fixes,bench_hit_latency_cycles,5
+sch_top_fixes,bench_workload_end_ns,6643.1
+sch_top_fixes,bench_workload_start_ns,1030.5
+sch_top_fixes,cell_area_um2,1251.02
+sch_top_fixes,core_area_um2,54296.4
+sch_top_fixes,die_area_um2,55361.1
+sch_top_fixes,excepted_endpoints,10
+sch_top_fixes,exceptions,7
+sch_top_fixes,hold_slack_ns,0.020208
+sch_top_fixes,max_delays_ns,1.15641
+sch_top_fixes,period_ns,1.13636
+sch_top_fixes,power_mw,40.5638
+sch_top_fixes,setup_slack_ns,0.026674
+sch_top_fixes,synth_cells,4889
+sch_top_fixes,timed_endpoints,6204
+sch_top_fixes,wire_length_um,97086.9
 sch_top_metal,bench_columns_per_32_cycles,28.4
 sch_top_metal,bench_hit_latency_cycles,5
 sch_top_metal,bench_workload_end_ns,6712.5
