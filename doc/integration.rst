@@ -695,17 +695,17 @@ FF, is:
      - Release 1.5
    * - channel
      - 214.4, 155.5, 121.7
-     - 202.6, 146.8, 114.9
+     - 214.6, 155.5, 121.7
    * - ingress
      - 204.0, 148.2, 116.4
-     - 186.7, 135.0, 105.5
+     - 211.0, 152.9, 119.8
    * - top
      - 345.8, 254.9, 203.7
-     - 337.3, 249.6, 199.9
+     - 349.6, 258.4, 206.3
 
 The chains keep their number and ports, and their lengths follow from the
 new netlists. The block's estimated power on the streaming workload at
-880 MHz and TT is 40.08 mW against 40.33 mW in release 1.4. A metal-only
+880 MHz and TT is 40.56 mW against 40.33 mW in release 1.4. A metal-only
 fix on release 1.5 takes the spare map below, with the steps of Release 1.2.
 
 .. include:: spare_map_1.5.rst

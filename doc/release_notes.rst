@@ -28,8 +28,13 @@ owed counts rise above ``REF_POSTPONE`` rather than drop a refresh, forced
 REFpbs and PREs go in the order in which the banks fall due, a new phase
 waits for the other direction's owners, a request counts as waiting until
 the cycle after its last burst, and the ingress sends each channel its own
-oldest request. ``T_REFI`` is supported from 32 times the longest of
-``T_RRDS``, ``T_RRDL`` and ``T_FAW``/4 and above ``T_RFCPB``. ``ID`` reads
+oldest request. To keep the streaming figure that release 1.4 reached, the
+read for a first burst now goes ahead of the enqueue's payload write, which
+waits in one of two registers, and first bursts are held only when a third
+write could wait. An enqueue no longer holds a hit to an idle channel, so
+the hit latency of 5 cycles no longer asks that no request follow it.
+``T_REFI`` is supported from 32 times the longest of ``T_RRDS``, ``T_RRDL``
+and ``T_FAW``/4 and above ``T_RFCPB``. ``ID`` reads
 0x5343_4803. The RTL change is ``eco/fixes.patch`` on a copy of release 1.4's
 sources, and the testbench has a test for each defect
 (``eco/fixes_bench.patch``), each failing on release 1.4's RTL with its own
@@ -37,23 +42,21 @@ message (``make fixes-bench-cases``). Every level is laid out again with the
 frozen design's scripts on release 1.4's outline and pins, with its own
 880 MHz round and ECO reserve (``make fixes``, run record Release 1.5).
 
-Version 1.5 is not signed off. One ``make -j3 SIGNOFF_CORES=5
-signoff-fixes`` in a fresh clone of ``ba6ba3b`` with an empty build folder,
-beside the lock, ran every check of the three configurations: all passed
-but ``record``, whose rows did not exist yet, the top's gate-level
-simulation, whose build was killed for memory while two other runs shared
-the machine and which passed when run again alone, and the top's
-``levels``, which reads the partitions' verdicts. ``--record`` runs on the
-working build, whose layouts are the clean build's, then wrote the rows
-with SIGNOFF OPEN, the streaming goal alone open at the channel and
-the ingress. The top's ``--record`` run had not ended when these notes were
-written. The project's own checks passed but the ingress's utilization at
-the floorplan, 55.2% against the check's 49 to 55%, which stands in
-``signoff/pending``.
-The streaming goal stands open in ``signoff/pending``. Setup at SS is
-+19.4, +36.3 and +81.5 ps and hold at FF +15.3, +14.3 and +17.6 ps for the
-channel, the ingress and the top, and the top's estimated power is 40.08 mW
-(run record Release 1.5).
+Version 1.5 is signed off at every level with ``--release``: in a fresh
+clone of ``2999f73`` with an empty build folder beside the lock, every
+layout came out byte for byte as in the working build, and ``signoff run``
+with ``--release`` gave SIGNOFF PASS for ``sch_channel_fixes`` and
+``sch_ingress_fixes`` there and for ``sch_top_fixes`` at ``50ea562``, which
+adds only records, documents and make flags. The project's own checks passed
+on the same netlists but two, which stand in ``signoff/pending``: the
+ingress's utilization at the floorplan, 55.2% against the floorplan check's
+49 to 55% (the frozen outline holds the larger ingress), and the ingress's
+mean register arrival, 8.6 ps after the channel's with each level alone
+against 8 ps (its root is padded in whole buffers of about 20 ps; in the top
+every partition lies within -3.0 to +8.7 ps of the top's registers). The streaming figure is 28.69
+against the goal of 28.4, setup at SS is +19.2, +36.6 and +26.7 ps and hold at FF +14.2, +16.3 and +20.2 ps for
+the channel, the ingress and the top, and the top's estimated power is
+40.56 mW (run record Release 1.5).
 
 Nothing changes at the block's pins. The chip takes every file of all three
 levels and release 1.5's spare map (Integration notes, Release 1.5), and
@@ -72,12 +75,9 @@ Also in 1.5:
 
 Open in 1.5:
 
-- The streaming figure is 28.37 against the goal of 28.4 kept from release
-  1.1 (the specification asks 27). The workload finishes sooner than in 1.4
-  and the channels' mean is higher, but with the channels no longer held
-  together by the ingress, one runs ahead before the figure's window opens
-  (run record Release 1.5). It stands in ``signoff/pending``, so release
-  1.5 is not signed off.
+- The ingress starts at 55.2% utilization on the frozen outline, over the
+  floorplan check's bound of 55%, because the mended input buffer adds about
+  1,100 instances. The channel starts at 54.8%.
 - The testbench's turn checks catch turns that the rules do not allow, not
   a due turn that fails to come, and need ``BATCH_MAX`` at 255.
   ``starved_mark`` fails on release 1.4 only when the late request arrives
@@ -86,7 +86,10 @@ Open in 1.5:
   the defaults can give.
 - The pick-pipeline Murphi model keeps release 1.1's refresh order and the
   FIFO input buffer is not in the link model; the reference model follows
-  release 1.5.
+  release 1.5, and the payload model checks the new payload path.
+- A hit to a channel whose requests are still entering can start later than
+  cycle 5 (Design review, F9); the hit latency is stated for a channel with
+  no request queued or on its way.
 - The open points of 1.4 stay.
 
 Version 1.4

@@ -232,8 +232,8 @@ The channel's sign-off on the working build passed every check but its goals
 (28.37) and its mutants, 25 of 30 with the bench before the new tests. With
 the new tests, the mutant draws of the channel and the ingress pass.
 
-Release build
--------------
+First release build
+-------------------
 
 One ``make -j3 SIGNOFF_CORES=5 signoff-fixes`` in a fresh clone of commit
 ``ba6ba3b`` with an empty build folder, beside the lock, started at 05:06
@@ -333,3 +333,124 @@ test of ``current_miss``. Survivors 15, 21, 103, 105 and 107 of the channel
 and 14, 16, 17, 93 and 97 of the ingress are of the kinds argued for
 release 1.3 (reset values behind gates, free orders of the done store). No
 argument for the new draw is written yet.
+
+Payload path
+------------
+
+With the fourth form (Streaming throughput above), the channel's first
+sign-off on the working build caught 25 of 30 mutants of its new draw,
+against the bar of 85%. Survivor 22 took bit 3 of bank 5's owed count out of
+the forcing that raises the queue's urgent hold, so that at 8 owed the owner
+of a forced bank shared the column slot. The rule was stated, and nothing
+checked it. The DRAM checker now fails a column command to another bank
+while a forced bank's owner has bursts left (from the third cycle that the
+checker sees it forced and owned), and ``+test=forced_owner`` keeps one bank
+of each group busy at ``T_REFI`` 192 and ``T_CCDL`` 7 so that busy banks are
+forced while owned (83 times). The test fails on a copy with survivor 22's
+change::
+
+  ERROR dfi0 cycle 4926: column command to bank 0 while the owner of bank 5, forced and owned since cycle 4922, has bursts left
+
+A review of the payload path from its rules alone found the rows F9 to F12
+of the Design review. For F10 the SRAM's enable was first held low in a
+cycle whose read takes the waiting write. That changed the channel's
+synthesis by 134 cells (3,400.3 to 3,413.2 um2) and put its utilization at
+the floorplan at 55.0%, just over the check's bound, so the enable was put
+back and the documents now say that such a read's word is never used.
+
+The layouts of the payload path's netlists kept the frozen outline and
+pins. Their 880 MHz rounds changed 1.30%, 1.94% and 2.15% of the instances
+of the channel, the ingress and the top, and left setup of +19.0, +23.5 and
++21.9 ps and hold of +15.2, +16.6 and +20.4 ps in the flow's own figures.
+The channel starts at 54.8% utilization at the floorplan.
+
+Two ``--record`` runs of the partitions side by side, each with five cores,
+ran out of memory: the kernel killed Verilator builds of the channel's
+coverage and the ingress's activity run. Partition runs were then taken one
+or two at a time with fewer cores.
+
+Release build
+-------------
+
+A fresh clone of commit ``2999f73`` with an empty build folder, beside the
+lock, built every level with ``make -j1 fixes equiv-fixes``. All 27 DEFs of
+the release 1.5 chain (three levels, three stages) are byte for byte those
+of the working build. ``signoff run`` with ``--release`` then ran in the
+clone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - IR drop
+     - Power (goal), mW
+     - Mutants (all, control)
+     - Verdict
+   * - ``sch_channel_fixes``
+     - +19.2
+     - +14.2
+     - 1.32%
+     - 6.408 (6.649)
+     - 26 of 30, 15 of 20
+     - SIGNOFF PASS
+   * - ``sch_ingress_fixes``
+     - +36.6
+     - +16.3
+     - 0.46%
+     - 13.755 (13.847)
+     - 27 of 30, 18 of 20
+     - SIGNOFF PASS
+   * - ``sch_top_fixes``
+     - +26.7
+     - +20.2
+     - 0.57%
+     - 40.564 (41.484)
+     - 27 of 30, 17 of 20
+     - SIGNOFF PASS
+
+The top's rows of ``runs/signoff.csv`` came from a ``--record`` run on the
+working build, whose power figure counted no partition power because that
+build's partition reports had judged earlier GDS files of the same layouts
+(1.175 mW). Its power row was therefore recorded in the clone with
+``--only power`` once both partitions had passed there, at 40.564 mW with
+each channel at 6.408 and the ingress at 13.755 mW, and the top's
+``--release`` run followed at commit ``50ea562``, which adds only records,
+documents and the make flags to ``2999f73``.
+
+The project's own checks ran in the clone on the same netlists (``make
+xprop-fixes scan-shift-fixes fixes-bench-cases flat-timing-fixes
+clock-tree-fixes`` and ``check_targets.py --revision fixes``). The four-state
+reset simulation found no unknown sample on 59 control outputs over 500
+cycles, every scan chain shifted (4, 4 and 24 chains), and each of the eight
+new tests failed on release 1.4's RTL with its own message. Flat timing gave
++26.7 ps of setup at SS (the top) and +14.2 ps of hold at FF (the channels)
+in the functional mode, and +460.7 and +16.2 ps in the shift mode.
+``check_targets.py`` passed 57 items and failed the ingress's utilization at
+the floorplan (55.2%), as before. The clock balance passed but for one
+item::
+
+  FAIL SS sch_ingress registers mean against sch_channel: 191.6 ps against 183.0 ps, +8.6 ps (limit +/-8 ps)
+
+The ingress's tree is padded at its root toward the channel's insertion in
+whole buffers of about 20 ps; with the new channel one buffer took it from
+below the target to 10 ps above it at the tree's estimate. In the top every
+partition lies within -3.0 to +8.7 ps of the top's registers at SS (limit 30
+ps) and the timing passes at every level and flat, so the miss stands in
+``signoff/pending`` rather than as a new layout of the ingress and the top.
+
+CI (``.ci/run`` in a fresh clone of ``50ea562`` with an empty ``HOME``)
+passed its 13 steps in 807 s.
+
+Survivors of the new draws: channel 13 (an age bit of the ACT choice), 15
+and 105 (reset values of a bank's refresh wait), 21 (a gate enable's reset
+term), 23 (the direction in the hit and miss summaries, which change only
+when rows are closed), 91, 100 (bit 4 of the owed count, never reached), 107
+and 109; ingress 14 and 16 (free orders of the done store), 17, 93 and 97
+(reset terms of gate enables); top 5 (a holding register gate's reset
+term), 9 (the done store's order), 10 (a read phase that turns with no write
+waiting, which shows no WR), 92 and 110 (a bank's wait counters) and 96. Survivor 91 rewrites the younger waiting
+write's slot in cycles where that write is moved up anyway, because no read
+follows two waiting writes, so it cannot be seen. The others are not argued.
+

@@ -57,3 +57,6 @@ release-1.4-first,all levels,make signoff from a fresh clone,0.0,0.0,14.6,,0,553
 release-1.4,all levels,make signoff from a fresh clone,0.0,0.0,14.6,,0,55361.1,,"commit 8a1f117 with an empty build folder beside the lock: SIGNOFF PASS with --release at all fifteen configurations of 1.0 to 1.4 in 2 h 11 min, every DEF as in the earlier builds; own checks of 1.0 to 1.4 passed (check_targets 58 items on 1.4, 334 free spares at the top); 3 h 10 min"
 release-1.5-first,sch_ingress,signoff,0.0,0.0,14.3,,0,6592.5,,"first sign-off of the mended ingress failed the clock slew at TT, 75.5 ps on 7 pins: both ORT SRAMs on one register leaf; then 62.2 ps on 2 pins with a leaf spread over 47 um; the stage's span limit had never reached the tree builder"
 release-1.5,all levels,make signoff-fixes from a fresh clone,0.0,0.0,14.3,,0,55361.1,,"commit ba6ba3b with an empty build folder: every check passed at all three levels but record (no row yet), the top's gatesim (its Verilator build killed for memory beside two record runs) and levels; streaming goal 28.37 against 28.4 open; setup +19.4/+36.3/+81.5 ps, hold +15.3/+14.3/+17.6 ps, power 6.314/13.702/40.079 mW"
+release-1.5-payload-channel,sch_channel,signoff (working build),0.0,0.0,14.2,,0,7192.5,4033.0,"payload reads ahead of waiting writes: streaming 28.69; FAIL mutants 25 of 30 (survivor 22, the forced owner's hold), coverage killed for memory beside the ingress's run; setup +19.2 ps, power 6.408 mW"
+release-1.5-payload-ce,sch_channel,final + GDS,17.5,0.0,16.1,,0,7192.5,,"SRAM enable held low on a read of a waiting write: synthesis 24,425 cells and 3,413.2 um2 (+134 cells), utilization at the floorplan 55.0%, over the check's bound; withdrawn before sign-off"
+release-1.5-payload,all levels,signoff --release in a fresh clone,0.0,0.0,14.2,,0,55361.1,,"commit 2999f73 (the top at 50ea562) with an empty build folder: SIGNOFF PASS at sch_channel_fixes, sch_ingress_fixes and sch_top_fixes; streaming 28.69; setup +19.2/+36.6/+26.7 ps, hold +14.2/+16.3/+20.2 ps, power 6.408/13.755/40.564 mW; own checks: ingress utilization 55.2% and ingress clock 8.6 ps after the channel's (limit 8) missed"

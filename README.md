@@ -23,18 +23,18 @@ with seven defects of the scheduler mended: lost refreshes, a starved bank
 owner at a turn, late startup refreshes, head-of-line blocking in the
 ingress, two early phase turns and a lifted starved mark. `ID` reads
 0x5343_4803, and every level is laid out again on release 1.4's outline and
-pins (run record Release 1.5). The machine's `signoff` command is the
-project's sign-off, and only its SIGNOFF PASS counts. Version 1.5 is not
-signed off: its streaming figure of 28.37 misses the goal of 28.4 that it
-keeps from release 1.1. In a clean build of `ba6ba3b` every other check
-passed but `record`, for which the new configurations had no rows yet, and
-the top's gate-level simulation, whose build ran out of memory beside two
-other runs and passed when run again alone. `--record` runs on the working
-build, whose layouts are the clean build's byte for byte, then wrote the
-rows, with SIGNOFF OPEN and the streaming goal alone open
-at the channel and the ingress; the top's `--record` run had not ended when
-this was written, so `runs/signoff.csv` has no row for `sch_top_fixes` yet
-(run record Release 1.5).
+pins (run record Release 1.5). To keep the streaming figure of 28.4 that
+release 1.4 reached, the read for a first burst now goes ahead of the
+enqueue's payload write, which waits in one of two registers (figure 28.69).
+The machine's `signoff` command is the project's sign-off, and only its
+SIGNOFF PASS counts. Version 1.5 is signed off: in a fresh clone with an
+empty build folder, every layout came out byte for byte as in the working
+build, and `signoff run` with `--release` gave SIGNOFF PASS for
+`sch_channel_fixes`, `sch_ingress_fixes` and `sch_top_fixes` (run record
+Release 1.5, Release build). Two targets of the project's own checks are
+missed: the ingress starts at 55.2% utilization on the frozen outline,
+against the floorplan check's 49 to 55%, and its mean clock arrival alone is
+8.6 ps after the channel's, against 8 ps.
 
 Version 1.4 is commit `ff2b4fa`, release 1.3 with the watermarks that the
 channels apply limited to the queue depth and `ID` reading 0x5343_4802, made
@@ -77,38 +77,39 @@ same figures and layouts as the working build in which the fix was made
 (run records Release 1.4 build and Metal-only ECO of release 1.4). Report
 excerpts from the build of `8a1f117`, which gave releases 1.0 to 1.3 as the
 build of `4c391c9` did, are in [runs/](runs/) (`signoff-<configuration>.txt`, written by `make excerpts`).
-Release 1.5's column is from the sign-off runs of one `make -j3
-SIGNOFF_CORES=5 signoff-fixes` in a fresh clone of commit `ba6ba3b` with an
-empty build folder, and from the project's own checks that followed in the
-same clone (run record Release 1.5). The ingress of release 1.1 is the revision's, so its column repeats the
+Release 1.5's column is from the `--release` sign-off runs and the project's
+own checks in a fresh clone of commit `2999f73` with an empty build folder,
+the top's run and the checks after it at `50ea562`, whose changes after
+`2999f73` are records, documents and make flags only (run record Release
+1.5, Release build). The ingress of release 1.1 is the revision's, so its column repeats the
 880 MHz ingress. Power figures are estimates at TT from activity without
 cell delays, with the SRAMs at their Liberty and assumed power.
 
 | Target | Limit | 850 MHz | 880 MHz revision | Release 1.1 (refresh change) | Release 1.2 (ECO reserve) | Release 1.3 (clock gates) | Release 1.4 (watermark limit, metal only) | Release 1.5 (mended scheduler) | Source | State |
 |---|---|---|---|---|---|---|---|---|---|---|
-| Setup at SS with 5% OCV and 35 ps uncertainty | slack at least 0 | channel +29.7 ps, ingress +48.4 ps, top +102.9 ps | channel +14.3 ps, ingress +42.3 ps, top +62.7 ps | channel +15.6 ps, top +62.7 ps | channel +15.1 ps, ingress +42.3 ps, top +62.7 ps | channel +17.3 ps, ingress +32.9 ps (1.3's), top +82.9 ps | channel +17.3 ps, ingress +32.9 ps, top +82.9 ps | channel +19.4 ps, ingress +36.3 ps, top +81.5 ps | whole sign-off of each level | met |
-| Hold at FF, 8 ps uncertainty | slack at least 0 | channel +8.6 ps, ingress +10.7 ps, top +11.0 ps | channel +16.4 ps, ingress +14.5 ps, top +19.8 ps | channel +16.2 ps, top +19.8 ps | channel +16.3 ps, ingress +14.5 ps, top +19.8 ps | channel +14.6 ps, ingress +14.9 ps (1.3's), top +18.0 ps | channel +14.6 ps, ingress +14.9 ps, top +18.0 ps | channel +15.3 ps, ingress +14.3 ps, top +17.6 ps | whole sign-off of each level | met |
+| Setup at SS with 5% OCV and 35 ps uncertainty | slack at least 0 | channel +29.7 ps, ingress +48.4 ps, top +102.9 ps | channel +14.3 ps, ingress +42.3 ps, top +62.7 ps | channel +15.6 ps, top +62.7 ps | channel +15.1 ps, ingress +42.3 ps, top +62.7 ps | channel +17.3 ps, ingress +32.9 ps (1.3's), top +82.9 ps | channel +17.3 ps, ingress +32.9 ps, top +82.9 ps | channel +19.2 ps, ingress +36.6 ps, top +26.7 ps | whole sign-off of each level | met |
+| Hold at FF, 8 ps uncertainty | slack at least 0 | channel +8.6 ps, ingress +10.7 ps, top +11.0 ps | channel +16.4 ps, ingress +14.5 ps, top +19.8 ps | channel +16.2 ps, top +19.8 ps | channel +16.3 ps, ingress +14.5 ps, top +19.8 ps | channel +14.6 ps, ingress +14.9 ps (1.3's), top +18.0 ps | channel +14.6 ps, ingress +14.9 ps, top +18.0 ps | channel +14.2 ps, ingress +16.3 ps, top +20.2 ps | whole sign-off of each level | met |
 | Shift mode, clk 100 MHz and cfg_clk 50 MHz | slack at least 0 | setup +4.36 ns (channel), hold as above | the same | as the revision | as the revision | as 1.3 | setup +4.39 ns (ingress), hold as above | setup +4.38 ns (channel), hold as above | whole sign-off of each level | met |
-| Flat timing across the hierarchy, setup at SS and hold at FF | slack at least 0 | func +73.8 and +8.6 ps; shift +460.4 and +8.6 ps | func +33.9 and +14.5 ps; shift +460.4 and +15.3 ps | func +29.8 and +14.5 ps; shift +460.4 and +15.3 ps | func +29.3 and +14.5 ps; shift +460.4 and +15.3 ps | func +32.9 and +14.6 ps; shift +415.0 and +16.0 ps | func +32.9 and +14.6 ps; shift +415.0 and +16.0 ps | func +36.3 and +14.3 ps; shift +455.9 and +16.0 ps | `make flat-timing`, `make -f timing.mk flat-timing-880`, `make flat-timing-refresh`, `make flat-timing-spares` (run record Flat timing) | met |
-| Clock balance: ingress against channel alone; partitions and cfg_clk against the top's clk registers; SRAMs | 8 ps; 30 ps; SRAM no more than 8 ps early | +7.7 ps; -6.9 to +15.2 ps; SRAMs 16.1 ps or more after | +7.6 ps; -7.0 to +15.2 ps; SRAMs 16.1 ps or more after | +7.5 ps; -7.0 to +15.3 ps; SRAMs 16.1 ps or more after | +7.5 ps; -7.0 to +15.3 ps; SRAMs 16.1 ps or more after | +1.7 ps; -12.9 to +17.8 ps; SRAMs 17.0 ps or more after, as 1.3 within 0.1 ps | +1.7 ps; -12.9 to +17.8 ps; SRAMs 17.0 ps or more after | -5.2 ps; -1.0 to +8.1 ps; SRAMs 15.1 ps or more after | `make -f timing.mk clock-tree` (run record Clock tree insertion and skew), at SS and FF | met, (a) by 0.3 ps |
+| Flat timing across the hierarchy, setup at SS and hold at FF | slack at least 0 | func +73.8 and +8.6 ps; shift +460.4 and +8.6 ps | func +33.9 and +14.5 ps; shift +460.4 and +15.3 ps | func +29.8 and +14.5 ps; shift +460.4 and +15.3 ps | func +29.3 and +14.5 ps; shift +460.4 and +15.3 ps | func +32.9 and +14.6 ps; shift +415.0 and +16.0 ps | func +32.9 and +14.6 ps; shift +415.0 and +16.0 ps | func +26.7 and +14.2 ps; shift +460.7 and +16.2 ps | `make flat-timing`, `make -f timing.mk flat-timing-880`, `make flat-timing-refresh`, `make flat-timing-spares` (run record Flat timing) | met |
+| Clock balance: ingress against channel alone; partitions and cfg_clk against the top's clk registers; SRAMs | 8 ps; 30 ps; SRAM no more than 8 ps early | +7.7 ps; -6.9 to +15.2 ps; SRAMs 16.1 ps or more after | +7.6 ps; -7.0 to +15.2 ps; SRAMs 16.1 ps or more after | +7.5 ps; -7.0 to +15.3 ps; SRAMs 16.1 ps or more after | +7.5 ps; -7.0 to +15.3 ps; SRAMs 16.1 ps or more after | +1.7 ps; -12.9 to +17.8 ps; SRAMs 17.0 ps or more after, as 1.3 within 0.1 ps | +1.7 ps; -12.9 to +17.8 ps; SRAMs 17.0 ps or more after | +8.6 ps, over the limit; -3.0 to +8.7 ps; SRAMs 15.4 ps or more after | `make -f timing.mk clock-tree` (run record Clock tree insertion and skew), at SS and FF | met to release 1.4, (a) by 0.3 ps; release 1.5's ingress is 8.6 ps after the channel alone, over the 8 ps |
 | Port budgets (request 50%, DFI 40%, completion 45%, AXI 40% of cfg_clk) | as stated | held by the constraints | the same shares of the shorter periods | the revision's | the revision's | the revision's | the revision's | the revision's | sign-off sdc and slack checks | met |
-| ECO changes per level | at most 3% of instances, flops, floorplan and pins frozen |  | channel 1.41%, ingress 1.83%, top 2.58% | refresh change: channel 2.90% (483 added, 151 removed, 109 resized) | no cell of 1.1 moved, removed or resized; spares and decap only | metal only: 29 spares joined, no cell added, moved, removed or resized, 79 nets routed again; masks V1 to V6 and M2 to M7 change | a new netlist of every level; its 880 MHz rounds changed 1.51%, 1.94% and 2.73%, without the 3% limit | a new netlist of every level; its 880 MHz rounds changed 1.38%, 1.83% and 2.45%, without the 3% limit | `eco_1.txt` of each round, `check_targets.py --revision 880`, sign-off frozen check | met |
+| ECO changes per level | at most 3% of instances, flops, floorplan and pins frozen |  | channel 1.41%, ingress 1.83%, top 2.58% | refresh change: channel 2.90% (483 added, 151 removed, 109 resized) | no cell of 1.1 moved, removed or resized; spares and decap only | metal only: 29 spares joined, no cell added, moved, removed or resized, 79 nets routed again; masks V1 to V6 and M2 to M7 change | a new netlist of every level; its 880 MHz rounds changed 1.51%, 1.94% and 2.73%, without the 3% limit | a new netlist of every level; its 880 MHz rounds changed 1.30%, 1.94% and 2.15%, without the 3% limit | `eco_1.txt` of each round, `check_targets.py --revision 880`, sign-off frozen check | met |
 | Equivalence of each ECO netlist with the frozen RTL | proved |  | all three equivalent | channel proved equal to the patched RTL; ingress and top unchanged | all three levels proved equal to their RTL | top proved equal to the patched RTL; partitions 1.3's | all three proved equal to the gated RTL; each gated unit in lockstep with its released form | all three proved equal to the mended RTL | `make equiv-eco-<level>`, sign-off equiv and rtl | met |
-| SLVT share of cells | at most 35% | 2.4% channel, 1.1% ingress, 14.3% top | 2.4%, 1.1%, 13.4% | 2.5%, 1.1%, 13.4% | no spare is SLVT | 3.3%, 1.2%, 11.3% | 3.3%, 1.2%, 11.3% | 2.6%, 1.1%, 12.0% | `make check-targets` | met |
+| SLVT share of cells | at most 35% | 2.4% channel, 1.1% ingress, 14.3% top | 2.4%, 1.1%, 13.4% | 2.5%, 1.1%, 13.4% | no spare is SLVT | 3.3%, 1.2%, 11.3% | 3.3%, 1.2%, 11.3% | 3.0%, 1.4%, 10.8% | `make check-targets` | met |
 | Outline | about 2:1 | 324.4 x 170.6 um (1.90:1), 55,361 um2 | the same | the same | the same | 1.3's | the same, with 1.2's pins | the frozen outline | top layout | met |
-| Partition utilization at the start | 52% | 51.2% channel, 52.3% ingress (56.0% and 56.2% placed) | the same floorplan (56.3% and 56.6% placed) | the same floorplan | the same floorplan (57.5% and 57.3% placed) | 1.3's | 1.2's outline (53.1% and 53.0% at the floorplan, 59.2% and 58.6% placed) | the frozen outline (54.5% and 55.2% at the floorplan, over the check's 55% at the ingress; 60.7% and 60.4% placed) | floorplan check | met to release 1.4; release 1.5's ingress starts at 55.2%, over the check's bound of 55% |
+| Partition utilization at the start | 52% | 51.2% channel, 52.3% ingress (56.0% and 56.2% placed) | the same floorplan (56.3% and 56.6% placed) | the same floorplan | the same floorplan (57.5% and 57.3% placed) | 1.3's | 1.2's outline (53.1% and 53.0% at the floorplan, 59.2% and 58.6% placed) | the frozen outline (54.8% and 55.2% at the floorplan, over the check's 55% at the ingress; 60.9% and 60.7% placed) | floorplan check | met to release 1.4; release 1.5's ingress starts at 55.2%, over the check's bound of 55% |
 | Plain channels between partitions | at most 12 um | at most 12 um | the same | the same | the same | the same | the same | the same | `make check-targets` | met |
 | Routing layers, every third M7 track reserved | M1-M6 partitions, M1-M7 top | as stated, no wire on a reserved track | the same | the same | the same | the same | the same | the same | sign-off routing, `make check-targets` | met |
-| Static IR drop (1.5% partition plus 1.5% top) | 3% per rail | channel 1.29%, ingress 0.45%, top 0.60% | channel 1.32%, ingress 0.45%, top 0.61% | channel 1.32%, top 0.61% | channel 1.32%, ingress 0.46%, top 0.61% | channel 1.32%, ingress 0.46%, top 0.56% | channel 1.32%, ingress 0.46%, top 0.56% | channel 1.32%, ingress 0.46%, top 0.56% | whole sign-off of each level | met |
+| Static IR drop (1.5% partition plus 1.5% top) | 3% per rail | channel 1.29%, ingress 0.45%, top 0.60% | channel 1.32%, ingress 0.45%, top 0.61% | channel 1.32%, top 0.61% | channel 1.32%, ingress 0.46%, top 0.61% | channel 1.32%, ingress 0.46%, top 0.56% | channel 1.32%, ingress 0.46%, top 0.56% | channel 1.32%, ingress 0.46%, top 0.57% | whole sign-off of each level | met |
 | DRC and LVS | clean | clean at every level | clean at every level | clean | clean | clean | clean | clean | whole sign-off of each level | met |
-| Hit latency, request port to first DFI command | at most 7 cycles | 5 cycles | 5 cycles | 5 cycles (goal 5) | 5 cycles (goal 5) | 5 cycles (goal 5) | 5 cycles (goal 5) | 5 cycles (goal 5), also beside a full channel; each request that follows to the channel adds a cycle | `+test=hit_latency` | met |
-| Streaming throughput per channel, refresh on | at least 27 of 32 | 28.15 (least channel) | the same RTL | 28.40 (goal 28.4) | 28.40 (goal 28.4) | 28.40 (goal 28.4) | 28.40 (goal 28.4) | 28.37 (goal 28.4, missed) | `+test=stream_workload` | met (27); release 1.5 misses its own goal of 28.4 |
-| Size | about 116,000 cells | 109,402 cells over all levels; 128,426 placed with buffers and taps | 130,114 placed (4 x 25,624 channel, 17,905 ingress, 9,713 top) | 131,446 placed (4 x 25,957 channel) | 4 x 26,339 channel, 18,289 ingress, 10,048 top placed | 1.3's placed cells | 4 x 27,337 channel, 18,646 ingress, 9,996 top placed | 4 x 28,359 channel, 19,521 ingress, 10,051 top placed | sign-off size and placement | within the estimate |
-| Testbench coverage | 90% lines and branches | 100% lines, 98.2% branches | the same RTL | channel 100% lines and branches, top 100% and 98.2% | as 1.1 | top 100% lines, 98.3% branches | channel and ingress 100% lines and branches, top 100% and 98.3% | channel and ingress 100% lines and branches, top 100% lines, 98.4% branches | sign-off coverage | met |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | channel 27, 18; ingress 26, 18; top 27, 17 | the same draws | channel 27, 18; top 27, 17 | channel 27, 18; ingress 26, 18; top 27, 17 | top 28, 17 (the draw of 1.3) | channel 27, 16; ingress 27, 18; top 28, 17 | channel 26, 16; ingress 27, 18; top 27, 17 | sign-off mutants | met |
-| Standard-cell power, streaming workload at 880 MHz, TT (estimate) | a tenth below release 1.2 (goals 6.649, 13.847 and 41.484 mW with the SRAMs) | | | | channel 7.255, ingress 14.830, top 45.005 mW (cells 3.55, 4.83 and 20.2 mW) | top 40.334 mW (goal 41.484), partitions 1.3's | channel 6.374, ingress 13.662, top 40.334 mW (cells -24.8%, -24.2% and -23.1%) | channel 6.314, ingress 13.702, top 40.079 mW | sign-off power and goals; run record Power recovery with clock gates | met |
+| Hit latency, request port to first DFI command | at most 7 cycles | 5 cycles | 5 cycles | 5 cycles (goal 5) | 5 cycles (goal 5) | 5 cycles (goal 5) | 5 cycles (goal 5) | 5 cycles (goal 5), also beside a full channel and with requests following it; a hit to a channel whose requests still enter can be later (Design review, F9) | `+test=hit_latency` | met |
+| Streaming throughput per channel, refresh on | at least 27 of 32 | 28.15 (least channel) | the same RTL | 28.40 (goal 28.4) | 28.40 (goal 28.4) | 28.40 (goal 28.4) | 28.40 (goal 28.4) | 28.69 (goal 28.4) | `+test=stream_workload` | met (27); release 1.5 also meets its own goal of 28.4 |
+| Size | about 116,000 cells | 109,402 cells over all levels; 128,426 placed with buffers and taps | 130,114 placed (4 x 25,624 channel, 17,905 ingress, 9,713 top) | 131,446 placed (4 x 25,957 channel) | 4 x 26,339 channel, 18,289 ingress, 10,048 top placed | 1.3's placed cells | 4 x 27,337 channel, 18,646 ingress, 9,996 top placed | 4 x 28,267 channel, 19,610 ingress, 10,703 top placed | sign-off size and placement | within the estimate |
+| Testbench coverage | 90% lines and branches | 100% lines, 98.2% branches | the same RTL | channel 100% lines and branches, top 100% and 98.2% | as 1.1 | top 100% lines, 98.3% branches | channel and ingress 100% lines and branches, top 100% and 98.3% | channel and ingress 100% lines and branches, top 100% lines, 98.5% branches | sign-off coverage | met |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | channel 27, 18; ingress 26, 18; top 27, 17 | the same draws | channel 27, 18; top 27, 17 | channel 27, 18; ingress 26, 18; top 27, 17 | top 28, 17 (the draw of 1.3) | channel 27, 16; ingress 27, 18; top 28, 17 | channel 26, 15; ingress 27, 18; top 27, 17 | sign-off mutants | met |
+| Standard-cell power, streaming workload at 880 MHz, TT (estimate) | a tenth below release 1.2 (goals 6.649, 13.847 and 41.484 mW with the SRAMs) | | | | channel 7.255, ingress 14.830, top 45.005 mW (cells 3.55, 4.83 and 20.2 mW) | top 40.334 mW (goal 41.484), partitions 1.3's | channel 6.374, ingress 13.662, top 40.334 mW (cells -24.8%, -24.2% and -23.1%) | channel 6.408, ingress 13.755, top 40.564 mW | sign-off power and goals; run record Power recovery with clock gates | met |
 | Watermark limit and ID of release 1.4 | min(WM_HIGH, 29), min(WM_LOW, 28), ID 0x5343_4802 | | | | | | every value 24 to 63 and three writes in mid-traffic pass; the test fails on 1.3's RTL and on four wrong limits | limit kept; ID 0x5343_4803 | `+test=watermarks`, `make metal-bench-cases` | met |
-| SIGNOFF PASS at every level | every level | sch_channel, sch_ingress, sch_top | sch_channel_880, sch_ingress_880, sch_top_880 | sch_channel_refresh, sch_top_refresh (ingress: sch_ingress_880) | sch_channel_spares, sch_ingress_spares, sch_top_spares | sch_top_metal, with sch_channel_power and sch_ingress_power | sch_channel_power, sch_ingress_power, sch_top_power | not signed off: in the clean build of `ba6ba3b` every check passed at every level but `record` (no row yet), the top's `gatesim` (its build was killed for memory) and `levels`, with the streaming goal open | whole sign-off runs | met to release 1.4; open for release 1.5 |
+| SIGNOFF PASS at every level | every level | sch_channel, sch_ingress, sch_top | sch_channel_880, sch_ingress_880, sch_top_880 | sch_channel_refresh, sch_top_refresh (ingress: sch_ingress_880) | sch_channel_spares, sch_ingress_spares, sch_top_spares | sch_top_metal, with sch_channel_power and sch_ingress_power | sch_channel_power, sch_ingress_power, sch_top_power | sch_channel_fixes, sch_ingress_fixes, sch_top_fixes | whole sign-off runs | met |
 
 ## What is closed and what is open
 
@@ -175,44 +176,55 @@ refreshes, head-of-line blocking in the ingress, two early turns and a
 lifted starved mark. The rules were stated first in the Interface and the
 Scheduling rules, with twelve more that a tester had to guess, and a review
 found seven faults in them (Design review, F1 to F7), settled in the
-documents. Every level is laid out again on the frozen outline and pins with
-its own 880 MHz round and reserve, and each netlist is proved equal to the
-patched RTL.
-In the clean build of `ba6ba3b` the three configurations gave setup at SS
-of +19.4, +36.3 and +81.5 ps, hold at FF of +15.3, +14.3 and +17.6 ps and
-40.08 mW at the top, and flat timing across the hierarchy +36.3 ps of setup
-and +14.3 ps of hold in the functional mode.The project's own checks passed in
-the same clone (four-state reset, scan shift through every chain, flat
-timing, clock balance, and each new test failing on release 1.4's RTL) but
-the ingress's utilization at the floorplan, 55.2% against the check's 49 to
-55%, because the frozen outline holds the larger ingress; it stands in
-`signoff/pending`.
+documents. The mends left the streaming figure at 28.37, because each
+enqueue held every first burst of its channel for a cycle and one channel's
+queue stayed full. The read for a first burst now goes ahead of the
+enqueue's payload write, which waits in one of two registers, and the figure
+is 28.69. That change was reviewed as well (Design review, F8 to F12) and is
+checked by a payload model of every pick order (`make model-fixes`). Every
+level is laid out again on the frozen outline and pins with its own 880 MHz
+round and reserve, and each netlist is proved equal to the patched RTL. The
+three configurations pass sign-off with `--release`, with setup at SS of
++19.2, +36.6 and +26.7 ps, hold at FF of +14.2, +16.3 and +20.2 ps and
+40.56 mW at the top. The project's own checks passed in the same clone
+(four-state reset, scan shift through every chain, flat timing, clock
+balance in the top, and each new test failing on release 1.4's RTL) but two
+items: the ingress's utilization at the floorplan, 55.2% against the check's
+49 to 55%, because the frozen outline holds the larger ingress, and the
+ingress's mean register arrival 8.6 ps after the channel's, each level alone,
+against 8 ps, because its root is padded in whole buffers of about 20 ps.
+Both stand in `signoff/pending`.
 
 Open and weak points:
 
-- Release 1.5 is not signed off. Its streaming figure is 28.37 against the
-  goal of 28.4 that it keeps from release 1.1 (the specification asks 27),
-  after three forms of the change (run record Release 1.5). The workload
-  ends sooner than in 1.4 and the channels' mean is 28.51 against 28.44, but
-  with the ingress no longer holding every channel behind a full one, one
-  channel runs ahead before the figure's window opens. It stands in
-  `signoff/pending`, and release 1.5's runs take the working bars.
 - Release 1.5's ingress starts at 55.2% utilization on the frozen outline,
   over the floorplan check's bound of 55% around the specification's 52%,
   because the mended input buffer adds about 1,100 instances; it stands in
   `signoff/pending`.
+- Release 1.5's ingress, laid out alone, has its mean register clock arrival
+  8.6 ps after the channel's at SS, over the clock balance check's 8 ps. Its
+  root is padded toward the channel's insertion in whole buffers of about
+  20 ps, and one buffer overshot. In the top every partition lies within
+  -3.0 to +8.7 ps of the top's registers, and timing passes at every level
+  and flat. It stands in `signoff/pending`.
 - Release 1.5's supported `T_REFI` also rests on a second bound, `T_RAS` +
   `T_RP` + `T_RFCPB` + `T_RCD` + `T_FAW` + 4 x S (Design review, F1 and F2),
   derived from one forced bank's sequence and not proved; no testbench run
   sets the timings at their maximum at that bound, and the DRAM checker still
   takes 32 x S alone as the supported range.
-- The hit latency of 5 cycles holds with no other request for the channel
-  in cycle 1; each request that follows to the same channel delays it a
-  cycle (Design review, F3). Whether a channel so fed is idle in the
-  requirement's sense is not settled.
-- Channel survivors 22 and 99 of release 1.5's draw change bit 4 of the
-  five-bit owed count, which no test drives to 16 or more; the other
-  survivors of the new draws are not argued yet.
+- The hit latency of 5 cycles holds in a channel with no request queued or
+  on its way, whatever follows the hit; a hit to a channel whose requests
+  are still entering can start later (8 cycles in the review's case, Design
+  review, F9). Whether a channel so fed is idle in the requirement's sense
+  is not settled.
+- Release 1.5's mutant draws meet the bars (channel 26 of 30 and 15 of 20),
+  but their survivors are not all argued. Channel survivor 100 changes bit
+  4 of the five-bit owed count, which no test drives to 16 or more, and
+  survivor 23 takes the phase's direction out of the hit and miss summaries
+  that steer the PREs, which changes only when rows are closed. Survivor 91
+  rewrites the younger waiting write's slot in cycles where that write is
+  moved up anyway, since no read follows two waiting writes, and cannot be
+  seen. The list of each level is in the run record Release 1.5.
 - No directed test writes `REF_POSTPONE` or `CTRL.refresh_enable` during a
   refresh hold (F4) or meets a forced PRE with a turnaround's early REFpb
   (F5); the DRAM checker's order rule covers both in every run.
@@ -287,8 +299,10 @@ Open and weak points:
   forced banks lowest number first, and no run goes below 200 cycles.
 - SRAM timing and power rest on typical-only views and are estimates.
 
-`signoff/pending` lists two items of release 1.5: its streaming goal and
-the ingress's utilization at the floorplan. Releases 1.0 to 1.4 have none.
+`signoff/pending` lists two items of release 1.5, the ingress's
+utilization at the floorplan and its clock arrival against the channel's,
+both targets of the project's own checks and not of sign-off. Releases 1.0
+to 1.4 have none.
 The hand-off SDC comparison is a check of the hand-off package, not a
 sign-off target, and its misses are listed above and in the release notes.
 
@@ -319,6 +333,7 @@ and scan targets. Other targets:
 | `make -f timing.mk flat-timing clock-tree` | flat timing and the clock-balance check on the sign-off outputs (`-880` for the revision) |
 | `make excerpts` | the report excerpts `runs/signoff-<configuration>.txt` from the reports of the last `make signoff` |
 | `make model` | the reference model and the two protocol models (outside CI) |
+| `make model-fixes` | release 1.5's reference model, pick model and payload model, with the payload model's two planted faults (outside CI) |
 | `make xprop`, `make scan-shift`, `make check-targets` | the project's own checks |
 
 Releases 1.1 to 1.4 are built, signed off and packaged at their own commits,
