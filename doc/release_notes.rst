@@ -42,13 +42,14 @@ message (``make fixes-bench-cases``). Every level is laid out again with the
 frozen design's scripts on release 1.4's outline and pins, with its own
 880 MHz round and ECO reserve (``make fixes``, run record Release 1.5).
 
-Version 1.5 is signed off at every level with ``--release``: in a fresh
+Version 1.5 passes sign-off at every level with ``--release``: in a fresh
 clone of ``2999f73`` with an empty build folder beside the lock, every
 layout came out byte for byte as in the working build, and ``signoff run``
 with ``--release`` gave SIGNOFF PASS for ``sch_channel_fixes`` and
 ``sch_ingress_fixes`` there and for ``sch_top_fixes`` at ``50ea562``, which
-adds only records, documents and make flags. The project's own checks passed
-on the same netlists but two, which stand in ``signoff/pending``: the
+adds only records, documents and make flags. It is not signed off as a
+whole: the project's own checks passed on the same netlists but two, which
+stand in ``signoff/pending``: the
 ingress's utilization at the floorplan, 55.2% against the floorplan check's
 49 to 55% (the frozen outline holds the larger ingress), and the ingress's
 mean register arrival, 8.6 ps after the channel's with each level alone

@@ -27,14 +27,15 @@ pins (run record Release 1.5). To keep the streaming figure of 28.4 that
 release 1.4 reached, the read for a first burst now goes ahead of the
 enqueue's payload write, which waits in one of two registers (figure 28.69).
 The machine's `signoff` command is the project's sign-off, and only its
-SIGNOFF PASS counts. Version 1.5 is signed off: in a fresh clone with an
-empty build folder, every layout came out byte for byte as in the working
-build, and `signoff run` with `--release` gave SIGNOFF PASS for
+SIGNOFF PASS counts. Version 1.5 passes sign-off at every level: in a fresh
+clone with an empty build folder, every layout came out byte for byte as in
+the working build, and `signoff run` with `--release` gave SIGNOFF PASS for
 `sch_channel_fixes`, `sch_ingress_fixes` and `sch_top_fixes` (run record
-Release 1.5, Release build). Two targets of the project's own checks are
-missed: the ingress starts at 55.2% utilization on the frozen outline,
-against the floorplan check's 49 to 55%, and its mean clock arrival alone is
-8.6 ps after the channel's, against 8 ps.
+Release 1.5, Release build). It is not signed off as a whole, because two
+targets of the project's own checks are missed: the ingress starts at 55.2%
+utilization on the frozen outline, against the floorplan check's 49 to 55%,
+and its mean clock arrival alone is 8.6 ps after the channel's, against 8
+ps. Both stand in `signoff/pending`.
 
 Version 1.4 is commit `ff2b4fa`, release 1.3 with the watermarks that the
 channels apply limited to the queue depth and `ID` reading 0x5343_4802, made
