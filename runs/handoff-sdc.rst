@@ -313,7 +313,7 @@ hold comparisons of the 850 MHz top. Four figures of that top and one of the
 880 MHz top were optimistic, three of them hidden inside a miss that was
 pessimistic in total. OpenSTA took ``u_perf.g_channel[0].g_kind[4].count[0]`` as the
 reference register of ``clk`` at the top, and the router takes
-``u_perf.g_channel[1].g_kind[3].count[0]``, at both revisions. The helper's
+``u_perf.g_channel[1].g_kind[3].count[0]``, at both revisions. The flow's
 procedures for OpenSTA leave out the macros that the layout database names,
 so without a database they counted the five partition clock pins as
 registers, and the mean moved by about 1 ps. The first lines of the top's
