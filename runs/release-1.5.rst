@@ -440,8 +440,11 @@ partition lies within -3.0 to +8.7 ps of the top's registers at SS (limit 30
 ps) and the timing passes at every level and flat, so the miss stands in
 ``signoff/pending`` rather than as a new layout of the ingress and the top.
 
-CI (``.ci/run`` in a fresh clone of ``50ea562`` with an empty ``HOME``)
-passed its 13 steps in 807 s.
+In the same clone, ``make handoff-rev880_1.5`` (after ``make eco``, whose
+880 MHz views the hand-off constraints take as well) wrote the package of
+release 1.5, 38 files from the layouts that the three ``--release`` runs
+judged. CI (``.ci/run`` in a fresh clone of ``50ea562`` with an empty
+``HOME``) passed its 13 steps in 807 s.
 
 Survivors of the new draws: channel 13 (an age bit of the ACT choice), 15
 and 105 (reset values of a bank's refresh wait), 21 (a gate enable's reset
