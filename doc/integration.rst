@@ -673,9 +673,8 @@ fall due, a new phase waits for the other direction's owners, the phases
 turn as the Scheduling rules state, a request to a channel no longer
 waits behind requests for another channel in the ingress, and an enqueue no
 longer holds every first burst of its channel for a cycle. ``T_REFI`` is
-supported from 32 times the longest of ``T_RRDS``, ``T_RRDL`` and
-``T_FAW``/4 and above ``T_RFCPB``, so firmware must not write a smaller
-value.
+supported from the floor given in the Interface (Registers), so firmware
+must not write a smaller value.
 
 Every level is laid out again from the RTL, with its own 880 MHz round and
 ECO reserve. At the pins nothing changes: the outline, the pin positions and

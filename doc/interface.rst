@@ -380,8 +380,9 @@ timing and N the parameter.
    * - 0x000
      - ``ID``
      - 31:0
-     - 0x5343_4802
-     - Read only. Releases 1.0 to 1.3 read 0x5343_4801.
+     - 0x5343_4803
+     - Read only. Releases 1.0 to 1.3 read 0x5343_4801 and release 1.4
+       0x5343_4802.
    * - 0x004
      - ``CTRL``
      - 0

@@ -33,10 +33,9 @@ read for a first burst now goes ahead of the enqueue's payload write, which
 waits in one of two registers, and first bursts are held only when a third
 write could wait. An enqueue no longer holds a hit to an idle channel, so
 the hit latency of 5 cycles no longer asks that no request follow it.
-``T_REFI`` is supported from 32 times the longest of ``T_RRDS``, ``T_RRDL``
-and ``T_FAW``/4 and above ``T_RFCPB``. ``ID`` reads
-0x5343_4803. The RTL change is ``eco/fixes.patch`` on a copy of release 1.4's
-sources, and the testbench has a test for each defect
+``T_REFI`` is supported from the floor given in the Interface (Registers).
+``ID`` reads 0x5343_4803. The RTL change is ``eco/fixes.patch`` on a copy
+of release 1.4's sources, and the testbench has a test for each defect
 (``eco/fixes_bench.patch``), each failing on release 1.4's RTL with its own
 message (``make fixes-bench-cases``). Every level is laid out again with the
 frozen design's scripts on release 1.4's outline and pins, with its own
@@ -91,7 +90,15 @@ Open in 1.5:
 - A hit to a channel whose requests are still entering can start later than
   cycle 5 (Design review, F9); the hit latency is stated for a channel with
   no request queued or on its way.
-- The open points of 1.4 stay.
+- These open points of earlier versions hold for 1.5 too: the power goals'
+  derivation and the estimates behind every power figure (Open in 1.3), the
+  limits of the ECO reserve, with release 1.5's cells out of reach in its
+  spare map (Open in 1.2), and the testbench's view of the owed counts and
+  the hand-off SDCs' pessimistic output paths (Open in 1.1). No metal-only
+  fix has been tried on the databases of 1.5, and ``make check-handoff-sdc``
+  has not been run on ``rev880_1.5``. The other points of 1.1 to 1.4 name
+  defects that 1.5 mends, forced banks taken lowest number first, or those
+  releases' own figures, runs and databases.
 
 Version 1.4
 -----------
@@ -138,6 +145,9 @@ top's testbench beside its other steps.
 Open in 1.4:
 
 - Keeps defects 1 to 7 of Version 1.5.
+- A row hit to an idle channel waits a cycle for each request that enters the
+  channel behind it, beyond the 7 cycles of the requirement (9 cycles with
+  four such requests).
 - ``make check-handoff-sdc`` fails five pessimistic comparisons in
   ``rev880_1.4``, as in ``rev880_1.3`` (31 of 144 over all packages).
 - The proofs at the bank assume two rules of the row picker, which are read
@@ -221,7 +231,8 @@ Also in 1.3:
 
 Open in 1.3:
 
-- Keeps defects 1 to 7 of Version 1.5.
+- Keeps defects 1 to 7 of Version 1.5 and the hit-latency defect listed
+  for 1.4.
 - The power goals of 6.649, 13.847 and 41.484 mW were derived with the
   SRAMs' Liberty power counted as standard-cell power. Sign-off's
   ``power_mw`` holds both the SRAMs' Liberty power and their assumed figure,
@@ -295,7 +306,8 @@ Also in 1.2:
 
 Open in 1.2:
 
-- Keeps defects 1 to 7 of Version 1.5.
+- Keeps defects 1 to 7 of Version 1.5 and the hit-latency defect listed
+  for 1.4.
 - At the top, 1,919 cells lie where no cluster may stand within reach: port
   and hold buffers along the south edge and above the ingress, and repeaters
   in the plain channel under it. A fix there is timed with a longer detour.
@@ -381,7 +393,8 @@ Also in 1.1:
 
 Open in 1.1:
 
-- Keeps defects 1 to 7 of Version 1.5.
+- Keeps defects 1 to 7 of Version 1.5 and the hit-latency defect listed
+  for 1.4.
 - The channel's setup at 880 MHz stays bound by the ``cfg_*`` input paths
   through hold buffers, and the ingress's clock arrival stays 7.7 ps after the
   channel's against 8 ps, as in 1.0.
@@ -512,9 +525,9 @@ describe every file and what the chip must provide.
 Open weaknesses
 ---------------
 
-- Keeps defects 1, 2 and 4 to 7 of Version 1.5. With one interval for all
-  16 banks, the first defect loses a refresh of up to nine banks of each
-  channel at once.
+- Keeps defects 1, 2 and 4 to 7 of Version 1.5 and the hit-latency defect
+  listed for 1.4. With one interval for all 16 banks, the first defect loses
+  a refresh of up to nine banks of each channel at once.
 - Refresh of all 16 banks of a channel falls due at one interval end, which
   costs about 2% of the streaming workload (28.15 column commands in 32
   cycles against the target of 27).

@@ -132,10 +132,11 @@ and has no queued request and no owner. An idle open bank is not precharged
 for it. A bank that owes ``REF_POSTPONE`` or more is forced: no ACT or first
 burst goes to it, and while its owner has bursts left no other column command
 goes but the remaining bursts of other forced banks' owners. It is precharged
-when its timings allow. Its PRE goes ahead of
-every row command but the REFpbs of forced banks. With the defaults the
-forced refresh has a whole ``T_REFI`` before the bank would owe one more than
-``REF_POSTPONE``, which never happens.
+when its timings allow, ``T_WR`` and ``T_RTP`` counted from the cycle after
+its last RD or WR. Its PRE goes ahead of every row command but the REFpbs
+of forced banks. With the defaults the forced refresh has a whole ``T_REFI``
+before the bank would owe one more than ``REF_POSTPONE``, which never
+happens.
 
 Forced REFpbs go ahead of every other row command, in the order in which
 their banks fall due: first the bank whose phase is running, then the banks

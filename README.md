@@ -236,7 +236,10 @@ Open and weak points:
 - The pick-pipeline Murphi model keeps release 1.1's refresh order, and the
   link model has no input buffer; the reference model follows release 1.5.
 - Releases 1.1 to 1.4 keep the seven defects (1.0 and the revision all but
-  the late startup refresh), as their release notes say.
+  the late startup refresh), as their release notes say. Releases 1.0 to 1.4
+  also hold a row hit to an idle channel a cycle for each request that
+  enters the channel behind it (9 cycles with four such requests, against
+  the requirement's 7).
 
 - Release 1.4's frozen table does not hold M1, because sign-off counts each
   new VIA12 on a cell pin as new M1, although the merged M1 mask is
@@ -296,8 +299,9 @@ Open and weak points:
   constraints for the hand-off and Release 1.4 build).
 - The pick-pipeline model of the refresh change takes about 3.5 to 4 minutes
   of its 5, and covers one interval of four phases without register writes.
-- The smallest supported `T_REFI` (192 cycles) rests on the row slot taking
-  forced banks lowest number first, and no run goes below 200 cycles.
+- In releases 1.1 to 1.4 the smallest supported `T_REFI` (192 cycles) rests
+  on the row slot taking forced banks lowest number first, and no run goes
+  below 200 cycles.
 - SRAM timing and power rest on typical-only views and are estimates.
 
 `signoff/pending` lists two items of release 1.5, the ingress's
