@@ -274,8 +274,8 @@ $(FIXES_BENCH_CASES_DIR)/release_1.4.f: $(FIXES_SOURCE)/applied $(FIXES_BASE)/ap
 	  $(CURDIR)/$(FIXES_BASE)/models/fakeram7_64x28.sv $(CURDIR)/$(FIXES_BASE)/models/fakeram7_256x34.sv \
 	  $(addprefix $(CURDIR)/$(FIXES_SOURCE)/tb/,sch_tb_pkg.sv sch_dram_checker.sv sch_tb.sv) > $@
 
-.PHONY: fixes-bench-cases $(addprefix fixes-bench-case-,$(FIXES_BENCH_TESTS))
-fixes-bench-cases: $(addprefix fixes-bench-case-,$(FIXES_BENCH_TESTS))
+.PHONY: fixes-bench-cases $(addprefix fixes-bench-case-,$(FIXES_BENCH_TESTS)) fixes-bench-case-refresh_floor
+fixes-bench-cases: $(addprefix fixes-bench-case-,$(FIXES_BENCH_TESTS)) fixes-bench-case-refresh_floor
 
 $(addprefix fixes-bench-case-,$(FIXES_BENCH_TESTS)): fixes-bench-case-%: $(FIXES_BENCH_CASES_DIR)/release_1.4.f
 	@$(SIMULATE) --cells $< sch_tb +test=$* > $(FIXES_BENCH_CASES_DIR)/$*.log 2>&1; \
@@ -283,6 +283,24 @@ $(addprefix fixes-bench-case-,$(FIXES_BENCH_TESTS)): fixes-bench-case-%: $(FIXES
 	@if grep -q 'BENCH FAIL' $(FIXES_BENCH_CASES_DIR)/$*.log && grep ERROR $(FIXES_BENCH_CASES_DIR)/$*.log | grep -qF -- "$(FIXES_BENCH_MESSAGE_$*)"; then \
 	  echo "PASS case $*: $$(grep ERROR $(FIXES_BENCH_CASES_DIR)/$*.log | grep -m1 -F -- "$(FIXES_BENCH_MESSAGE_$*)" | sed 's/^[0-9]* //')"; \
 	else tail -20 $(FIXES_BENCH_CASES_DIR)/$*.log; echo "FAIL case $*: no error '$(FIXES_BENCH_MESSAGE_$*)' in the failure"; exit 1; fi
+
+# the refresh floor's test covers a limit of the supported range, not a defect of 1.4, so it must fail on
+# 1.5's own RTL below the floor: at a T_REFI of 192 a forced bank's request never starts (Design review, F1)
+FIXES_BENCH_MESSAGE_refresh_floor := outstanding after
+
+$(FIXES_BENCH_CASES_DIR)/release_1.5.f: $(FIXES_SOURCE)/applied
+	@test -f "$(FIXES_BENCH_CELLS)" || { echo "FAIL: no cell models at $(FIXES_BENCH_CELLS)"; exit 1; }
+	@mkdir -p $(@D)
+	@printf '%s\n' $(FIXES_BENCH_CELLS) $(addprefix $(CURDIR)/$(FIXES_SOURCE)/rtl/,$(addsuffix .sv,$(FIXES_BENCH_RTL))) \
+	  $(CURDIR)/$(FIXES_SOURCE)/models/fakeram7_64x28.sv $(CURDIR)/$(FIXES_SOURCE)/models/fakeram7_256x34.sv \
+	  $(addprefix $(CURDIR)/$(FIXES_SOURCE)/tb/,sch_tb_pkg.sv sch_dram_checker.sv sch_tb.sv) > $@
+
+fixes-bench-case-refresh_floor: $(FIXES_BENCH_CASES_DIR)/release_1.5.f
+	@$(SIMULATE) --cells $< sch_tb +test=refresh_floor +refi=192 > $(FIXES_BENCH_CASES_DIR)/refresh_floor.log 2>&1; \
+	if grep -q 'BENCH PASS' $(FIXES_BENCH_CASES_DIR)/refresh_floor.log; then echo "FAIL case refresh_floor: the test passed below the floor"; exit 1; fi
+	@if grep -q 'BENCH FAIL' $(FIXES_BENCH_CASES_DIR)/refresh_floor.log && grep ERROR $(FIXES_BENCH_CASES_DIR)/refresh_floor.log | grep -qF -- "$(FIXES_BENCH_MESSAGE_refresh_floor)"; then \
+	  echo "PASS case refresh_floor: $$(grep ERROR $(FIXES_BENCH_CASES_DIR)/refresh_floor.log | grep -m1 -F -- "$(FIXES_BENCH_MESSAGE_refresh_floor)" | sed 's/^[0-9]* //')"; \
+	else tail -20 $(FIXES_BENCH_CASES_DIR)/refresh_floor.log; echo "FAIL case refresh_floor: no error '$(FIXES_BENCH_MESSAGE_refresh_floor)' in the failure"; exit 1; fi
 
 # the spare map of release 1.5, from the final layouts of its levels
 .PHONY: spare-map-1.5

@@ -59,7 +59,7 @@
       "+test=hit_latency +then=registers,idle_channel_hit,hit_followers",
       "+test=clk_reset +then=cfg_reset",
       "+test=cfg_reset +clock_ns=1.13636",
-      "+test=min_resets +then=startup_refresh",
+      "+test=min_resets +then=startup_refresh,refresh_floor",
       "+test=min_resets +then=reset_paths +verilator+rand+reset+2 +verilator+seed+7",
       "+test=min_resets +verilator+rand+reset+2 +verilator+seed+11",
       "+test=ownership +then=owner_turn,starved_mark",

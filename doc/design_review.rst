@@ -617,8 +617,9 @@ not change for them.
        defaults). The bound is derived from one forced bank's sequence and
        checked in the review's simulation on six settings, and is not
        proved.
-     - none yet: no testbench run at that bound with the timings at their
-       maximum (listed open)
+     - ``+test=refresh_floor``: five settings at that bound with the row
+       timings up to their maxima; at the failing case's 192 cycles the test
+       fails (``make fixes-bench-cases``)
    * - F2
      - ``T_RAS`` 127, ``T_RP`` 63, ``T_REFI`` 192. An ACT in the cycle of
        bank 4's phase end holds its PRE for ``T_RAS``, and its REFpb comes
@@ -626,7 +627,8 @@ not change for them.
        three cycles (7 to 12 of 20 random runs).
      - serious
      - The bound of F1, below which these settings now fall.
-     - none yet, as F1
+     - ``+test=refresh_floor``, whose settings include ``T_RAS`` 127 and
+       ``T_RP`` 63 at the bound
    * - F3
      - A row hit to an idle channel in cycle 0 and three more requests to
        that channel in cycles 1 to 3. Each request in the channel input

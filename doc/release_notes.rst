@@ -72,9 +72,18 @@ Also in 1.5:
 - The write-batching bound of 112 WR commands in the Specification did not
   hold and is replaced by the rule without a figure, and twelve rules that
   a tester had to guess are stated.
+- The test ``refresh_floor`` runs the supported ``T_REFI`` at its floor where
+  one forced bank's sequence sets it, with the row timings up to their
+  maxima (Design review, F1 and F2), and the DRAM checker stops its refresh
+  checks below either bound of the Interface.
 
 Open in 1.5:
 
+- The floor of ``T_REFI`` that one forced bank's sequence sets is derived
+  and run, not proved. The DRAM checker judges a forced bank's readiness
+  with the lower of the old and new value while a timing register changes,
+  so a write of ``T_RP`` or ``T_RFCPB`` while a forced bank waits can be
+  reported as an order error that the rules allow.
 - The ingress starts at 55.2% utilization on the frozen outline, over the
   floorplan check's bound of 55%, because the mended input buffer adds about
   1,100 instances. The channel starts at 54.8%.

@@ -1783,6 +1783,15 @@ runs.
        at ``T_REFI`` 192 and ``T_CCDL`` 7, so that banks are forced while
        their owners have bursts left, at least 16 times. The DRAM checker's
        rule on forced owners must hold.
+   * - ``refresh_floor``
+     - Five settings with the row timings up to their maxima and ``T_REFI``
+       at the floor of the supported range, where one forced bank's sequence
+       sets it (506, 506, 277, 301 and 422 cycles, ``REF_POSTPONE`` 8, 1, 8,
+       8 and 2). Each starts from ``rst_n`` with reads to bank 15 and then
+       keeps every bank queued with misses and hits for eight intervals.
+       Every request must complete, every refresh rule must hold and each
+       setting must give at least 16 forced REFpbs to banks with waiting
+       requests. With ``+refi=192`` the test must fail.
 
 Every run is repeated on the synthesized and the final netlists from random
 start states. A short four-state simulation checks that no control output is
@@ -1796,7 +1805,8 @@ forced. In release 1.5 it follows the owed counts without a cap and fails an
 ACT or REFpb that passes a held forced bank out of the order of Refresh, and a
 column command to another bank while a forced bank's owner has bursts left,
 from the third cycle in which the checker's count shows that bank forced and
-owned. Every run fails a first burst of one direction while the other owns a
+owned. Below the supported ``T_REFI`` (Interface, Registers) it stops its
+refresh checks until the next ``rst_n``. Every run fails a first burst of one direction while the other owns a
 bank. Sign-off is ``signoff run`` on
 ``signoff/sch_channel.toml``, ``signoff/sch_ingress.toml`` and
 ``signoff/sch_top.toml``, and the design is signed off when each level passes

@@ -457,3 +457,83 @@ waiting, which shows no WR), 92 and 110 (a bank's wait counters) and 96. Survivo
 write's slot in cycles where that write is moved up anyway, because no read
 follows two waiting writes, so it cannot be seen. The others are not argued.
 
+
+Refresh floor
+-------------
+
+The Design review's F1 and F2 set a second floor on ``T_REFI``, ``T_RAS`` +
+``T_RP`` + ``T_RFCPB`` + ``T_RCD`` + ``T_FAW`` + 4 x S, which the Scheduling
+rules derive from one forced bank's sequence. No run had reached it, and the
+DRAM checker took 32 x S alone as the supported range, so below the second
+bound it kept judging settings that the Interface does not support. The new
+test ``refresh_floor`` sets the row timings up to their maxima, with
+``T_REFI`` at the floor where that sequence sets it, and starts each setting
+from ``rst_n`` with a read to bank 15 of every channel (F1's case), then
+keeps every bank queued with misses and hits for eight intervals. The
+checker now stops its refresh checks below either bound. It runs after
+``startup_refresh`` in the sign-off bench, and every setting passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``T_RAS``, ``T_RP``, ``T_RFCPB``, ``T_RCD``, ``T_FAW``
+     - ``T_RRDS``, ``T_RRDL``, ``T_WR``, ``T_RTP``
+     - ``REF_POSTPONE``
+     - ``T_REFI``
+     - Banks forced while owned
+     - Forced REFpbs to banks with waiting requests
+   * - 127, 63, 127, 63, 63
+     - 15, 15, 63, 15
+     - 8
+     - 506
+     - 39
+     - 114
+   * - 127, 63, 127, 63, 63
+     - 15, 15, 63, 15
+     - 1
+     - 506
+     - 36
+     - 98
+   * - 29, 16, 127, 63, 18
+     - 5, 6, 18, 4
+     - 8
+     - 277
+     - 12
+     - 120
+   * - 127, 63, 53, 16, 18
+     - 5, 6, 18, 4
+     - 8
+     - 301
+     - 17
+     - 85
+   * - 127, 63, 127, 63, 18
+     - 5, 6, 63, 15
+     - 2
+     - 422
+     - 8
+     - 103
+
+With ``+refi=192``, the review's F1 case, the test fails on release 1.5's
+RTL as ``make fixes-bench-cases`` requires::
+
+  ERROR cycle 21972: T_RAS 127, T_RP 63, T_RFCPB 127, T_RCD 63, T_FAW 63, T_RRDS 15, T_RRDL 15, T_WR 63, T_RTP 15, T_REFI 192, REF_POSTPONE 8: 9 requests unsent and 103 outstanding after 20000 cycles
+
+Scratch runs of an earlier copy of the test, with the checker's old range
+and an offset below each floor, passed at one cycle below every floor. At
+20 cycles below, the three settings whose floor lies more than that above
+32 x S passed their checks (257, 281 and 402 cycles), and the other two fell
+under 32 x S, where the checker stops. The runs therefore show the bound
+holding, not how tight it is, and the bound stays unproved.
+
+The first form of the test wrote its registers in traffic just before its
+``rst_n`` and failed 19 times on release 1.5's RTL::
+
+  ERROR dfi1 cycle 16785: REFpb to bank 11 while bank 4, the forced bank that falls due first, has been closed and ready for its REFpb since cycle 16784
+
+Bank 4's PRE came in cycle 16768 while ``T_RP`` was being written from 16
+to 63. While a write is on its way the bench takes the lower of the old and
+the new timing, which suits the DRAM's minimum times but not the rule that a
+forced bank's REFpb comes once its timings allow: the channel had counted 63
+cycles. The test now writes its registers while ``rst_n`` holds the
+channels, and the checker's weakness is listed in the README and the release
+notes.

@@ -210,9 +210,16 @@ Open and weak points:
   and flat. It stands in `signoff/pending`.
 - Release 1.5's supported `T_REFI` also rests on a second bound, `T_RAS` +
   `T_RP` + `T_RFCPB` + `T_RCD` + `T_FAW` + 4 x S (Design review, F1 and F2),
-  derived from one forced bank's sequence and not proved; no testbench run
-  sets the timings at their maximum at that bound, and the DRAM checker still
-  takes 32 x S alone as the supported range.
+  derived from one forced bank's sequence and not proved. The `refresh_floor`
+  test passes at that bound in five settings with the row timings up to
+  their maxima, and scratch runs still passed 20 cycles below it in three
+  of them, so the runs show the bound holding, not how tight it is.
+- The DRAM checker judges a forced bank's readiness with the lower of the
+  old and new value while a timing register changes, so a write of `T_RP` or
+  `T_RFCPB` while a forced bank waits can be reported as an order error that
+  the rules allow. The `refresh_floor` test writes its registers while
+  `rst_n` holds the channels to avoid this, and the `ordering` and
+  `watermarks` tests write `T_RP` in traffic and pass.
 - The hit latency of 5 cycles holds in a channel with no request queued or
   on its way, whatever follows the hit; a hit to a channel whose requests
   are still entering can start later (8 cycles in the review's case, Design
