@@ -46,8 +46,10 @@ clone of ``2999f73`` with an empty build folder beside the lock, every
 layout came out byte for byte as in the working build, and ``signoff run``
 with ``--release`` gave SIGNOFF PASS for ``sch_channel_fixes`` and
 ``sch_ingress_fixes`` there and for ``sch_top_fixes`` at ``50ea562``, which
-adds only records, documents and make flags. It is not signed off as a
-whole: the project's own checks passed on the same netlists but two, which
+adds only records, documents and make flags. A fresh clone of ``7d1f058``,
+whose bench adds the test ``refresh_floor``, gave the same layouts and
+figures and SIGNOFF PASS with ``--release`` at all three levels again. It is
+not signed off as a whole: the project's own checks passed on the same netlists but two, which
 stand in ``signoff/pending``: the
 ingress's utilization at the floorplan, 55.2% against the floorplan check's
 49 to 55% (the frozen outline holds the larger ingress), and the ingress's

@@ -537,3 +537,30 @@ forced bank's REFpb comes once its timings allow: the channel had counted 63
 cycles. The test now writes its registers while ``rst_n`` holds the
 channels, and the checker's weakness is listed in the README and the release
 notes.
+
+The new run list changes the design description of every level, so each
+was synthesized again. The netlists came out as before and no layout stage
+ran. In the working build, ``signoff run`` with ``--release`` then gave
+SIGNOFF PASS for ``sch_channel_fixes`` and ``sch_ingress_fixes``, each with
+three cores side by side. The top's run with eight cores beside a clone's
+ingress run with four failed ``coverage``, because Verilator was killed for
+memory (signal 9), and the clone's ingress failed ``gatesim`` the same way.
+Neither was a finding of the design.
+
+A fresh clone of ``7d1f058`` with an empty build folder, beside the lock,
+then built every level with ``make -j2 fixes equiv-fixes`` in six minutes.
+All 27 DEFs of the release 1.5 chain are byte for byte those of the working
+build, and each netlist was proved equal to the patched RTL. ``signoff run``
+with ``--release`` there, the partitions two at a time with three cores and
+the top alone with eight, gave SIGNOFF PASS at all three levels with the
+figures of the earlier release build: setup at SS +19.2, +36.6 and
++26.7 ps, hold at FF +14.2, +16.3 and +20.2 ps, power 6.408, 13.755 and
+40.564 mW, mutants 26 of 30 and 15 of 20, 27 of 30 and 18 of 20, 27 of 30
+and 17 of 20, with the same survivors, and coverage 100% (the top's branches
+98.5%). The bench's runs took 66, 56 and 56 s. The project's own checks in
+the same clone gave the results of the earlier build: the four-state reset,
+scan shift (4, 4 and 24 chains), flat timing (+26.7 and +14.2 ps in the
+functional mode, +460.7 and +16.2 ps in shift) and the nine bench cases
+passed, ``check_targets.py`` passed 57 items and failed the ingress's
+utilization (55.2%), and the clock balance failed only the ingress against
+the channel (+8.6 ps), both listed in ``signoff/pending``.

@@ -60,3 +60,5 @@ release-1.5,all levels,make signoff-fixes from a fresh clone,0.0,0.0,14.3,,0,553
 release-1.5-payload-channel,sch_channel,signoff (working build),0.0,0.0,14.2,,0,7192.5,4033.0,"payload reads ahead of waiting writes: streaming 28.69; FAIL mutants 25 of 30 (survivor 22, the forced owner's hold), coverage killed for memory beside the ingress's run; setup +19.2 ps, power 6.408 mW"
 release-1.5-payload-ce,sch_channel,final + GDS,17.5,0.0,16.1,,0,7192.5,,"SRAM enable held low on a read of a waiting write: synthesis 24,425 cells and 3,413.2 um2 (+134 cells), utilization at the floorplan 55.0%, over the check's bound; withdrawn before sign-off"
 release-1.5-payload,all levels,signoff --release in a fresh clone,0.0,0.0,14.2,,0,55361.1,,"commit 2999f73 (the top at 50ea562) with an empty build folder: SIGNOFF PASS at sch_channel_fixes, sch_ingress_fixes and sch_top_fixes; streaming 28.69; setup +19.2/+36.6/+26.7 ps, hold +14.2/+16.3/+20.2 ps, power 6.408/13.755/40.564 mW; own checks: ingress utilization 55.2% and ingress clock 8.6 ps after the channel's (limit 8) missed"
+release-1.5-floor-working,all levels,signoff --release (working build),0.0,0.0,14.2,,0,55361.1,,"refresh_floor added to the bench: netlists and layouts unchanged; SIGNOFF PASS at sch_channel_fixes and sch_ingress_fixes (3 cores each, side by side); sch_top_fixes with 8 cores beside a clone's ingress run failed coverage, Verilator killed for memory"
+release-1.5-floor,all levels,signoff --release in a fresh clone,0.0,0.0,14.2,,0,55361.1,,"commit 7d1f058 with an empty build folder: 27 DEFs as in the working build; SIGNOFF PASS at sch_channel_fixes, sch_ingress_fixes and sch_top_fixes with the figures of 2999f73 (setup +19.2/+36.6/+26.7 ps, hold +14.2/+16.3/+20.2 ps, power 6.408/13.755/40.564 mW); own checks: ingress utilization 55.2% and ingress clock 8.6 ps after the channel's (limit 8) missed, as before"

@@ -31,7 +31,9 @@ SIGNOFF PASS counts. Version 1.5 passes sign-off at every level: in a fresh
 clone with an empty build folder, every layout came out byte for byte as in
 the working build, and `signoff run` with `--release` gave SIGNOFF PASS for
 `sch_channel_fixes`, `sch_ingress_fixes` and `sch_top_fixes` (run record
-Release 1.5, Release build). It is not signed off as a whole, because two
+Release 1.5, Release build), and again in a fresh clone of `7d1f058`, whose
+bench adds a run at the floor of the supported `T_REFI` (run record Release
+1.5, Refresh floor). It is not signed off as a whole, because two
 targets of the project's own checks are missed: the ingress starts at 55.2%
 utilization on the frozen outline, against the floorplan check's 49 to 55%,
 and its mean clock arrival alone is 8.6 ps after the channel's, against 8
@@ -79,10 +81,9 @@ same figures and layouts as the working build in which the fix was made
 excerpts from the build of `8a1f117`, which gave releases 1.0 to 1.3 as the
 build of `4c391c9` did, are in [runs/](runs/) (`signoff-<configuration>.txt`, written by `make excerpts`).
 Release 1.5's column is from the `--release` sign-off runs and the project's
-own checks in a fresh clone of commit `2999f73` with an empty build folder,
-the top's run and the checks after it at `50ea562`, whose changes after
-`2999f73` are records, documents and make flags only (run record Release
-1.5, Release build). The ingress of release 1.1 is the revision's, so its column repeats the
+own checks in a fresh clone of commit `7d1f058` with an empty build folder,
+which gave the layouts and figures of the earlier clone of `2999f73` (run
+records Release 1.5, Release build and Refresh floor). The ingress of release 1.1 is the revision's, so its column repeats the
 880 MHz ingress. Power figures are estimates at TT from activity without
 cell delays, with the SRAMs at their Liberty and assumed power.
 
