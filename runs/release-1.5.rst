@@ -563,4 +563,6 @@ scan shift (4, 4 and 24 chains), flat timing (+26.7 and +14.2 ps in the
 functional mode, +460.7 and +16.2 ps in shift) and the nine bench cases
 passed, ``check_targets.py`` passed 57 items and failed the ingress's
 utilization (55.2%), and the clock balance failed only the ingress against
-the channel (+8.6 ps), both listed in ``signoff/pending``.
+the channel (+8.6 ps), both listed in ``signoff/pending``. CI (``.ci/run``
+in a fresh clone of ``f557904``, which adds only records and documents, with
+an empty ``HOME``) passed its 13 steps in 1001 s.
