@@ -34,7 +34,7 @@ bench:
 
 # the partitions are signed off before the top, which reads their views; the 880 MHz revision follows
 # the frozen design, and release 1.5's mended scheduler is laid out again on the frozen outline
-# (fixes.mk). Releases 1.1 to 1.4 are built and signed off at their own commits, and the make
+# (fixes.mk) and signed off at both revisions' clocks. Releases 1.1 to 1.4 are built and signed off at their own commits, and the make
 # includes of their stages (refresh.mk, spares.mk, gating.mk, power.mk, metal.mk and the lockstep
 # and proof benches of release 1.3) stay in the tree outside this build. Independent runs may go side
 # by side (make -j3 signoff), each on SIGNOFF_CORES cores and in about 5 GB for a partition; the
@@ -45,16 +45,17 @@ SIGNOFF_FLAGS ?= --release -j $(SIGNOFF_CORES)
 
 SIGNOFF_RUNS := signoff-sch_channel signoff-sch_ingress signoff-sch_top \
   signoff-sch_channel_880 signoff-sch_ingress_880 signoff-sch_top_880 \
-  signoff-sch_channel_fixes signoff-sch_ingress_fixes signoff-sch_top_fixes
+  signoff-sch_channel_fixes signoff-sch_ingress_fixes signoff-sch_top_fixes \
+  signoff-sch_channel_fixes_850 signoff-sch_ingress_fixes_850 signoff-sch_top_fixes_850
 
 .PHONY: signoff-runs
 signoff-runs: $(SIGNOFF_RUNS)
 
-signoff: signoff-runs .WAIT signoff-checks .WAIT signoff-checks-fixes
+signoff: signoff-runs .WAIT signoff-checks .WAIT signoff-checks-fixes .WAIT signoff-checks-fixes-850
 
 # each revision's checks write the same scratch folders as the others', so they take turns; the runs
 # inside one check still go side by side
-.NOTPARALLEL: signoff-checks signoff-checks-fixes
+.NOTPARALLEL: signoff-checks signoff-checks-fixes signoff-checks-fixes-850
 
 signoff-sch_top: signoff-sch_channel signoff-sch_ingress
 signoff-sch_top_880: signoff-sch_channel_880 signoff-sch_ingress_880

@@ -217,6 +217,19 @@ $(addprefix signoff-,$(addsuffix _fixes,$(LEVELS))):
 
 signoff-fixes: signoff-sch_channel_fixes signoff-sch_ingress_fixes signoff-sch_top_fixes
 
+# the 850 MHz revision is the same die, signed off at the frozen design's clocks
+.PHONY: signoff-fixes-850
+signoff-sch_channel_fixes_850: fixes-sch_channel equiv-fixes-sch_channel
+signoff-sch_ingress_fixes_850: fixes-sch_ingress equiv-fixes-sch_ingress
+signoff-sch_top_fixes_850: fixes-sch_top equiv-fixes-sch_top signoff-sch_channel_fixes_850 signoff-sch_ingress_fixes_850
+
+$(addprefix signoff-,$(addsuffix _fixes_850,$(LEVELS))):
+	@date -u '+%F %T $@ starts'
+	signoff run signoff/$(patsubst signoff-%,%,$@).toml $(FIXES_SIGNOFF_FLAGS)
+	@date -u '+%F %T $@ ends'
+
+signoff-fixes-850: signoff-sch_channel_fixes_850 signoff-sch_ingress_fixes_850 signoff-sch_top_fixes_850
+
 # the project's own checks on release 1.5's netlists; the chains are stitched in the new layouts
 .PHONY: signoff-checks-fixes xprop-fixes scan-shift-fixes flat-timing-fixes clock-tree-fixes fixes-signoff-links
 
@@ -246,6 +259,26 @@ clock-tree-fixes: fixes-signoff-links
 
 signoff-checks-fixes: xprop-fixes scan-shift-fixes flat-timing-fixes clock-tree-fixes fixes-bench-cases
 	python3 scripts/check_targets.py --revision fixes
+
+# the 850 MHz revision's checks: its netlists are release 1.5's, and timing is read again at 850 MHz
+# from its own sign-off runs
+.PHONY: signoff-checks-fixes-850 flat-timing-fixes-850 clock-tree-fixes-850 fixes-850-signoff-links
+FIXES_850_SIGNOFF_DIR := build/signoff_fixes_850
+
+fixes-850-signoff-links:
+	mkdir -p $(FIXES_850_SIGNOFF_DIR)
+	ln -sfn ../signoff/sch_channel_fixes_850 $(FIXES_850_SIGNOFF_DIR)/sch_channel
+	ln -sfn ../signoff/sch_ingress_fixes_850 $(FIXES_850_SIGNOFF_DIR)/sch_ingress
+	ln -sfn ../signoff/sch_top_fixes_850 $(FIXES_850_SIGNOFF_DIR)/sch_top
+
+flat-timing-fixes-850: fixes-850-signoff-links
+	$(MAKE) --no-print-directory -f timing.mk flat-timing FLAT_SIGNOFF_DIR=$(FIXES_850_SIGNOFF_DIR) FLAT_DIR=build/flat_fixes_850
+
+clock-tree-fixes-850: fixes-850-signoff-links
+	$(MAKE) --no-print-directory -f timing.mk clock-tree FLAT_SIGNOFF_DIR=$(FIXES_850_SIGNOFF_DIR) CLOCK_DIR=build/clock_fixes_850
+
+signoff-checks-fixes-850: xprop-fixes scan-shift-fixes flat-timing-fixes-850 clock-tree-fixes-850 fixes-bench-cases fixes-bench-cases-1.0
+	python3 scripts/check_targets.py --revision fixes_850
 
 # release 1.5's testbench must fail each of its new tests on release 1.4's RTL, which keeps the defects
 # that the tests were written for, with the test's own message. Each test runs alone in the simulator on
@@ -283,6 +316,29 @@ $(addprefix fixes-bench-case-,$(FIXES_BENCH_TESTS)): fixes-bench-case-%: $(FIXES
 	@if grep -q 'BENCH FAIL' $(FIXES_BENCH_CASES_DIR)/$*.log && grep ERROR $(FIXES_BENCH_CASES_DIR)/$*.log | grep -qF -- "$(FIXES_BENCH_MESSAGE_$*)"; then \
 	  echo "PASS case $*: $$(grep ERROR $(FIXES_BENCH_CASES_DIR)/$*.log | grep -m1 -F -- "$(FIXES_BENCH_MESSAGE_$*)" | sed 's/^[0-9]* //')"; \
 	else tail -20 $(FIXES_BENCH_CASES_DIR)/$*.log; echo "FAIL case $*: no error '$(FIXES_BENCH_MESSAGE_$*)' in the failure"; exit 1; fi
+
+# release 1.0, the frozen RTL, keeps the causes of six of those tests, which must fail on it with their
+# own messages too. refresh_postpone is not a case there: the bench counts each bank's refreshes by the
+# per-bank phases of release 1.1, which 1.0 does not have, so its refresh checks fail on 1.0 for that
+# alone (a REFpb to a bank that owes none by its phase, long before the test's own case)
+FIXES_BENCH_TESTS_1.0 := owner_turn idle_channel_hit hit_followers line_successor input_register_wait starved_mark
+
+$(FIXES_BENCH_CASES_DIR)/release_1.0.f: $(FIXES_SOURCE)/applied
+	@test -f "$(FIXES_BENCH_CELLS)" || { echo "FAIL: no cell models at $(FIXES_BENCH_CELLS)"; exit 1; }
+	@mkdir -p $(@D)
+	@printf '%s\n' $(FIXES_BENCH_CELLS) $(addprefix $(CURDIR)/rtl/,$(addsuffix .sv,$(FIXES_BENCH_RTL))) \
+	  $(CURDIR)/models/fakeram7_64x28.sv $(CURDIR)/models/fakeram7_256x34.sv \
+	  $(addprefix $(CURDIR)/$(FIXES_SOURCE)/tb/,sch_tb_pkg.sv sch_dram_checker.sv sch_tb.sv) > $@
+
+.PHONY: fixes-bench-cases-1.0 $(addprefix fixes-bench-case-1.0-,$(FIXES_BENCH_TESTS_1.0))
+fixes-bench-cases-1.0: $(addprefix fixes-bench-case-1.0-,$(FIXES_BENCH_TESTS_1.0))
+
+$(addprefix fixes-bench-case-1.0-,$(FIXES_BENCH_TESTS_1.0)): fixes-bench-case-1.0-%: $(FIXES_BENCH_CASES_DIR)/release_1.0.f
+	@$(SIMULATE) --cells $< sch_tb +test=$* > $(FIXES_BENCH_CASES_DIR)/1.0_$*.log 2>&1; \
+	if grep -q 'BENCH PASS' $(FIXES_BENCH_CASES_DIR)/1.0_$*.log; then echo "FAIL case $* on 1.0: the test passed on release 1.0's RTL"; exit 1; fi
+	@if grep -q 'BENCH FAIL' $(FIXES_BENCH_CASES_DIR)/1.0_$*.log && grep ERROR $(FIXES_BENCH_CASES_DIR)/1.0_$*.log | grep -qF -- "$(FIXES_BENCH_MESSAGE_$*)"; then \
+	  echo "PASS case $* on 1.0: $$(grep ERROR $(FIXES_BENCH_CASES_DIR)/1.0_$*.log | grep -m1 -F -- "$(FIXES_BENCH_MESSAGE_$*)" | sed 's/^[0-9]* //')"; \
+	else tail -20 $(FIXES_BENCH_CASES_DIR)/1.0_$*.log; echo "FAIL case $* on 1.0: no error '$(FIXES_BENCH_MESSAGE_$*)' in the failure"; exit 1; fi
 
 # the refresh floor's test covers a limit of the supported range, not a defect of 1.4, so it must fail on
 # 1.5's own RTL below the floor: at a T_REFI of 192 a forced bank's request never starts (Design review, F1)

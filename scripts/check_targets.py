@@ -21,7 +21,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 LEVELS = ("sch_channel", "sch_ingress", "sch_top")
 PARTITIONS = ("sch_channel", "sch_ingress")
 CHECKS = ("slvt", "floorplan", "tracks", "ir", "eco", "reserve")
-REVISIONS = ("850", "880", "refresh", "spares", "power", "metal", "fixes")
+REVISIONS = ("850", "880", "refresh", "spares", "power", "metal", "fixes", "fixes_850")
 
 SLVT_SHARE_MAX = 35.0
 ECO_CHANGE_MAX_PCT = 3.0
@@ -884,7 +884,7 @@ def main():
                         "refresh reads those of the refresh change on the 880 MHz revision; spares reads release "
                         "1.2's, which add the ECO reserve; power reads release 1.3's, laid out again with clock gates; "
                         "metal reads release 1.4's, whose top is release 1.3's with a metal-only fix; fixes reads release 1.5's, "
-                        "laid out again with the mended scheduler")
+                        "laid out again with the mended scheduler; fixes_850 reads the same layouts and their sign-off at 850 MHz")
     parser.add_argument("--used", action="append", default=[], metavar="LEVEL=FILE",
                         help="the gate map of a fix (its spare column), whose spares count as used in the reserve check")
     parser.add_argument("--start", help="the frozen layout that the revision started from")
@@ -894,7 +894,7 @@ def main():
     if set(levels) - set(LEVELS):
         parser.error("unknown levels %s" % ", ".join(sorted(set(levels) - set(LEVELS))))
     default_checks = [check for check in CHECKS if (check != "eco" or arguments.revision == "880")
-                      and (check != "reserve" or arguments.revision in ("spares", "power", "metal", "fixes"))]
+                      and (check != "reserve" or arguments.revision in ("spares", "power", "metal", "fixes", "fixes_850"))]
     checks = arguments.only.split(",") if arguments.only else list(default_checks)
     unknown = set(checks) - set(CHECKS)
     if unknown:
@@ -910,13 +910,15 @@ def main():
                "spares": os.path.join(arguments.build, "spares"),
                "power": os.path.join(arguments.build, "power_spares"),
                "metal": os.path.join(arguments.build, "metal"),
-               "fixes": os.path.join(arguments.build, "fixes_spares")}[arguments.revision]
+               "fixes": os.path.join(arguments.build, "fixes_spares"),
+               "fixes_850": os.path.join(arguments.build, "fixes_spares")}[arguments.revision]
     suffixes = {"850": {}, "880": {level: "_880" for level in LEVELS},
                 "refresh": {"sch_channel": "_refresh", "sch_ingress": "_880", "sch_top": "_refresh"},
                 "spares": {level: "_spares" for level in LEVELS},
                 "power": {level: "_power" for level in LEVELS},
                 "metal": {"sch_channel": "_power", "sch_ingress": "_power", "sch_top": "_metal"},
-                "fixes": {level: "_fixes" for level in LEVELS}}
+                "fixes": {level: "_fixes" for level in LEVELS},
+                "fixes_850": {level: "_fixes_850" for level in LEVELS}}
     reports = {level: os.path.join(arguments.build, "signoff", level + suffixes[arguments.revision].get(level, ""),
                                    "report.json") for level in LEVELS}
     for override in arguments.report:
@@ -953,7 +955,7 @@ def main():
             check_slvt(check, level, placed)
         if "floorplan" in checks:
             # releases 1.3 and 1.5 start from floorplans of their own
-            floorplan_build = {"power": "power", "metal": "power", "fixes": "fixes"}.get(arguments.revision)
+            floorplan_build = {"power": "power", "metal": "power", "fixes": "fixes", "fixes_850": "fixes"}.get(arguments.revision)
             floorplan_build = os.path.join(arguments.build, floorplan_build) if floorplan_build else arguments.build
             floorplan = arguments.floorplan or os.path.join(floorplan_build, level, "layout", "1_floorplan.def")
             check_floorplan_targets(check, level, floorplan, placed, settings, lefs)
