@@ -47,6 +47,22 @@ sch_channel_fixes,setup_slack_ns,0.019211
 sch_channel_fixes,synth_cells,24290
 sch_channel_fixes,timed_endpoints,16906
 sch_channel_fixes,wire_length_um,170586
+sch_channel_fixes_850,bench_columns_per_32_cycles,28.69
+sch_channel_fixes_850,bench_hit_latency_cycles,5
+sch_channel_fixes_850,bench_workload_end_ns,6876.6
+sch_channel_fixes_850,bench_workload_start_ns,1066.7
+sch_channel_fixes_850,cell_area_um2,4032.97
+sch_channel_fixes_850,core_area_um2,6824.84
+sch_channel_fixes_850,die_area_um2,7192.49
+sch_channel_fixes_850,excepted_endpoints,0
+sch_channel_fixes_850,exceptions,2
+sch_channel_fixes_850,hold_slack_ns,0.014228
+sch_channel_fixes_850,period_ns,1.17647
+sch_channel_fixes_850,power_mw,6.23659
+sch_channel_fixes_850,setup_slack_ns,0.033249
+sch_channel_fixes_850,synth_cells,24290
+sch_channel_fixes_850,timed_endpoints,16906
+sch_channel_fixes_850,wire_length_um,170586
 sch_channel_power,bench_columns_per_32_cycles,28.4
 sch_channel_power,bench_hit_latency_cycles,5
 sch_channel_power,bench_workload_end_ns,6948.4
@@ -143,6 +159,22 @@ sch_ingress_fixes,setup_slack_ns,0.036621
 sch_ingress_fixes,synth_cells,16408
 sch_ingress_fixes,timed_endpoints,15362
 sch_ingress_fixes,wire_length_um,127722
+sch_ingress_fixes_850,bench_columns_per_32_cycles,28.69
+sch_ingress_fixes_850,bench_hit_latency_cycles,5
+sch_ingress_fixes_850,bench_workload_end_ns,6876.6
+sch_ingress_fixes_850,bench_workload_start_ns,1066.7
+sch_ingress_fixes_850,cell_area_um2,2976.49
+sch_ingress_fixes_850,core_area_um2,6199.18
+sch_ingress_fixes_850,die_area_um2,6592.49
+sch_ingress_fixes_850,excepted_endpoints,0
+sch_ingress_fixes_850,exceptions,2
+sch_ingress_fixes_850,hold_slack_ns,0.016313
+sch_ingress_fixes_850,period_ns,1.17647
+sch_ingress_fixes_850,power_mw,13.4667
+sch_ingress_fixes_850,setup_slack_ns,0.066846
+sch_ingress_fixes_850,synth_cells,16408
+sch_ingress_fixes_850,timed_endpoints,15362
+sch_ingress_fixes_850,wire_length_um,127722
 sch_ingress_power,bench_columns_per_32_cycles,28.4
 sch_ingress_power,bench_hit_latency_cycles,5
 sch_ingress_power,bench_workload_end_ns,6948.4
@@ -226,6 +258,23 @@ sch_top_fixes,setup_slack_ns,0.026674
 sch_top_fixes,synth_cells,4889
 sch_top_fixes,timed_endpoints,6204
 sch_top_fixes,wire_length_um,97086.9
+sch_top_fixes_850,bench_columns_per_32_cycles,28.69
+sch_top_fixes_850,bench_hit_latency_cycles,5
+sch_top_fixes_850,bench_workload_end_ns,6876.6
+sch_top_fixes_850,bench_workload_start_ns,1066.7
+sch_top_fixes_850,cell_area_um2,1251.02
+sch_top_fixes_850,core_area_um2,54296.4
+sch_top_fixes_850,die_area_um2,55361.1
+sch_top_fixes_850,excepted_endpoints,8
+sch_top_fixes_850,exceptions,6
+sch_top_fixes_850,hold_slack_ns,0.020208
+sch_top_fixes_850,max_delays_ns,0.588235
+sch_top_fixes_850,period_ns,1.17647
+sch_top_fixes_850,power_mw,1.13603
+sch_top_fixes_850,setup_slack_ns,0.066784
+sch_top_fixes_850,synth_cells,4889
+sch_top_fixes_850,timed_endpoints,6204
+sch_top_fixes_850,wire_length_um,97086.9
 sch_top_metal,bench_columns_per_32_cycles,28.4
 sch_top_metal,bench_hit_latency_cycles,5
 sch_top_metal,bench_workload_end_ns,6712.5
