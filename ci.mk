@@ -7,7 +7,7 @@ CI_STEP_SECONDS ?= 3600
 # and 3 in each partition, and coverage about a minute a level, which keeps CI near 20 minutes
 CI_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
-CI_STEPS := bench-sch_channel bench-sch_ingress bench-sch_top bench-sch_top_fixes \
+CI_STEPS := bench-sch_channel bench-sch_ingress bench-sch_top bench-sch_top_fixes bench-sch_top_fixes_850 \
   flow-sch_channel equiv-placed-sch_channel \
   early-sch_channel early-sch_ingress early-sch_top \
   floorplan-sch_channel cases-floorplan cases-flow cases-own
@@ -57,6 +57,11 @@ $(addprefix ci-bench-,$(LEVELS)): ci-bench-%:
 .PHONY: ci-bench-sch_top_fixes
 ci-bench-sch_top_fixes: fixes-source
 	signoff run signoff/sch_top_fixes.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_DIR)/sch_top_fixes-bench
+
+# the same bench at the 850 MHz revision's clocks
+.PHONY: ci-bench-sch_top_fixes_850
+ci-bench-sch_top_fixes_850: fixes-source
+	signoff run signoff/sch_top_fixes_850.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_DIR)/sch_top_fixes_850-bench
 
 # channel through global placement, whose stage scripts check the constraints, macros and supplies
 .PHONY: ci-flow-sch_channel

@@ -3,7 +3,7 @@ HANDOFF_SDC_DIR ?= build/handoff_sdc
 HANDOFF_SDC_TARGET ?= handoff-sdc
 HANDOFF_SIGNOFF_DIR ?= build/signoff
 HANDOFF_SCRIPT := scripts/handoff_manifest.py
-HANDOFF_REVISIONS := rev850 rev880 rev880_1.5
+HANDOFF_REVISIONS := rev850 rev880 rev880_1.5 rev850_1.5
 
 # where each revision's layout and abstracts lie, its SPEF, and its sign-off runs
 HANDOFF_SOURCE_rev850 ?= build
@@ -22,6 +22,12 @@ HANDOFF_SIGNOFF_SUFFIX_rev880_1.5 := _fixes
 HANDOFF_ECO_RECORDS_rev880_1.5 = $(foreach level,$(LAYOUT_LEVELS),fixes:$(level):$(FIXES_ROUND_DIR)/$(level)/layout/reports/eco_1.txt) \
   $(foreach level,$(LAYOUT_LEVELS),spares:$(level):$(HANDOFF_SOURCE_rev880_1.5)/$(level)/layout/reports/spares.txt)
 
+# release 1.5's die is also the 850 MHz revision, with the same files and its own constraints and sign-off
+HANDOFF_SOURCE_rev850_1.5 ?= $(FIXES_FINAL_DIR)
+HANDOFF_SPEF_rev850_1.5 := spares
+HANDOFF_SIGNOFF_SUFFIX_rev850_1.5 := _fixes_850
+HANDOFF_ECO_RECORDS_rev850_1.5 = $(HANDOFF_ECO_RECORDS_rev880_1.5)
+
 HANDOFF_AT_880 := rev880 rev880_1.5
 
 # the top's own views serve only the chip, so sign-off never makes them; their stamps leave a built view as it is
@@ -30,6 +36,7 @@ HANDOFF_VIEWS_rev880 := $(addprefix eco-abstract-,$(LAYOUT_LEVELS))
 # The reserve's stage makes every level's views, the top's as well, before sign-off reads them. None is
 # named here, so a missing view fails the package instead of starting the stage again.
 HANDOFF_VIEWS_rev880_1.5 :=
+HANDOFF_VIEWS_rev850_1.5 :=
 
 # a level's folder, SPEF, sign-off run and ECO records at a revision: $(1) revision, $(2) level
 handoff_source = $(or $(HANDOFF_SOURCE_$(1)_$(2)),$(HANDOFF_SOURCE_$(1)))

@@ -2,7 +2,7 @@ HANDOFF_SDC_DIR ?= build/handoff_sdc
 HANDOFF_SDC_CHECK_DIR ?= build/handoff_sdc_check
 HANDOFF_SDC_THREADS ?= 2
 HANDOFF_SDC_LEVELS := sch_channel sch_ingress sch_top
-HANDOFF_SDC_REVISIONS := rev850 rev880 rev880_1.5
+HANDOFF_SDC_REVISIONS := rev850 rev880 rev880_1.5 rev850_1.5
 HANDOFF_SDC_MODES := func shift
 HANDOFF_SDC_CORNERS := ss ff
 HANDOFF_SDC_TIMER = sta -no_init -no_splash -threads $(HANDOFF_SDC_THREADS) -exit
@@ -11,20 +11,23 @@ HANDOFF_SDC_TIMER = sta -no_init -no_splash -threads $(HANDOFF_SDC_THREADS) -exi
 HANDOFF_SDC_BLOCKS_rev850 := build
 HANDOFF_SDC_BLOCKS_rev880 := build/rev880
 HANDOFF_SDC_BLOCKS_rev880_1.5 := build/fixes_spares
+HANDOFF_SDC_BLOCKS_rev850_1.5 := build/fixes_spares
 HANDOFF_SDC_ROUND_rev850 := final
 HANDOFF_SDC_ROUND_rev880 := eco_1
 HANDOFF_SDC_ROUND_rev880_1.5 := spares
+HANDOFF_SDC_ROUND_rev850_1.5 := spares
 
 # Release 1.5's reserve stage timed its top on the new partition views, so the top's reports hold.
+# The flow timed that stage at 880 MHz alone, so the 850 MHz package has no flow report to compare with.
 # The packages of releases 1.1 to 1.4 are written at their own commits
-HANDOFF_SDC_UNREPORTED :=
+HANDOFF_SDC_UNREPORTED := $(addprefix rev850_1.5/,$(HANDOFF_SDC_LEVELS))
 
 # database, extracted wires and partition views of a level at a revision: $(1) level, $(2) revision
 handoff_sdc_base = $(or $(HANDOFF_SDC_BASE_$(2)_$(1)),$(HANDOFF_SDC_BLOCKS_$(2))/$(1))
 handoff_sdc_round = $(or $(HANDOFF_SDC_ROUND_$(2)_$(1)),$(HANDOFF_SDC_ROUND_$(2)))
 handoff_sdc_spef = $(or $(HANDOFF_SDC_SPEF_$(2)_$(1)),$(call handoff_sdc_base,$(1),$(2))/layout/reports/$(call handoff_sdc_round,$(1),$(2)).spef)
 handoff_sdc_blocks = $(HANDOFF_SDC_BLOCKS_$(2))
-handoff_sdc_source = constraints/$(1)/$(if $(filter shift,$(3)),shift,$(if $(filter rev850,$(2)),func,func_880)).sdc
+handoff_sdc_source = constraints/$(1)/$(if $(filter shift,$(3)),shift,$(if $(filter rev850 rev850_1.5,$(2)),func,func_880)).sdc
 
 # The flow's final reports of the functional mode: $(1) level, $(2) revision, $(3) corner, $(4) setup or hold.
 # The ECO rounds report setup at SS and hold at FF only.

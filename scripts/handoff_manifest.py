@@ -503,7 +503,7 @@ def main():
 
     budgets = commands.add_parser("budgets", help="the port budgets as a plain table")
     budgets.add_argument("--revision", required=True, choices=("rev850", "rev880", "rev880_1.1", "rev880_1.2", "rev880_1.3",
-                                                                  "rev880_1.4", "rev880_1.5"))
+                                                                  "rev880_1.4", "rev880_1.5", "rev850_1.5"))
     budgets.add_argument("--doc", default="doc/budgets.rst")
     budgets.add_argument("--constraints", default="constraints")
     budgets.add_argument("--levels", nargs="+", required=True)
