@@ -270,7 +270,7 @@ sch_top_fixes_850,exceptions,6
 sch_top_fixes_850,hold_slack_ns,0.020208
 sch_top_fixes_850,max_delays_ns,0.588235
 sch_top_fixes_850,period_ns,1.17647
-sch_top_fixes_850,power_mw,1.13603
+sch_top_fixes_850,power_mw,39.5491
 sch_top_fixes_850,setup_slack_ns,0.066784
 sch_top_fixes_850,synth_cells,4889
 sch_top_fixes_850,timed_endpoints,6204
