@@ -34,17 +34,21 @@ model = ["models/fakeram7_64x28.sv"]
 name = "fakeram7_256x34"
 model = ["models/fakeram7_256x34.sv"]
 
+# both revisions judge the same partition layouts, so each names the partition runs whose power and
+# verdict it takes
 [[macro]]
 name = "sch_channel"
 lef = "build/fixes_spares/sch_channel/abstract/sch_channel.lef"
 gds = "build/fixes_spares/sch_channel/layout/final.gds"
 lib = { slow = "build/fixes_spares/sch_channel/abstract/sch_channel_ss.lib", typical = "build/fixes_spares/sch_channel/abstract/sch_channel_tt.lib", fast = "build/fixes_spares/sch_channel/abstract/sch_channel_ff.lib" }
+report = "build/signoff/sch_channel_fixes/report.json"
 
 [[macro]]
 name = "sch_ingress"
 lef = "build/fixes_spares/sch_ingress/abstract/sch_ingress.lef"
 gds = "build/fixes_spares/sch_ingress/layout/final.gds"
 lib = { slow = "build/fixes_spares/sch_ingress/abstract/sch_ingress_ss.lib", typical = "build/fixes_spares/sch_ingress/abstract/sch_ingress_tt.lib", fast = "build/fixes_spares/sch_ingress/abstract/sch_ingress_ff.lib" }
+report = "build/signoff/sch_ingress_fixes/report.json"
 
 # the register port ignores address bits 1 and 0, answers OKAY to everything, and has no writable
 # field above bit 11 (Interface, AXI4-Lite register port and Registers)
