@@ -6,10 +6,15 @@ controller, 324.432 × 170.64 um in the ASAP7 PDK. It takes requests from the
 L2 fabric on the request link, returns completions to the data path and
 announces write-buffer slots to it, drives four DFI command groups towards
 the two PHYs, and holds its timing registers behind an AXI4-Lite port. The
-signals and their cycle timing are defined in the Interface. These notes give
-what the chip must provide around the block, for the frozen design at
-850 MHz (``rev850``) and for the 880 MHz revision (``rev880``), which differ
-only in the cells and wires that the revision's timing ECO changed. Release
+signals and their cycle timing are defined in the Interface. The chip takes
+release 1.5's die at both clocks: the 850 MHz revision is the package
+``rev850_1.5`` and the 880 MHz revision is ``rev880_1.5``, which hold the
+same layouts, netlists and views with each revision's constraints, budgets
+and sign-off runs (Release 1.5). These notes give what the chip must provide
+around the block. They hold as well for the packages of release 1.0, the
+frozen design at 850 MHz (``rev850``) and its 880 MHz revision
+(``rev880``), which differ only in the cells and wires that the revision's
+timing ECO changed, and which stay buildable as released. Release
 1.1 (``rev880_1.1``) is the 880 MHz revision with staggered refresh in its
 channels, and what it changes for the chip is given in Release 1.1. Release
 1.2 adds a reserve of spare cells for later metal-only changes, given in
@@ -676,6 +681,14 @@ longer holds every first burst of its channel for a cycle. ``T_REFI`` is
 supported from the floor given in the Interface (Registers), so firmware
 must not write a smaller value.
 
+The same die is both revisions. Its layouts are signed off at 850 MHz by
+``sch_channel_fixes_850``, ``sch_ingress_fixes_850`` and
+``sch_top_fixes_850``, and at 880 MHz by ``sch_channel_fixes``,
+``sch_ingress_fixes`` and ``sch_top_fixes``. A chip at 850 MHz takes
+``rev850_1.5`` and one at 880 MHz takes ``rev880_1.5``. The two packages
+differ only in their SDC files, ``budgets.tsv`` and the sign-off runs named
+in ``manifest.tsv``, and firmware reads the same ``ID`` from both.
+
 Every level is laid out again from the RTL, with its own 880 MHz round and
 ECO reserve. At the pins nothing changes: the outline, the pin positions and
 their order, the supply pins and straps and the reserved M7 tracks are the
@@ -715,8 +728,9 @@ Hand-off package
 ----------------
 
 ``make handoff`` collects the package of each revision in
-``build/handoff/rev850/``, ``build/handoff/rev880/`` and
-``build/handoff/rev880_1.5/``, from the layout and sign-off outputs as they
+``build/handoff/rev850/``, ``build/handoff/rev880/``,
+``build/handoff/rev880_1.5/`` and ``build/handoff/rev850_1.5/``, from the
+layout and sign-off outputs as they
 stand. The packages of releases 1.1 to 1.4 are written by ``make handoff``
 at their own commits (README). It fails when an input is missing, and it fails when the GDS or DEF of
 a level, or a partition view that the top read, differs from the one that
@@ -726,7 +740,10 @@ Every level of ``rev880_1.5`` comes from ``build/fixes_spares/<level>/``,
 with the extraction at the end of the reserve stage as its SPEF, and is tied
 to its own run, ``sch_channel_fixes``, ``sch_ingress_fixes`` or
 ``sch_top_fixes``. Its ``eco_rounds.tsv`` has a row for each level's 880 MHz
-round and one for its reserve stage.
+round and one for its reserve stage. ``rev850_1.5`` holds the same files
+of every level, tied to the runs ``sch_channel_fixes_850``,
+``sch_ingress_fixes_850`` and ``sch_top_fixes_850``, with the same
+``eco_rounds.tsv``, and SDC files and budgets at 850 MHz.
 
 .. list-table:: Files of each revision
    :header-rows: 1
@@ -743,7 +760,8 @@ round and one for its reserve stage.
      - Port budgets of every level at the revision's periods, in both modes,
        generated from the Port budgets and the constraints.
    * - ``eco_rounds.tsv``
-     - ``rev880``, ``rev880_1.1`` and ``rev880_1.2``. For each ECO round and
+     - ``rev880``, ``rev880_1.1``, ``rev880_1.2``, ``rev880_1.5`` and
+       ``rev850_1.5``. For each ECO round and
        level: setup WNS and TNS and hold WNS and TNS before and after,
        instances before and after, added, resized and removed, their share of
        the start's instances, the SLVT share and the router's violations. In

@@ -41,29 +41,47 @@ message (``make fixes-bench-cases``). Every level is laid out again with the
 frozen design's scripts on release 1.4's outline and pins, with its own
 880 MHz round and ECO reserve (``make fixes``, run record Release 1.5).
 
-Version 1.5 passes sign-off at every level with ``--release``: in a fresh
-clone of ``2999f73`` with an empty build folder beside the lock, every
-layout came out byte for byte as in the working build, and ``signoff run``
-with ``--release`` gave SIGNOFF PASS for ``sch_channel_fixes`` and
+Version 1.5's die is both revisions of the block. At 850 MHz its final
+layouts are signed off with the frozen design's constraints by
+configurations of their own, ``sch_channel_fixes_850``,
+``sch_ingress_fixes_850`` and ``sch_top_fixes_850``, with the same limits,
+a frozen check of the outline, ports and pins against the frozen design,
+and release 1.5's goals, and ``make handoff`` packages them as
+``rev850_1.5``. At 880 MHz the same layouts are signed off by
+``sch_channel_fixes``, ``sch_ingress_fixes`` and ``sch_top_fixes`` and
+packaged as ``rev880_1.5``. Release 1.0 is no longer the 850 MHz revision
+that the chip takes.
+
+At 850 MHz, ``signoff run`` with ``--release`` gave SIGNOFF PASS at all
+three levels in a build that started from an empty build folder (the
+partitions with the files of commit ``bc732cd`` and the top at ``ce0c5e6``,
+which adds the top's power row and names its partition runs), with setup at
+SS of +33.2, +66.8 and +66.8 ps, hold at FF of +14.2, +16.3 and +20.2 ps and
+an estimated 39.55 mW at the top (run record Release 1.5, 850 MHz revision).
+At 880 MHz, version 1.5 passes sign-off at every level with ``--release``:
+in a fresh clone of ``2999f73`` with an empty build folder beside the lock,
+every layout came out byte for byte as in the working build, and ``signoff
+run`` with ``--release`` gave SIGNOFF PASS for ``sch_channel_fixes`` and
 ``sch_ingress_fixes`` there and for ``sch_top_fixes`` at ``50ea562``, which
 adds only records, documents and make flags. A fresh clone of ``7d1f058``,
 whose bench adds the test ``refresh_floor``, gave the same layouts and
 figures and SIGNOFF PASS with ``--release`` at all three levels again. It is
-not signed off as a whole: the project's own checks passed on the same netlists but two, which
-stand in ``signoff/pending``: the
-ingress's utilization at the floorplan, 55.2% against the floorplan check's
-49 to 55% (the frozen outline holds the larger ingress), and the ingress's
-mean register arrival, 8.6 ps after the channel's with each level alone
-against 8 ps (its root is padded in whole buffers of about 20 ps; in the top
-every partition lies within -3.0 to +8.7 ps of the top's registers). The streaming figure is 28.69
-against the goal of 28.4, setup at SS is +19.2, +36.6 and +26.7 ps and hold at FF +14.2, +16.3 and +20.2 ps for
-the channel, the ingress and the top, and the top's estimated power is
-40.56 mW (run record Release 1.5).
+not signed off as a whole: the project's own checks passed on the same
+netlists but two, which stand in ``signoff/pending``: the ingress's
+utilization at the floorplan, 55.2% against the floorplan check's 49 to 55%
+(the frozen outline holds the larger ingress), and the ingress's mean
+register arrival, 8.6 ps after the channel's with each level alone against 8
+ps (its root is padded in whole buffers of about 20 ps; in the top every
+partition lies within -3.0 to +8.7 ps of the top's registers). The streaming
+figure is 28.69 against the goal of 28.4, setup at SS is +19.2, +36.6 and
++26.7 ps and hold at FF +14.2, +16.3 and +20.2 ps for the channel, the
+ingress and the top, and the top's estimated power is 40.56 mW (run record
+Release 1.5).
 
 Nothing changes at the block's pins. The chip takes every file of all three
 levels and release 1.5's spare map (Integration notes, Release 1.5), and
 firmware may tell the die by its ``ID``. ``make handoff`` also writes the
-package ``rev880_1.5``.
+packages ``rev850_1.5`` and ``rev880_1.5``.
 
 Also in 1.5:
 
@@ -74,6 +92,11 @@ Also in 1.5:
 - The write-batching bound of 112 WR commands in the Specification did not
   hold and is replaced by the rule without a figure, and twelve rules that
   a tester had to guess are stated.
+- Six of the new tests also run on release 1.0's RTL, which keeps their
+  causes, and each fails there with its own message (``make
+  fixes-bench-cases-1.0``). ``refresh_postpone`` cannot judge release 1.0,
+  because the bench counts refreshes by the per-bank phases of release 1.1,
+  which 1.0 does not have.
 - The test ``refresh_floor`` runs the supported ``T_REFI`` at its floor where
   one forced bank's sequence sets it, with the row timings up to their
   maxima (Design review, F1 and F2), and the DRAM checker stops its refresh
@@ -98,18 +121,22 @@ Open in 1.5:
 - The pick-pipeline Murphi model keeps release 1.1's refresh order and the
   FIFO input buffer is not in the link model; the reference model follows
   release 1.5, and the payload model checks the new payload path.
+- The hand-off SDCs of ``rev880_1.5`` and ``rev850_1.5`` miss 5 of their
+  24 comparisons each (``check-handoff-sdc-<package>-*``), all on the
+  pessimistic side, the most by 35.7 ps at the ingress's ``scan_out[2]`` at
+  SS in ``rev850_1.5``. The flow timed the reserve stage at 880 MHz alone,
+  so ``rev850_1.5`` is compared with the project's constraints only.
 - A hit to a channel whose requests are still entering can start later than
   cycle 5 (Design review, F9); the hit latency is stated for a channel with
   no request queued or on its way.
 - These open points of earlier versions hold for 1.5 too: the power goals'
-  derivation and the estimates behind every power figure (Open in 1.3), the
-  limits of the ECO reserve, with release 1.5's cells out of reach in its
-  spare map (Open in 1.2), and the testbench's view of the owed counts and
-  the hand-off SDCs' pessimistic output paths (Open in 1.1). No metal-only
-  fix has been tried on the databases of 1.5, and ``make check-handoff-sdc``
-  has not been run on ``rev880_1.5``. The other points of 1.1 to 1.4 name
-  defects that 1.5 mends, forced banks taken lowest number first, or those
-  releases' own figures, runs and databases.
+  derivation and the estimates behind every power figure (Open in 1.3),
+  the limits of the ECO reserve, with release 1.5's cells out of reach in
+  its spare map (Open in 1.2), and the testbench's view of the owed counts
+  and the hand-off SDCs' pessimistic output paths (Open in 1.1). No
+  metal-only fix has been tried on the databases of 1.5. The other points
+  of 1.1 to 1.4 name defects that 1.5 mends, forced banks taken lowest
+  number first, or those releases' own figures, runs and databases.
 
 Version 1.4
 -----------
@@ -431,6 +458,9 @@ ASAP7 PDK in two revisions: the frozen design at 850 MHz (``clk``) and
 425 MHz (``cfg_clk``), and the 880 MHz revision, which one timing ECO round
 on each level's routed database reaches with ``cfg_clk`` at 440 MHz. The
 RTL is frozen at commit ``7eb73e2`` and the outline at 324.432 x 170.64 um.
+Release 1.0 is no longer the 850 MHz revision that the chip takes, because
+version 1.5's die is both revisions. It stays buildable and signed off as
+released, since every release starts from it.
 
 The release is built by ``make signoff`` at commit ``280300a`` in a fresh
 clone with an empty build folder, with sign-off run with ``--release`` at

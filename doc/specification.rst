@@ -1025,6 +1025,14 @@ reads the partition views written from the revised partitions. The 3% limit
 counts instances added, removed or given another master against the
 round's start, with fill and taps left out, and applies to the top as well.
 
+From release 1.5 one die is both revisions. Its levels are laid out from
+the mended RTL and taken through the round, without the 3% limit, and the
+reserve stage, then signed off twice: at 880 MHz with the revision's
+constraints, and at 850 MHz with the frozen design's. Every port budget and
+the bound on the reset inputs are shares of the period, so setup slack can
+only grow at 850 MHz and hold slack does not change, but each revision
+still takes its own whole sign-off.
+
 ECO reserve
 -----------
 

@@ -566,3 +566,247 @@ utilization (55.2%), and the clock balance failed only the ingress against
 the channel (+8.6 ps), both listed in ``signoff/pending``. CI (``.ci/run``
 in a fresh clone of ``f557904``, which adds only records and documents, with
 an empty ``HOME``) passed its 13 steps in 1001 s.
+
+
+850 MHz revision
+----------------
+
+Release 1.0 was still the 850 MHz revision that the chip took, although it
+keeps six of the seven defects that release 1.5 mends (1, 2 and 4 to 7) and
+the hit-latency defect listed for 1.4. Release 1.5's die now serves as the
+850 MHz revision as well. Its final layouts, after the 880 MHz round and the
+reserve stage, are signed off at the frozen design's clocks by three new
+configurations, ``sch_channel_fixes_850``, ``sch_ingress_fixes_850`` and
+``sch_top_fixes_850``. Each keeps the locked limits, reads the frozen
+design's ``func.sdc`` (and ``shift.sdc``), holds the outline, ports and pins
+to the frozen design in its ``[frozen]`` table, and has release 1.5's goals
+for the streaming figure (28.4), the hit latency (5 cycles) and power. The
+top's description gives ``clk`` at 850 MHz and ``cfg_clk`` at 425 MHz, and
+the power workload runs at the bench's own period of 850 MHz. The top is
+judged against the partition views that the package delivers.
+
+The 850 MHz stage of the layouts (``make fixes-layout-<level>``) was not
+taken. It has no ECO reserve, and the top's stage at those constraints is
+routed against the partitions' final views, so no top matches the
+partitions' 850 MHz stage. One die for both revisions also gives the chip
+one set of layouts, netlists and views.
+
+Tests on release 1.0's RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5's bench runs on the frozen RTL with the same top-level ports.
+``make fixes-bench-cases-1.0`` runs six of the new tests there, each alone,
+and requires each to fail with its own message. The first error of each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - First error on release 1.0's RTL
+   * - ``owner_turn``
+     - cycle 2029: dfi1 sideband tag 107 beat 0: first read burst while the
+       write tag 103 owns bank 0 with 1 bursts to go
+   * - ``idle_channel_hit``
+     - cycle 901: trial 0: row hit to idle channel 1 takes 324 cycles, more
+       than 5, another channel had 36 requests in flight
+   * - ``hit_followers``
+     - cycle 561: row hit followed by 1 hits on channel 0 takes 6 cycles,
+       more than 5
+   * - ``line_successor``
+     - cycle 601: read, write, read sent in cycles 532, 533, 534: channel 0
+       turned to writes with the first burst of tag 041 in cycle 553, and no
+       cycle since cycle 535 allowed the turn
+   * - ``input_register_wait``
+     - cycle 1574: read in cycle 1507, write in cycle 1510, read in cycle
+       1516, the first one's last burst in cycle 1518: channel 3 turned to
+       writes with the first burst of tag 06e in cycle 1526, and no cycle
+       since cycle 1510 allowed the turn
+   * - ``starved_mark``
+     - cycle 1278: channel 0, writes, read reaching the input register 3
+       cycles after the first one's last burst: first burst of tag 010 to the
+       starved bank in cycle 1103, 6 cycles after the last burst in cycle 1097
+
+No other kind of error appears in these six runs. ``refresh_postpone`` was
+run on release 1.0 as well but is not a case: the bench counts each bank's
+refreshes by the per-bank phases of release 1.1, which release 1.0 does not
+have, so in cycle 1708 it reports a REFpb to bank 15 of every channel, which
+owes none by its phase, long before the test's own setting. The run also
+reported banks that still owe a refresh 3,000 cycles after ``REF_POSTPONE``
+was lowered (28 errors), but on a refresh rule that release 1.0 does not
+follow, so it shows nothing about defect 1 there. Its failure on release
+1.4's RTL, which has the same cause, stands, as do the other tests'
+(``make fixes-bench-cases``, 9 of 9 cases pass in this build).
+``startup_refresh`` is left out because release 1.0 does not have that
+defect.
+
+Build and sign-off
+~~~~~~~~~~~~~~~~~~
+
+The machine had no build folder at the start. ``make -j3 fixes
+equiv-fixes`` in the checkout of ``d9805c2`` built the frozen design's
+layouts, release 1.4's sources from the patches, every level of release 1.5
+and its proofs in 3.5 minutes, and eqcheck proved each final netlist equal
+to the patched RTL. Cells, areas, wire length and hold of every level came
+out equal to release 1.5's rows in ``runs/signoff.csv`` (channel 170,586 um
+of wire, ingress 127,722 um, top 97,086.9 um).
+
+``--record`` runs of the figure checks (bench, size, placement, routing,
+slack, exceptions, constrained, power, ir) wrote the new rows of
+``runs/signoff.csv``. The top's power row first counted no partition power,
+because no partition run at 850 MHz had passed yet, and was recorded again
+with ``--only power`` once both had. The ``--release`` runs then gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Wall time (min:s)
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - IR drop
+     - Power (goal), mW
+     - Mutants (all, control)
+     - Verdict
+   * - ``sch_channel_fixes_850``
+     - 26:22, five cores
+     - +33.2
+     - +14.2
+     - 1.29%
+     - 6.237 (6.649)
+     - 26 of 30, 15 of 20
+     - SIGNOFF PASS
+   * - ``sch_ingress_fixes_850``
+     - 21:39, five cores
+     - +66.8
+     - +16.3
+     - 0.45%
+     - 13.467 (13.847)
+     - 27 of 30, 18 of 20
+     - SIGNOFF PASS
+   * - ``sch_top_fixes_850``, first run
+     - 26:37, eight cores
+     - +66.8
+     - +20.2
+     - 0.56%
+     - 39.549 (41.484)
+     - 27 of 30, 17 of 20
+     - SIGNOFF FAIL: ``coverage``
+   * - ``sch_top_fixes_850``, second run
+     - 28:21, eight cores, alone
+     - +66.8
+     - +20.2
+     - 0.56%
+     - 40.525 (41.484)
+     - 27 of 30, 17 of 20
+     - SIGNOFF FAIL: ``record``
+   * - ``sch_top_fixes_850``, at ``ce0c5e6``
+     - 29:07, eight cores, alone
+     - +66.8
+     - +20.2
+     - 0.56%
+     - 39.549 (41.484)
+     - 27 of 30, 17 of 20
+     - SIGNOFF PASS
+
+The partitions ran side by side with the files of ``bc732cd`` (the runs
+started at ``02961f9`` with the reworded ``signoff/pending`` that
+``bc732cd`` commits), and the top's first two runs at ``cd1cec9``, which adds
+only its power row. The top's first run went beside the 880 MHz ingress run with five
+cores, and failed ``coverage`` because the kernel killed Verilator's build
+of the bench for memory (7.5 GB resident), as in the working build of the
+Refresh floor; its 30 other checks passed. The second run, alone, passed
+coverage and failed ``record``, with 40.525 mW against the recorded 39.549.
+The 880 MHz partition runs of the same layouts had passed in the meantime,
+and the top took each partition's power from the last passing run that had
+judged its GDS, which was now the 880 MHz one (4 x 6.408 + 13.755 mW against
+4 x 6.237 + 13.467 mW, 0.97 mW more). Each of release 1.5's top
+configurations now names the report of its own revision's partition runs
+in its ``[[macro]]`` entries, and ``--only power`` then gave 39.549 mW at
+850 MHz and 40.564 mW at 880 MHz, the recorded figures. The third run, at
+``ce0c5e6``, gave SIGNOFF PASS.
+The survivors of the mutant draws are those of the 880 MHz runs, listed
+under Release build.
+
+Each level's setup grows by the share of the 40.1 ps longer period that
+lies inside the level on its worst path. The channel's worst path starts at
+a ``cfg_*`` input with 65% of the period outside at both clocks, so it gains
+14.0 ps (+19.2 to +33.2 ps). The ingress's worst path at 880 MHz, inside the
+done store, gains the whole 40.1 ps, and an output path to ``scan_out[2]``,
+with 75% outside, becomes the worst at +66.8 ps. The top gains 40.1 ps
+(+26.7 to +66.8 ps). Hold is the same as at 880 MHz, since the layouts and
+clock trees are the same. The cells' power falls with the clock (the
+channel's from 2.708 to 2.616 mW, 3.4%), the SRAMs' by less (3.701 to
+3.620 mW), since part of theirs is the assumed figure.
+
+Own checks
+~~~~~~~~~~
+
+The project's own checks of the 850 MHz revision (``make
+signoff-checks-fixes-850``, run step by step) read the same netlists as at
+880 MHz and its own sign-off runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Four-state reset simulation (``make xprop-fixes``)
+     - passes, no unknown sample on 59 control outputs over 500 cycles
+   * - Scan shift through every chain (``make scan-shift-fixes``)
+     - passes, 4, 4 and 24 chains
+   * - Flat timing at 850 MHz (``make flat-timing-fixes-850``)
+     - func +66.8 ps setup at SS (the top) and +14.2 ps hold at FF (the
+       channels), shift +460.7 and +16.2 ps
+   * - Clock balance (``make clock-tree-fixes-850``)
+     - fails one item, as at 880 MHz: ``FAIL SS sch_ingress registers mean
+       against sch_channel: 191.6 ps against 183.0 ps, +8.6 ps (limit +/-8
+       ps)``; in the top every partition lies within -4.9 to +8.7 ps of the
+       top's registers over SS and FF
+   * - ``check_targets.py --revision fixes_850``
+     - 57 passed, 1 failed: ``FAIL sch_ingress: floorplan utilization 55.2%
+       outside (49.0, 55.0)``; IR drop 0.56% at the top plus 1.29% in the
+       channel, 1.85% against 3%
+   * - Tests on release 1.4's RTL (``make fixes-bench-cases``)
+     - 9 of 9 cases pass
+   * - Tests on release 1.0's RTL (``make fixes-bench-cases-1.0``)
+     - 6 of 6 cases pass
+
+Both misses are the die's and stand in ``signoff/pending`` for both
+revisions.
+
+Hand-off
+~~~~~~~~
+
+``make handoff-rev850_1.5`` at ``179fcc3`` wrote the package of the 850 MHz
+revision, 38 files: every level's GDS, LEF, Liberty at SS, TT and FF,
+netlists with and without supplies, SPEF and SDC files from the frozen
+design's constraints, with ``budgets.tsv`` at 850 MHz, the ``eco_rounds.tsv``
+of release 1.5 and a manifest that ties each level to its ``--release`` run.
+``make handoff-rev880_1.5`` at ``ffff791`` wrote ``rev880_1.5`` from the same
+layouts after the 880 MHz runs of this build (SIGNOFF PASS at all three
+levels with the figures of the clone of ``7d1f058``). The packages of
+release 1.0 were not written, because its configurations were not run
+again in this build.
+
+The hand-off SDCs of both packages were compared with the project's
+constraints (and, for ``rev880_1.5``, the flow's reports) on the package's
+files alone. In each, 5 of 24 comparisons miss, all on the pessimistic side,
+at output ports at SS and FF::
+
+  FAIL sch_ingress rev850_1.5 func SS setup: slack 29.54 ps at scan_out[2], project's constraints: 65.25 ps at scan_out[2], pessimistic by 35.71 ps
+  FAIL sch_top rev850_1.5 func FF setup: slack 304.78 ps at scan_out[16], project's constraints: 324.46 ps at u_channel3/scan_in[2], pessimistic by 19.68 ps
+  FAIL sch_channel rev880_1.5 func SS setup: slack 10.27 ps at done_source[0], flow's final report: 19.00 ps at rp_hold[1]$_DFF_P_, pessimistic by 8.73 ps, the flow's reconvergence credit of 9.60 ps at that port
+
+These are the known weakness of the virtual clocks' output paths (run
+record Self-contained constraints for the hand-off), larger at the
+ingress's ``scan_out[2]`` than the 29.9 ps seen before.
+
+Release 1.5's own checks at 880 MHz ran in this build too, with the
+results of the clone of ``7d1f058``: flat timing +26.7 and +14.2 ps in the
+functional mode and +460.7 and +16.2 ps in shift, the clock balance failing
+only the ingress against the channel (+8.6 ps), and ``check_targets.py
+--revision fixes`` 57 passed and 1 failed (the ingress's utilization).
+
+Not run in this build: ``make signoff`` as one command, release 1.0's six
+configurations and their own checks, and the comparisons of the other
+packages' hand-off SDCs.

@@ -62,3 +62,7 @@ release-1.5-payload-ce,sch_channel,final + GDS,17.5,0.0,16.1,,0,7192.5,,"SRAM en
 release-1.5-payload,all levels,signoff --release in a fresh clone,0.0,0.0,14.2,,0,55361.1,,"commit 2999f73 (the top at 50ea562) with an empty build folder: SIGNOFF PASS at sch_channel_fixes, sch_ingress_fixes and sch_top_fixes; streaming 28.69; setup +19.2/+36.6/+26.7 ps, hold +14.2/+16.3/+20.2 ps, power 6.408/13.755/40.564 mW; own checks: ingress utilization 55.2% and ingress clock 8.6 ps after the channel's (limit 8) missed"
 release-1.5-floor-working,all levels,signoff --release (working build),0.0,0.0,14.2,,0,55361.1,,"refresh_floor added to the bench: netlists and layouts unchanged; SIGNOFF PASS at sch_channel_fixes and sch_ingress_fixes (3 cores each, side by side); sch_top_fixes with 8 cores beside a clone's ingress run failed coverage, Verilator killed for memory"
 release-1.5-floor,all levels,signoff --release in a fresh clone,0.0,0.0,14.2,,0,55361.1,,"commit 7d1f058 with an empty build folder: 27 DEFs as in the working build; SIGNOFF PASS at sch_channel_fixes, sch_ingress_fixes and sch_top_fixes with the figures of 2999f73 (setup +19.2/+36.6/+26.7 ps, hold +14.2/+16.3/+20.2 ps, power 6.408/13.755/40.564 mW); own checks: ingress utilization 55.2% and ingress clock 8.6 ps after the channel's (limit 8) missed, as before"
+release-1.5-850-record,all levels,signoff --record (figure checks),0.0,0.0,14.2,,,55361.1,,"850 MHz configurations of release 1.5's die: setup +33.2/+66.8/+66.8 ps, hold +14.2/+16.3/+20.2 ps, power 6.237/13.467 mW; the top's first power row counted no partition power (1.136 mW) and was recorded again at 39.549 mW"
+release-1.5-850-top-first,sch_top,signoff --release,0.0,0.0,20.2,,0,55361.1,,"beside the 880 MHz ingress run: coverage failed, Verilator killed for memory (7.5 GB); 30 other checks passed"
+release-1.5-850-top-second,sch_top,signoff --release (alone),0.0,0.0,20.2,,0,55361.1,,"record failed: the top took its partitions' power from the 880 MHz runs of the same GDS (40.525 mW against 39.549); each top now names its partition runs"
+release-1.5-850,all levels,signoff --release (build from an empty folder),0.0,0.0,14.2,,0,55361.1,,"SIGNOFF PASS at sch_channel_fixes_850 and sch_ingress_fixes_850 (files of bc732cd) and sch_top_fixes_850 (ce0c5e6); setup +33.2/+66.8/+66.8 ps, hold +14.2/+16.3/+20.2 ps, power 6.237/13.467/39.549 mW; 880 MHz runs of the same build SIGNOFF PASS with the figures of 7d1f058; own checks: ingress utilization 55.2% and ingress clock 8.6 ps after the channel's (limit 8) missed"
