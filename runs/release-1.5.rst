@@ -810,3 +810,7 @@ only the ingress against the channel (+8.6 ps), and ``check_targets.py
 Not run in this build: ``make signoff`` as one command, release 1.0's six
 configurations and their own checks, and the comparisons of the other
 packages' hand-off SDCs.
+
+CI (``.ci/run`` in a fresh clone of ``63d6323``, with an empty ``HOME``)
+passed its 14 steps in 947 s, the top's bench at the 850 MHz clocks among
+them (136 s).
